@@ -1,0 +1,82 @@
+==========================
+Galangal-RFI design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it. R1 to R8 are the findings of the first review. S1 to S5 come from a second review of the plan with those fixes, and each of them held against it. Every fix below is part of doc/spec.rst and doc/interface.rst.
+
+Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Checks marked planned belong to sign-off and have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A block of 4 bursts with C_e = 320 and W_e = 1000 is never shifted, so alpha = 3.125 saturates at 0.5 and W' is 840 where 0 is exact (a null of about 1.5 dB). A format wide enough for that case leaves 5 fraction bits and misses long blocks by hundreds of steps.
+     - high
+     - Normalize both ways so that the largest part lies in [2^14, 2^15]. Alpha then fits sign and 17 fraction bits.
+     - ``test_one_burst_block_reaches_null``, ``test_long_block_reaches_null``, ``test_small_signature_reaches_null``, ``test_normalization_both_ways``, ``test=blocks``, ``test=model_vectors``
+   * - R2
+     - Back-to-back hop-0 writes overrun a single holding word that stays busy for 3 to 6 ring cycles, and read responses find no slot while the ring streams.
+     - high
+     - Asynchronous FIFOs of eight words with Gray pointers in both directions. A request that finds its FIFO full or the core in reset becomes a refused word.
+     - ``test=ring_stream``, ``test=core_reset``, ``test=ring_reset``
+   * - R3
+     - The engine nulls sum conj(W'_e)·x_e, but the beam was sum W'_e·x_e. With c = (1, j) and W = (1, 0) the interferer is not suppressed at all.
+     - high
+     - The beam is y = sum conj(W_e)·x_e, stated at the interface and used by the engine's derivation.
+     - ``test=null``, ``test_pure_interferer_null_after_one_block``
+   * - R4
+     - Counting blocks per channel needs 256 counters of 16 bits, 4,096 flops and about 0.35 mm^2 beyond the estimate.
+     - medium
+     - One round counter for all channels. A block is ``BLOCK_LENGTH`` rounds, and ``snap_sync`` ends it early.
+     - ``test=blocks``, ``test_block_length_counts_rounds``
+   * - R5
+     - ``rst_n`` released at snapshot 7 of a burst makes count-framed bursts mix two channels for ever, so 7 of every 16 beam samples use the wrong weights.
+     - high
+     - A burst starts at the first valid snapshot after reset and at every channel change. A burst shorter than 16 is not integrated and is counted.
+     - ``test=core_reset``, ``test=short_bursts``, ``test_short_burst_not_integrated``
+   * - R6
+     - The nominal store is random after power-up, and a sync soon after reset applies weights computed from random words, with ``beam_valid`` high, for a whole block.
+     - medium
+     - ``weights_loaded`` in ``CONTROL``, cleared by the core reset. While it is 0 no update is written and the beam stays zero.
+     - ``test=early_sync``, ``test_weights_loaded_sampled_at_dump``, gate-level bench runs from random memory contents at sign-off (planned)
+   * - R7
+     - A clock gate that drives 192 flops feeds about 24 leaf buffers, yet the net into it counted as a leaf net and could route on Metal1 to Metal3. A ``ring_clk`` pin on Metal2 broke the same rule.
+     - high
+     - A leaf net has only register or macro clock pins as loads, and gates are tree cells. Every other clock net, both clock ports included, routes on Metal4 and Metal5, and both clock pins are on Metal4.
+     - rule report on the routed database (planned)
+   * - R8
+     - With 1% drop in the chip's TopMetal2 grid, a block that passes at 2.9% leaves its cells at 3.9%.
+     - medium
+     - The block's own drop is held to 3% from its TopMetal1 pins, with feed points at the chip's TopMetal2 crossings. The integration notes state that the chip's drop comes on top.
+     - ir check at sign-off with those feed points (planned)
+   * - S1
+     - With full-scale nominal weights (W_e = 2047 + 2047j) and c_e = 16384 for e < 7 and −16384 for e = 7, V_7 is 3582 per part. Saturating each weight alone leaves an interferer response of 1,537 per part.
+     - high
+     - A common weight shift s of 0 to 2, stored in bits 49:48 of the applied words and undone in the beamformer.
+     - ``test_full_scale_weights_use_common_shift``, ``test_weight_shift_boundaries``, ``test=saturation``, ``test=model_vectors``
+   * - S2
+     - A reset of one domain cleared only its own side of the Gray-pointer FIFOs, so the other side saw stale pointers and replayed old requests.
+     - high
+     - Either reset clears both ends of both FIFOs, through each domain's synchronizer, and hop-0 requests are refused until both ends are released.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - S3
+     - A channel whose first burst of a block came after the block's first round was never dumped, so its weights never changed.
+     - high
+     - A per-channel ``this_block`` bit, cleared at every block start. A channel's first well-formed burst of a block dumps and replaces in any round.
+     - ``test_late_channel_dumps_in_later_round``, ``test=blocks``
+   * - S4
+     - All four blocks answered with the same response word, so the master could not tell which block had sent it.
+     - medium
+     - Responses and refused words leave with hop 0, and every later block increments the hop.
+     - ``test=ring_stream``
+   * - S5
+     - ``weights_loaded`` was checked when the result was written, so a dump that read the nominal store before the weights were loaded could still be written.
+     - medium
+     - ``weights_loaded`` is sampled at the dump's first nominal read and carried with the dump. If it is 0, nothing is written and no valid bit changes.
+     - ``test_weights_loaded_sampled_at_dump``, ``test=early_sync``

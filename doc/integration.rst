@@ -1,0 +1,85 @@
+=================================
+Galangal-RFI integration notes
+=================================
+
+These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in doc/interface.rst and the design in doc/spec.rst.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - routed block with the SRAM macros merged
+   * - LEF
+     - abstract with signal pins, the TopMetal1 supply pins and obstructions. Metal5 is open on the reserved tracks.
+   * - Liberty
+     - timing model at the slow, fast and typical corners, with the clock insertion delay
+   * - netlist
+     - Verilog of the routed block, scan chains stitched
+   * - SPEF
+     - parasitics of the routed block for each corner
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+
+The block is one level, so the chip times it either from its Liberty model or flat from its netlist and SPEF.
+
+Supply and IR drop
+==================
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps over the full height of the block, and they are its supply pins. The block draws nothing on TopMetal2. The chip feeds the block where its horizontal TopMetal2 straps cross those pins. The block's analysis places feed points at every such crossing, assuming a ``VDD`` and a ``VSS`` TopMetal2 strap in every 100 um of the block's height. A chip grid coarser than that needs the block's ir check to be run again with the chip's pitch.
+
+The block holds its own static drop to 3% of each rail, measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
+
+Reserved Metal5 tracks
+======================
+
+One Metal5 track in four stays free over the whole block for the chip's beam-sum routes. The Metal5 tracks have a pitch of 0.42 um from the block's origin, and tracks 4n (every 1.68 um) are reserved. The block has no wire, strap or via on them. The block must be placed with its origin on the chip's Metal5 track grid, with the chip's reserved tracks on the same 4n positions. The outline height (1,638.00 um in the plan) is a multiple of 1.68 um, so a mirrored placement keeps the reserved tracks in place.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - edge
+     - pins
+     - layers
+   * - west
+     - snapshot inputs, ``thru_in``
+     - Metal3
+   * - east
+     - beam outputs, ``thru_out``
+     - Metal3
+   * - north
+     - ring ports, ``clk``, ``ring_clk``, resets, test ports
+     - Metal2 and Metal4, clocks on Metal4
+
+The channelizer sits to the west and the next block to the east. The ring runs from ``ring_out_*`` of one block to ``ring_in_*`` of the next. The master addresses a block by the hop count of its requests and recognises the block that sent a response by the hop with which it arrives.
+
+Clocks and budgets
+==================
+
+``clk`` is 120 MHz. Its tree inside the block targets an insertion delay of 2.7 ns and a skew of 0.6 ns, so the chip can balance the four blocks and the channelizer against it. ``ring_clk`` is 25 MHz and asynchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - ports
+     - budget outside the block (``func``)
+   * - ``snap_*``, ``thru_in``
+     - input delay 3.3 ns
+   * - ``beam_*``, ``thru_out``
+     - output delay 4.2 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - 16 ns of the 40 ns ring period
+   * - ``scan_*``, ``test_mode``
+     - 20% of the period, and every port in ``shift``
+
+The budgets count from the mean clock arrival at the block's port registers. The block is timed with inputs driven by sg13g2_buf_4, clocks by sg13g2_buf_8 and a 20 fF load on every output. Both resets may be asserted at any time and are synchronized inside the block.

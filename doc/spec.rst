@@ -1,0 +1,382 @@
+==========================
+Galangal-RFI specification
+==========================
+
+Galangal-RFI is the spatial-null RFI canceller of the station beamformer chip. One block serves one quarter of the 1,024-channel band (256 channels) for an eight-element tile and a reference horn that points at the interferer. It takes one snapshot per core clock cycle from the channelizer, integrates the covariance of every element with the reference, and once per block computes applied weights that remove the interferer's direction from the nominal weights. The beamformer applies those weights to every snapshot and emits one beam sample per snapshot. The block also carries the next block's 145-bit sample bus through three register stages.
+
+The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 120 MHz with nine SRAM macros. What is seen at the ports and registers is specified in doc/interface.rst. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module
+     - ``galangal_rfi``, parameter ``ENGINE_LANES`` (2, accepted 2 to 3)
+   * - core clock
+     - ``clk``, 120 MHz, period 8.333 ns
+   * - ring clock
+     - ``ring_clk``, 25 MHz, period 40 ns, asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (core) and ``ring_rst_n`` (ring), active low, asserted asynchronously
+   * - modes
+     - ``func``, and ``shift`` (both clocks at 50 ns, ``scan_en`` and ``test_mode`` at 1)
+
+Data flow
+=========
+
+Snapshots enter at the west edge and are registered in ``u_snap``, which frames them into bursts, rounds and blocks. The covariance unit and the reference-power unit form each burst's sums in flops and add them into their macros. At the end of a channel's first well-formed burst of a block, the sums stored for that channel are dumped to the update engine, and the new burst sum replaces them. The engine reads the channel's nominal weights, computes the applied weights and writes them into the applied store. The beamformer reads a channel's applied weights at the start of each burst and applies them to every snapshot of the burst. Beam samples and the through-bus leave at the east edge. The register ring enters at the north edge and reaches the configuration registers and the nominal store through two asynchronous FIFOs.
+
+.. code-block:: text
+
+   west                                                                  east
+   snap_* --> u_snap --+--> u_cov, u_ref --dump--> u_engine --update--> u_app
+                       |                              ^                  |
+                       |                              | nominal reads    | weights
+                       |                            u_nom <-- u_regs     v
+                       +----------------------------------------------> u_beam --> beam_*
+
+   thru_in --> stage_west --> stage_centre --> stage_east --> thru_out
+
+   north: ring_in_* --> u_ring --> ring_out_*
+                          |
+                        u_cdc <--> u_regs
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - instance
+     - module
+     - contents
+   * - ``u_snap``
+     - ``snap_input``
+     - port registers, burst framing, round counter, block start, ``this_block`` and ``mem_valid`` bits, short-burst counter
+   * - ``u_cov``
+     - ``cov_unit``
+     - eight products x_e·conj(r), double-buffered burst sums, read-modify-write of ``u_cov_mem0`` to ``u_cov_mem3``, dump of the old sums
+   * - ``u_ref``
+     - ``ref_power``
+     - burst sum of abs(r)^2, read-modify-write of ``u_ref_mem``, dump of the old power
+   * - ``u_engine``
+     - ``update_engine``
+     - normalization, ``ENGINE_LANES`` complex multiplier lanes, divider, weight update and shift, threshold bypass
+   * - ``u_nom``, ``u_app``
+     - ``nominal_store``, ``applied_store``
+     - ``u_nom_mem0/1`` and ``u_app_mem0/1`` with their arbitration, write buffer and ``app_valid`` bits
+   * - ``u_beam``
+     - ``beamformer``
+     - weight register, eight complex 12x4 products, adder tree, shift, rounding and saturation
+   * - ``u_thru``
+     - ``thru_pipe``
+     - registers ``stage_west``, ``stage_centre`` and ``stage_east`` of 145 bits
+   * - ``u_ring``, ``u_cdc``, ``u_regs``
+     - ``ring_node``, ``ring_cdc``, ``config_regs``
+     - ring stage on ``ring_clk``, request and response FIFOs, request executor and configuration registers on ``clk``
+   * - ``u_core_reset``, ``u_ring_reset``, ``u_fifo_core_reset``, ``u_fifo_ring_reset``
+     - ``reset_sync``
+     - reset release in each domain
+
+Macros, clock gates and synchronizers stand behind the wrappers ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The macro wrappers tie the BIST pins to 0 and ``A_DLY`` to 1. ``A_BM`` is all ones except in the nominal store, which writes one 24-bit weight field at a time.
+
+Bursts, rounds and blocks
+=========================
+
+The rules below are applied to valid snapshots in the order they arrive. Snapshots with ``snap_valid`` at 0 are carried through the pipelines as bubbles and change no state. Gaps are allowed anywhere, also inside a burst.
+
+A burst starts at a valid snapshot that is the first one after reset, whose channel differs from the previous valid snapshot's, or that follows the 16th snapshot of the current burst. A burst is well formed when it reaches 16 snapshots. A burst that another burst starts before its 16th snapshot is short. It is not integrated, and ``SHORT_BURSTS`` counts it when the next burst starts. A burst cut off by a core reset is not counted.
+
+A burst other than the first after reset starts a new round when its channel is not above the previous burst's channel. ``rounds_in_block`` is 1 at a block start and counts the rounds started since. A burst starts a new block when it is the first burst after reset, when its first snapshot has ``snap_sync`` at 1, or when it starts a new round while ``rounds_in_block`` is at least ``BLOCK_LENGTH`` (0 counts as 1). Because the comparison is "at least", lowering ``BLOCK_LENGTH`` below the current count ends the block at the next round. ``snap_sync`` on any other snapshot is ignored by the integration and only passed on to ``beam_sync``.
+
+Two bits per channel live in ``u_snap``. ``this_block`` is cleared for every channel at a block start and set when a well-formed burst of the channel is integrated. ``mem_valid`` is cleared by a core reset and set at the channel's first integration. At the end of a well-formed burst of channel ch (the cycle in which stage 1 holds its 16th snapshot) ``u_snap`` pulses ``burst_done`` with:
+
+- ``burst_replace = !this_block[ch]``, so the burst sum replaces the stored sum,
+- ``burst_dump = !this_block[ch] && mem_valid[ch]``, so the stored sums are dumped to the engine first,
+- otherwise the burst sum is added to the stored sum.
+
+A channel's first well-formed burst of a block therefore dumps and replaces in whichever round it comes, and nothing is dumped from a macro word written before the last core reset.
+
+Covariance and power
+====================
+
+Each snapshot carries eight element samples x_e and the reference r as 4+4-bit two's complement values. The covariance unit forms x_e·conj(r), with real part xr·rr + xi·ri and imaginary part xi·rr − xr·ri, each in [−128, 128]. The reference-power unit forms rr^2 + ri^2. Over a well-formed burst the sums are 13-bit signed per part and 12-bit unsigned for the power (at most 2,048).
+
+The block sums are 32+32-bit signed (real in bits 63:32) in the covariance macros and 32-bit unsigned in ``u_ref_mem``. A block has at most 65,535 rounds and a channel has at most one burst per round, so a stored sum stays below 2^27 in magnitude and never overflows.
+
+The burst sums are double-buffered in flops, so that a burst can be read into the macros while the next one accumulates. Within the 16 cycles after ``burst_done`` each covariance macro does two reads and two writes (elements 2k and 2k+1 of the channel) and ``u_ref_mem`` one read and one write. For a dump, the words read are sent to the engine on the 64-bit dump bus as nine words on consecutive cycles with ``dump_index`` 0 to 8. Word e is C_e (real in bits 63:32), and word 8 is P in bits 31:0. The first word leaves at most 12 cycles after ``burst_done``.
+
+Update engine
+=============
+
+For each dump the engine receives the eight sums C_e, the power P and, from the nominal store, the eight nominal weights W_e. It samples ``THRESHOLD`` (T) and ``weights_loaded`` when it issues the dump's first nominal-store read, and carries both with the dump. All steps are exact integer operations, and ``>>`` is an arithmetic right shift (floor).
+
+1. Bypass. If P < T (unsigned) or every part of every C_e is zero, then W'_e = W_e and s = 0.
+2. Normalization. M is the bitwise OR of the magnitudes of all 16 parts, and L is the index of its leading one. If L ≥ 14, c = C >> (L − 14). Otherwise c = C << (14 − L), which is exact. The largest part magnitude of c lies in [2^14, 2^15], and every part fits 16-bit signed.
+3. Products. N = sum_e (c_re^2 + c_im^2), unsigned and below 2^35. D = sum_e conj(c_e)·W_e, so D_re = sum_e (c_re·W_re + c_im·W_im) and D_im = sum_e (c_re·W_im − c_im·W_re), each below 2^31 in magnitude.
+4. Alpha. alpha_x = sign(D_x)·((floor(abs(D_x)·2^18 / N) + 1) >> 1) for x in {re, im}, which is D_x·2^17/N rounded half away from zero. Alpha is held as an 18-bit signed value with 17 fraction bits, and abs(alpha_x) ≤ 2^16.
+5. Projection. p_e = alpha·c_e, so p_re = a_re·c_re − a_im·c_im and p_im = a_re·c_im + a_im·c_re. q_e = (p_e + 2^16) >> 17 for each part (rounded half up), and V_e = W_e − q_e.
+6. Weight shift. s is the smallest of 0, 1 and 2 for which every part of R_s(V_e), over all eight elements, lies in [−2048, 2047], where R_0(v) = v and R_s(v) = (v + 2^(s−1)) >> s. If none fits, s = 2 and the parts are saturated to [−2048, 2047]. W'_e = R_s(V_e).
+7. Write. If ``weights_loaded`` was 1 at the sample point, the update (W'_e and s) goes to the applied store. Otherwise it is discarded, with no applied-store write and no change of ``app_valid``.
+
+The projection makes sum_e conj(c_e)·V_e zero, which nulls the beam y = sum conj(W_e)·x_e of doc/interface.rst for any x along c. Normalizing in both directions keeps abs(alpha) at most 0.5, because the largest part of c is at least 2^14 and the norm of W is at most 8,192, and it keeps short blocks at full precision. V_e stays below 7,060 in magnitude (the norm of V is at most that of W, and V_e differs from W_e only by the projection), so s = 2 always suffices and the saturation in step 6 never acts for 12-bit nominal weights. It is kept as a guard, and its branch cannot be reached from the ports. s is needed because saturating each part alone would destroy the null. The case W_e = 2047 + 2047j with c_e = 16384 for e < 7 and c_7 = −16384 gives V_7 = 3582 + 3582j, and saturating it leaves an interferer response of 1,537 per part, where s = 1 leaves 2.
+
+A dump needs 24 complex products (8 for N, 8 for D, 8 for p). Each of the ``ENGINE_LANES`` lanes is an 18x16 complex multiplier in two pipeline stages, so two lanes give 32 products in 16 cycles and three give 48. The divider produces alpha_re and alpha_im to 18 bits and accepts one dump every 16 cycles. The engine accepts one dump every 16 cycles and raises ``upd_valid`` at most 64 cycles after the dump's word 0. No engine stage has more than about 6.5 ns of logic at the slow corner.
+
+Memories
+========
+
+Every macro is single-port, clocked by ``clk``, and owned by one unit that schedules it. A read is captured in a register at the macro's pins with no logic in front, because the clock-to-output time is about 6.4 ns at the slow corner. Macro inputs come from registers with at most one 2:1 multiplexer in front.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 26 34
+
+   * - instance
+     - macro
+     - contents and address
+     - accesses
+   * - ``u_cov_mem0`` to ``u_cov_mem2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - C of elements 2k and 2k+1, address channel·2 + (e & 1)
+     - 2 reads and 2 writes per well-formed burst
+   * - ``u_cov_mem3``
+     - same
+     - C of elements 6 and 7
+     - same
+   * - ``u_ref_mem``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - P, address channel
+     - 1 read and 1 write per well-formed burst
+   * - ``u_nom_mem0``, ``u_nom_mem1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - nominal weights of elements 0 to 3 and 4 to 7, address channel·2 + word
+     - engine 2 reads per dump, ring one 24-bit access per request
+   * - ``u_app_mem0``, ``u_app_mem1``
+     - same
+     - applied weights, same layout, s in bits 49:48
+     - beamformer 2 reads per burst, engine 2 writes per update
+
+Word 0 of macro m holds elements 4m and 4m+1, and word 1 holds 4m+2 and 4m+3. In each word bits 23:0 hold the even element and bits 47:24 the odd one, each as {re[11:0], im[11:0]}. Bits 49:48 hold s in the applied store (the same value in all four words of a channel) and 0 in the nominal store. Bits 63:50 are 0.
+
+Nominal store schedule
+----------------------
+
+The engine reads word 0 and then word 1 of both macros in two consecutive cycles (``nom_rd_en``), and the data arrive two cycles after each read. Its reads are always granted. A ring request is taken only in a cycle in which ``nom_rd_en`` is 0 and is never taken between the engine's two reads, so a ring write lands before both reads of a dump or after both. A ring write uses the macro's bit mask to write one 24-bit field.
+
+Applied store schedule
+----------------------
+
+The beamformer reads word 0 of both macros in the cycle in which ``s2_burst_start`` is 1 and word 1 in the next cycle, for every burst, well-formed or not. The engine's update waits in a four-word write buffer. A write pair (word 0 of both macros, then word 1) starts only in a cycle in which ``s1_burst_start`` and ``s2_burst_start`` are 0 and no word-1 read is due. A write pair therefore never splits a read pair, and a read pair never splits a write pair, so a burst sees the old weights whole or the new weights whole. ``app_valid[ch]`` is set with the second write of the pair and read with word 0.
+
+Counted at the ports, a write pair can start once three consecutive cycles have started no burst. An update that arrives while the buffer still holds the previous one is dropped and counted in ``UPDATE_DROPS``. Because dumps come at least 16 cycles apart, this happens only when bursts of one or two snapshots follow each other back to back for the whole time between two updates.
+
+If the second read of a burst is due in the cycle in which the next burst's first read is requested (a one-snapshot burst directly followed by another burst), the new burst's read wins. The pre-empted burst's weight register is loaded with ``w_valid`` at 0, and its beam sample is zero.
+
+When new weights apply
+----------------------
+
+The update of a dump is written about 70 cycles after the last snapshot of the burst that caused it. Every burst of the channel whose first snapshot is presented 128 or more cycles after that last snapshot uses the new weights, provided the update was written. An earlier burst uses the old weights or the new weights, whole, and which one is free. The bound holds when, in the 45 cycles before it runs out, at least three consecutive cycles start no burst, which any burst of three or more snapshots provides. Otherwise the write waits for such a gap and applies from the first burst that starts after it.
+
+Beamformer
+==========
+
+The beamformer computes the beam sample defined in doc/interface.rst, section Beam samples, for every valid snapshot. The weight register holds the eight 24-bit weights, s and ``w_valid`` for the burst in flight. Each product W·x is 12x4 bits, the sum of eight complex products fits 20 bits signed per part, and the shifted sum 22 bits before the rounding to 16 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge after the snapshot
+     - stage
+   * - 1
+     - snapshot register at the west edge (``u_snap`` stage 1)
+   * - 2
+     - beamformer input stage (s2), which requests the word-0 read at a burst start
+   * - 3
+     - word-0 read in both applied macros
+   * - 4
+     - word 0 captured at the macro pins, word-1 read
+   * - 5
+     - weight register loaded from the word-0 capture register and the word-1 macro output (burst start only), sample at s5
+   * - 6
+     - eight complex products and the first adder levels
+   * - 7
+     - final sum, shift by s, rounding, saturation, output register
+
+The latency is 7 cycles against the 8 allowed. The spare cycle is kept for a wire stage towards the east edge, if placement needs one. Word 0 is not multiplied straight from its capture register, because the next burst's word 0 arrives there while the last snapshot of the current burst still needs the old weights.
+
+Through-bus
+===========
+
+``thru_pipe`` registers the 145-bit bus in ``stage_west``, ``stage_centre`` and ``stage_east``, which are placed at the west edge, the centre and the east edge of the south band. The latency is exactly 3 cycles, and the stages reset to 0.
+
+Register ring
+=============
+
+The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word per cycle. Requests for this block enter the request FIFO (eight words of 45 bits) towards ``clk``. The executor in ``u_regs`` pops them in order, performs register accesses and nominal-store requests, and pushes read data into the response FIFO (eight words of 44 bits) towards ``ring_clk``. It pops a read only when the response FIFO has room. The ring stage sends the oldest response in the next free slot. The word format, address map and behaviour are in doc/interface.rst, section Register ring.
+
+Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. A ``clk`` register that ``fifo_core_rst_n`` clears, and that is set in the first cycle after its release, is carried into the ``ring_clk`` domain by a further ``sync_2ff``, reset by ``fifo_ring_rst_n``, as the core-ready flag. A hop-0 request is taken only while the ring-side FIFO ends are out of reset and this flag is 1. The pointer and data paths between the domains are constrained by a maximum delay of 8.333 ns without clock latency, with their hold checks removed, and the reset inputs likewise.
+
+Clocks
+======
+
+``clk`` drives every macro and all logic except the ring stage, the ring-side FIFO ends and their synchronizers, which run on ``ring_clk``. Both clocks enter at the north pin gap on Metal4. The ``clk`` trunk runs down the spine formed by the north pin gap and the middle row's centre gap and branches into both bands. The tree targets an insertion delay of 2.7 ns and a skew of at most 0.6 ns. The macro clock pins are placed on branches that arrive 0.3 to 0.5 ns before the mean register arrival, which the macro read path and the hold into the macros both need (section Budgets).
+
+Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers and FIFO storage. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree.
+
+Resets
+======
+
+Every flip-flop has an asynchronous active-low reset. Each reset is released through a ``reset_sync`` in the domain that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - internal reset
+     - source
+     - resets
+   * - ``core_rst_n``
+     - ``reset_sync(clk, rst_n)``
+     - every ``clk`` register except the FIFO ends and the executor
+   * - ``ring_stage_rst_n``
+     - ``reset_sync(ring_clk, ring_rst_n)``
+     - the ring stage
+   * - ``fifo_core_rst_n``
+     - ``reset_sync(clk, rst_n & ring_rst_n)``
+     - ``clk`` ends of both FIFOs, the executor
+   * - ``fifo_ring_rst_n``
+     - ``reset_sync(ring_clk, rst_n & ring_rst_n)``
+     - ``ring_clk`` ends of both FIFOs, the held response, the core-ready flag
+
+A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), both counters and the through-bus stages. It also resets both ends of both FIFOs, so queued requests and responses are lost. Macro contents are kept but not used until rewritten, because the valid bits are clear. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
+
+A ring reset alone clears the ring stage, the held response and both ends of both FIFOs. Requests still in the request FIFO are neither executed nor answered, and responses not yet sent are lost. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected.
+
+No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in doc/interface.rst, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses all four synchronizers, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
+
+Test
+====
+
+Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
+
+In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` bypasses the reset synchronizers. Every port is held to 20% of the 50 ns period.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 wide to 1 tall, fixed at RTL freeze. The core is sized so that the macros and the standard cells of the scan-inserted netlist fill 46% of it. The core is then snapped to whole sites (0.48 um) and rows (3.78 um), and the outline is a 1.6:1 rectangle around it with at least 10 um on every side, rounded so that the core origin lies on the site grid and on the Metal5 track grid. Until the first synthesis the cell area is the plan estimate of 0.68 mm^2, so the sizes below are provisional and are recomputed from the first scan-inserted netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - quantity
+     - value
+   * - macro area, 8 x 784.48 x 191.34 + 416.64 x 118.78
+     - 1,250,307.7 um^2
+   * - standard cells, plan estimate
+     - 680,000 um^2
+   * - **standard cells, first scan-inserted synthesis**
+     - **open, filled in from the first synthesis**
+   * - core area at 46%
+     - 4,196,321 um^2
+   * - core, 5,398 sites x 428 rows
+     - 2,591.04 x 1,617.84 um (46.05%)
+   * - outline
+     - 2,620.80 x 1,638.00 um
+   * - core inset
+     - 14.88 um west and east (31 sites), 10.08 um south and north (24 Metal5 tracks)
+   * - each logic band
+     - about 522 um tall
+   * - middle row, both gaps together
+     - 237.6 um (2,591.04 − 3 x 784.48)
+
+The macros stand in three rows with their pins towards the two logic bands, so that the west-to-east data flow never crosses a macro. The macros' signal pins are on their lower edge in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - row
+     - macros, west to east
+     - orientation and pins
+   * - north, at the edge
+     - ``u_ref_mem``, ``u_nom_mem0``, north pin gap, ``u_nom_mem1``
+     - R0, pins south into the north band
+   * - middle
+     - west gap, ``u_app_mem0``, ``u_app_mem1``, centre gap, ``u_cov_mem3``
+     - ``u_app_mem*`` MX (pins north), ``u_cov_mem3`` R0 (pins south)
+   * - south, at the edge
+     - ``u_cov_mem0``, ``u_cov_mem1``, ``u_cov_mem2``
+     - MX, pins north into the south band
+
+The north band holds the beamformer above the applied store, the engine between the nominal store and the middle row, the reference-power logic under ``u_ref_mem`` and the ring logic at the north pin gap. The south band holds the covariance unit and the three through-bus stages. The snapshot registers sit in the middle row's west gap and feed both bands. The north pin gap and the centre gap line up as a spine for the clock trunk, the resets and the dump bus.
+
+The middle row needs a core about 2,500 um wide for three macros and two gaps, which the outline gives while the scan-inserted cells stay above 0.55 mm^2. If the first synthesis comes in lower, the rows are rearranged before the outline is fixed, keeping every macro's pins towards the band that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edge
+     - pins
+     - layers
+   * - west
+     - snapshot (82) at the middle row's west gap, ``thru_in`` (145) along the south band
+     - Metal3
+   * - east
+     - beam (42) along the north band, ``thru_out`` (145) along the south band
+     - Metal3
+   * - north
+     - ring (98), clocks and resets (4), test (18), in the north pin gap
+     - Metal2 and Metal4, ``clk`` and ``ring_clk`` on Metal4
+
+No pin is on Metal5. Signals and clocks route on Metal1 to Metal5. The macros block Metal1 to Metal4, so the through-bus crosses the south band on Metal2 to Metal5, with its stages about 1.3 mm apart.
+
+Power grid
+==========
+
+The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins (``VDD`` and ``VSS``). The Metal5 straps also cross each macro's Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which connect to the block's ``VDD`` and ``VSS``. Nothing is drawn on TopMetal2, which belongs to the chip. The Metal5 straps are centred on tracks 4n+2 and are at most 1.0 um wide, so that they keep their spacing to the reserved tracks on both sides. A rail that does not lie under a strap's centre connects through a via stack whose Metal4 landing is moved into the strap (an offset landing). The starting pitches (a VDD and VSS TopMetal1 pair in every 100 um of width, and Metal5 pairs over every macro row and in every 8 rows of the bands) are set by the ir check and recorded with the run that set them.
+
+The static IR drop limit is 3% of each rail (36 mV at 1.20 V) for the block's own drop. It is measured from the block's TopMetal1 pins, with feed points where the chip's TopMetal2 straps cross them, at the pitch given in doc/integration.rst. The chip's own drop to those points comes on top and is accounted at chip level.
+
+Manufacturability rules
+=======================
+
+The three rules come from the foundry's yield review for this product and only tighten the kit. A script on the routed database reports the violations of each rule, and the report must show zero for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - rule
+     - how the layout meets it
+   * - clock nets above the leaf buffers on Metal4 and Metal5 only
+     - A clock net is a leaf net only when every load is a register or macro clock pin. Clock gates are tree cells. Every other clock net, including the nets into the gates and both clock ports, gets the router's Metal4 to Metal5 range, and both clock pins are on Metal4.
+   * - one empty site on each side of every scan flop and every cell with five or more signal pins
+     - Placement padding of one site on both sides of those masters, found by query, in every legalization. Only filler cells (no decap, no diode) may stand in those sites.
+   * - one Metal5 track in four kept free over the whole block
+     - Metal5 tracks at a pitch of 0.42 um from the die origin, with track 4n reserved. Routing blockages cover the reserved tracks, the straps are at most 1.0 um wide between them, and via stacks are kept off them.
+
+The padding is not counted in the 46%. It adds two sites (3.6 um^2) per padded cell, which the bands' low cell density absorbs.
+
+Budgets
+=======
+
+The block is one level, so no flat timing across levels is needed, and every path is timed in one flat run.
+
+Macro read path. The slow-corner clock-to-output time of about 6.43 ns becomes 6.75 ns with the 5% derate. With 0.25 ns of setup uncertainty and about 0.30 ns of setup for the capture scan flop, 8.333 − 0.25 − 6.75 − 0.30 ≈ 1.0 ns is left for the wire and the skew between the macro clock and the capture register. The capture registers therefore sit within about 50 um of the pins, and the macro clock lead adds to the margin.
+
+Hold into the macros. The macros need about 1.0 ns of hold on ``A_DIN`` and ``A_BM`` (about 0.85 ns on ``A_ADDR``) at the slow corner, while a register launches after about 0.27 ns. Without a lead, some 0.8 ns of delay would be needed on each of about 780 macro inputs, roughly 1,500 delay cells. A macro clock lead of 0.3 to 0.5 ns, within the 0.6 ns skew limit, covers most of it. The rest is met by delay cells next to the macro pins (about one sg13g2_dlygate4sd3_1, 0.54 ns at the slow corner, per input that is not tied), and those cells count in the placed-cell figure.
+
+Ports. The budgets count from the mean clock arrival at the port registers. An input port with 3.3 ns outside leaves 8.333 − 3.3 − 0.25 ≈ 4.8 ns inside, and an output port with 4.2 ns outside leaves 8.333 − 4.2 − 0.25 ≈ 3.9 ns, clock-to-output included. Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period.
+
+Latency. Snapshot to beam sample is 7 cycles (8 allowed), and the through-bus is exactly 3 cycles. Neither can grow to absorb wire, which is why the port registers and the through-bus stages are placed as above.
