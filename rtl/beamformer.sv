@@ -45,6 +45,10 @@ module beamformer (
   logic [7:0]  s6_channel;
   logic        s6_sync;
 
+  logic signed [11:0] weight_re [8];
+  logic signed [11:0] weight_im [8];
+  logic signed [3:0]  sample_re [8];
+  logic signed [3:0]  sample_im [8];
   logic signed [16:0] product_re [8];
   logic signed [16:0] product_im [8];
   logic signed [18:0] group_re [2];
@@ -54,6 +58,21 @@ module beamformer (
   logic signed [19:0] total_im;
   logic signed [15:0] beam_re;
   logic signed [15:0] beam_im;
+
+  // v = acc << s, then (v + 2) >>> 2 saturated to 16 bits
+  function automatic logic signed [15:0] beam_scale(input logic signed [19:0] total, input logic [1:0] shift);
+    logic signed [22:0] shifted;
+    logic signed [20:0] rounded;
+    shifted = 23'(total) <<< shift;
+    rounded = 21'((shifted + 23'sd2) >>> 2);
+    if (rounded > 21'sd32767) begin
+      return 16'sh7fff;
+    end else if (rounded < -21'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return 16'(rounded);
+    end
+  endfunction
 
   // input stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,11 +125,16 @@ module beamformer (
   // conj(w) * x per element
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      product_re[e] = beam_product_re(w_weights[24*e +: 24], s5_data[8*e +: 8]);
-      product_im[e] = beam_product_im(w_weights[24*e +: 24], s5_data[8*e +: 8]);
+      weight_re[e] = w_weights[24*e+12 +: 12];
+      weight_im[e] = w_weights[24*e +: 12];
+      sample_re[e] = s5_data[8*e+4 +: 4];
+      sample_im[e] = s5_data[8*e +: 4];
+      product_re[e] = 17'(weight_re[e] * sample_re[e]) + 17'(weight_im[e] * sample_im[e]);
+      product_im[e] = 17'(weight_re[e] * sample_im[e]) - 17'(weight_im[e] * sample_re[e]);
     end
   end
 
+  // partial sums of four elements
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       group_re[g] = 19'(product_re[4*g]) + 19'(product_re[4*g+1]) + 19'(product_re[4*g+2]) + 19'(product_re[4*g+3]);
@@ -157,48 +181,9 @@ module beamformer (
     end else begin
       beam_valid <= s6_valid;
       beam_data <= s6_keep ? {beam_re, beam_im} : 32'd0;
-      beam_channel <= s6_channel;
-      beam_sync <= s6_sync;
+      beam_channel <= s6_valid ? s6_channel : 8'd0;
+      beam_sync <= s6_valid & s6_sync;
     end
   end
-
-  function automatic logic signed [16:0] beam_product_re(input logic [23:0] weight, input logic [7:0] sample);
-    logic signed [11:0] weight_re;
-    logic signed [11:0] weight_im;
-    logic signed [3:0]  sample_re;
-    logic signed [3:0]  sample_im;
-    weight_re = weight[23:12];
-    weight_im = weight[11:0];
-    sample_re = sample[7:4];
-    sample_im = sample[3:0];
-    return 17'(weight_re * sample_re) + 17'(weight_im * sample_im);
-  endfunction
-
-  function automatic logic signed [16:0] beam_product_im(input logic [23:0] weight, input logic [7:0] sample);
-    logic signed [11:0] weight_re;
-    logic signed [11:0] weight_im;
-    logic signed [3:0]  sample_re;
-    logic signed [3:0]  sample_im;
-    weight_re = weight[23:12];
-    weight_im = weight[11:0];
-    sample_re = sample[7:4];
-    sample_im = sample[3:0];
-    return 17'(weight_re * sample_im) - 17'(weight_im * sample_re);
-  endfunction
-
-  // v = acc << s, then (v + 2) >>> 2 saturated to 16 bits
-  function automatic logic signed [15:0] beam_scale(input logic signed [19:0] total, input logic [1:0] shift);
-    logic signed [22:0] shifted;
-    logic signed [20:0] rounded;
-    shifted = 23'(total) <<< shift;
-    rounded = 21'((shifted + 23'sd2) >>> 2);
-    if (rounded > 21'sd32767) begin
-      return 16'sh7fff;
-    end else if (rounded < -21'sd32768) begin
-      return 16'sh8000;
-    end else begin
-      return 16'(rounded);
-    end
-  endfunction
 
 endmodule
