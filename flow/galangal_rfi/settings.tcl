@@ -1,0 +1,94 @@
+# design
+set design galangal_rfi
+set kit_dir [file join [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}] ihp-sg13g2 libs.ref]
+set platform_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms ihp-sg13g2]
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set timing_corner slow
+set ocv_derate 0.05
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set signal_layers Metal1-Metal5
+
+# floorplan
+set target_utilization 0.46
+set aspect_ratio 1.6
+# core margins on the site and row grid
+set core_margin_x 20.16
+set core_margin_y 22.68
+# empty until the outline is frozen, then the core in um
+set core_width {}
+set core_height {}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set tracked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# macros, west to east in each row
+set macro_halo 10.0
+set macro_channel 40.0
+set minimum_gap 60.0
+set large_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set small_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set north_row [list *u_ref_mem* $small_macro R0 *u_nom_mem0* $large_macro R0 *u_nom_mem1* $large_macro R0]
+set middle_row [list *u_app_mem0* $large_macro MX *u_app_mem1* $large_macro MX *u_cov_mem3* $large_macro R0]
+set south_row [list *u_cov_mem0* $large_macro MX *u_cov_mem1* $large_macro MX *u_cov_mem2* $large_macro MX]
+
+# registers placed by the data flow, as name, instance patterns and place
+set guides {
+  snapshot {u_snap.s1_*} west_gap
+  thru_west {u_thru.stage_west*} south_west
+  thru_centre {u_thru.stage_centre*} south_centre
+  thru_east {u_thru.stage_east*} south_east
+}
+set guide_width 250.0
+
+# pins
+set west_middle_pins {snap_*}
+set west_south_pins {thru_in*}
+set east_north_pins {beam_*}
+set east_south_pins {thru_out*}
+set north_pins {ring_* clk rst_n ring_clk ring_rst_n scan_* test_mode}
+set clock_pins {clk ring_clk}
+set side_pin_layer Metal3
+set north_pin_layers {Metal2 Metal4}
+set clock_pin_layer Metal4
+
+# power grid
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 1.0
+set core_strap_pitch 60.48
+set macro_strap_pitch 10.08
+set supply_layer TopMetal1
+set supply_width 2.2
+set supply_pitch 37.8
+set supply_offset 20.0
+set supply_voltage 1.08
+# the parent's TopMetal2 straps cross the supply pins once per net in this height
+set feed_pitch 100.0
+set reserved_layer Metal5
+set reserved_pitch 0.42
+set reserved_period 4
+set reserved_width 0.2
+set reserved_spacing 0.21
+
+# scan
+set scan_enable scan_en
+set scan_chains {clk 7 ring_clk 1}
+set scan_inputs scan_in
+set scan_outputs scan_out
+set sync_first_stage {\.stage1(\[[0-9]+\])?(\$_.*)?$}
+
+# placement
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_fanout 8
+set tree_minimum_loads 32
+set padding_sites 1
+set padding_min_signal_pins 5
+set place_density 0.55

@@ -1,0 +1,32 @@
+# the views that sign-off reads the layout with, the flow platform's before the kit's
+set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  if {[file exists $platform/lef/$macro.lef]} {
+    read_lef $platform/lef/$macro.lef
+  } else {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, macros and pins, without the supply wires and track blockages that would hide them
+set options {
+  {Nets/Power false}
+  {Nets/Ground false}
+  {Layers/TopMetal1 false}
+  {Layers/TopMetal2 false}
+  {Misc/Instances/Blockages false}
+  {Misc/Instances/Pins false}
+  {Misc/Instances/Names true}
+  {{Misc/Scale bar} true}
+  {Blockages/Placement false}
+  {Blockages/Routing false}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$arguments $::env(PICTURE_FILE)
