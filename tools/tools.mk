@@ -1,0 +1,23 @@
+THREADS ?= 8
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_REF = gatesyn ref --threads $(THREADS)
+
+# place and route, timing checks on a layout
+PNR = laypnr -no_splash -exit -threads $(THREADS)
+
+# simulation
+SIM = poppy sim
+
+# equivalence
+EQUIV = eqcheck
+EQUIV_JOB = tools/eqcheck/job.yaml.in
+EQUIV_STRIP = python3 tools/eqcheck/strip_ports.py
+
+# the four tools come with the machine, no package provides them
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff; do \
+		command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
