@@ -1,0 +1,143 @@
+.DEFAULT_GOAL := all
+TOP := galangal_rfi
+CONFIG := signoff/$(TOP).toml
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_SHIFT := constraints/$(TOP).shift.sdc
+SDC_COMMON := constraints/$(TOP).common.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+include flow/flow.mk
+ifneq ($(wildcard flow/checks.mk),)
+include flow/checks.mk
+endif
+
+# layouts that the flow leaves
+PLACED_DEF ?= build/pnr/3_place.def
+PLACED_NETLIST ?= build/pnr/3_place.v
+FINAL_DEF ?= build/pnr/final.def
+FINAL_GDS ?= build/pnr/final.gds
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
+
+.PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
+	check-early check-floorplan signoff sim clean FORCE
+
+all: synth
+
+# A stamp holds the hash of a stage's inputs and its command, and is rewritten only when that
+# hash changes, so a stage is redone on new content and not on new dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_ENV = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS)
+
+build/stamps/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_SCRIPT),$(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT))
+
+$(SYNTH_NETLIST): build/stamps/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|worst slack" $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence: reference from the RTL without the scan outputs, which the layout rewires
+EQUIV_DIR := build/equiv
+EQUIV_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SCAN_OUTPUTS := scan_out
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIB) $(MACRO_LIBS),'$(lib)')))
+
+build/stamps/reference.sha: FORCE
+	$(call content_stamp,$(RTL_FILES),$(SYNTH_REF) $(SCAN_OUTPUTS))
+
+$(EQUIV_DIR)/in/ref.v: build/stamps/reference.sha
+	@mkdir -p $(@D)
+	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIB) $(MACRO_LIBS)) \
+		$(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/ref.findings \
+		-o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
+
+# a netlist against the RTL in functional mode, scan_en held at 0
+define run_equiv
+	rm -rf $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/report.json
+	$(EQUIV_STRIP) $(1) $(EQUIV_DIR)/in/net.v $(TOP) $(SCAN_OUTPUTS)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|g" -e 's|@THREADS@|$(THREADS)|g' \
+		$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -n 40 equiv.log; exit 1; }
+	@tail -n 3 $(EQUIV_DIR)/equiv.log
+endef
+
+check-equiv: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	$(call run_equiv,$(PLACED_NETLIST))
+
+check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
+	$(call run_equiv,$(SYNTH_NETLIST))
+
+# checks
+check-bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+check-model:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+check-placed: $(PLACED_DEF)
+	@mkdir -p build/pnr
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+		log=build/pnr/check_$$(basename $$sdc .sdc).log; \
+		DEF=$(PLACED_DEF) SDC=$$sdc $(PNR) scripts/check_placed.tcl > $$log 2>&1 \
+			|| { grep -h "^check" $$log; tail -n 20 $$log; exit 1; }; \
+		grep -h "^check" $$log; \
+	done
+
+check-early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+check-floorplan:
+	$(FLOORPLAN_CHECK)
+
+check: check-bench check-model check-placed check-equiv check-early check-floorplan
+
+# what CI runs, in this order
+test: tools-check check-bench check-model synth place check-placed check-equiv check-early check-floorplan
+
+# full sign-off from a clean build
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG)
+
+# one bench run in the simulator, TEST=name
+TEST ?= workload
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+sim:
+	$(SIM) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES) \
+		--top $(BENCH_TOP) +test=$(TEST)
+
+clean:
+	rm -rf build/synth build/pnr build/equiv build/stamps build/signoff
+
+FORCE:
