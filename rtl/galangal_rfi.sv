@@ -95,7 +95,7 @@ module galangal_rfi #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .s1_valid       (s1_valid),
-    .s1_reference   (s1_data[71:64]),
+    .s1_data        (s1_data[71:64]),
     .s1_burst_start (s1_burst_start),
     .burst_done     (burst_done),
     .burst_channel  (burst_channel),
@@ -234,6 +234,8 @@ module galangal_rfi #(
   );
 
   // register ring
+  logic        fifo_core_rst_n;
+  logic        fifo_ring_rst_n;
   logic        req_push;
   logic [44:0] req_data;
   logic        req_full;
@@ -241,8 +243,6 @@ module galangal_rfi #(
   logic        rsp_pop;
   logic [43:0] rsp_data;
   logic        rsp_empty;
-  logic        fifo_ring_rst_n;
-  logic        fifo_core_rst_n;
   logic        core_req_pop;
   logic [44:0] core_req_data;
   logic        core_req_empty;
@@ -251,20 +251,21 @@ module galangal_rfi #(
   logic        core_rsp_full;
 
   ring_node u_ring (
-    .ring_clk        (ring_clk),
-    .ring_stage_rst_n(ring_stage_rst_n),
-    .fifo_ring_rst_n (fifo_ring_rst_n),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .req_push        (req_push),
-    .req_data        (req_data),
-    .req_full        (req_full),
-    .req_ready       (req_ready),
-    .rsp_pop         (rsp_pop),
-    .rsp_data        (rsp_data),
-    .rsp_empty       (rsp_empty)
+    .ring_clk      (ring_clk),
+    .rst_n         (ring_stage_rst_n),
+    .fifo_rst_n    (fifo_ring_rst_n),
+    .scan_en       (scan_en),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .req_push      (req_push),
+    .req_data      (req_data),
+    .req_full      (req_full),
+    .req_ready     (req_ready),
+    .rsp_pop       (rsp_pop),
+    .rsp_data      (rsp_data),
+    .rsp_empty     (rsp_empty)
   );
 
   ring_cdc u_cdc (
@@ -283,37 +284,37 @@ module galangal_rfi #(
     .rsp_pop        (rsp_pop),
     .rsp_data       (rsp_data),
     .rsp_empty      (rsp_empty),
-    .core_req_pop   (core_req_pop),
-    .core_req_data  (core_req_data),
-    .core_req_empty (core_req_empty),
-    .core_rsp_push  (core_rsp_push),
-    .core_rsp_data  (core_rsp_data),
-    .core_rsp_full  (core_rsp_full)
+    .req_pop        (core_req_pop),
+    .req_rdata      (core_req_data),
+    .req_empty      (core_req_empty),
+    .rsp_push       (core_rsp_push),
+    .rsp_wdata      (core_rsp_data),
+    .rsp_full       (core_rsp_full)
   );
 
   config_regs u_regs (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .fifo_core_rst_n(fifo_core_rst_n),
-    .scan_en        (scan_en),
-    .core_req_pop   (core_req_pop),
-    .core_req_data  (core_req_data),
-    .core_req_empty (core_req_empty),
-    .core_rsp_push  (core_rsp_push),
-    .core_rsp_data  (core_rsp_data),
-    .core_rsp_full  (core_rsp_full),
-    .nom_req_valid  (nom_req_valid),
-    .nom_req_write  (nom_req_write),
-    .nom_req_addr   (nom_req_addr),
-    .nom_req_wdata  (nom_req_wdata),
-    .nom_req_ready  (nom_req_ready),
-    .nom_rsp_valid  (nom_rsp_valid),
-    .nom_rsp_data   (nom_rsp_data),
-    .short_bursts   (short_bursts),
-    .update_drops   (update_drops),
-    .threshold      (threshold),
-    .block_length   (block_length),
-    .weights_loaded (weights_loaded)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .fifo_rst_n    (fifo_core_rst_n),
+    .scan_en       (scan_en),
+    .req_empty     (core_req_empty),
+    .req_data      (core_req_data),
+    .req_pop       (core_req_pop),
+    .rsp_full      (core_rsp_full),
+    .rsp_push      (core_rsp_push),
+    .rsp_data      (core_rsp_data),
+    .nom_req_valid (nom_req_valid),
+    .nom_req_write (nom_req_write),
+    .nom_req_addr  (nom_req_addr),
+    .nom_req_wdata (nom_req_wdata),
+    .nom_req_ready (nom_req_ready),
+    .nom_rsp_valid (nom_rsp_valid),
+    .nom_rsp_data  (nom_rsp_data),
+    .short_bursts  (short_bursts),
+    .update_drops  (update_drops),
+    .threshold     (threshold),
+    .block_length  (block_length),
+    .weights_loaded(weights_loaded)
   );
 
   // chains are stitched in the layout

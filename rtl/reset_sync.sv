@@ -18,7 +18,12 @@ module reset_sync (
     end
   end
 
-  // scan needs the raw reset at every flop
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // scan needs the raw reset at every flop; a mux cell keeps the bypass glitch-free
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_in_n),
+    .S (test_mode),
+    .X (rst_out_n)
+  );
 
 endmodule
