@@ -121,7 +121,7 @@ proc build_buffer_tree {net masters fanout prefix} {
       set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
       set name "${prefix}_${level}_[expr {$first / $fanout}]"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach iterm $group {
