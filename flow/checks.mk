@@ -1,0 +1,90 @@
+include tools/sim.mk
+
+CHECKS_DIR ?= $(LAYOUT_DIR)/checks
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+CHECK_DEF ?= $(FINAL_DEF)
+CLOCK_CORNERS := slow typ fast
+
+SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --simulator '$(SIM_NETLIST)'
+RESET_CHECK = python3 scripts/reset_x_check.py --netlist $(CHECK_NETLIST) --simulator '$(SIM_NETLIST)'
+CLOCK_REPORT = DEF=$(CHECK_DEF) SDC=$(SDC_FUNC) $(PNR) scripts/clock_report.tcl
+RULE_REPORT = python3 scripts/rule_report.py --def $(CHECK_DEF)
+
+.PHONY: scan-sim scan-sim-fault reset-x reset-x-fault clock-report clock-report-fault rule-report rule-report-fault
+
+# scan shift through every chain
+scan-sim:
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_SIM) --work $(CHECKS_DIR)/scan_sim
+
+# The list with two flops swapped must fail on those flops' contents.
+scan-sim-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/scan_sim.swap.log; \
+	if $(SCAN_SIM) --work $(CHECKS_DIR)/scan_sim_swap --damage swap > $$log 2>&1; then \
+		echo "scan-sim-fault: the list with two flops swapped passed"; exit 1; \
+	fi; \
+	flop=$$(sed -n 's/^damaged list: .*(\(.*\), .*)$$/\1/p' $$log); \
+	{ test -n "$$flop" && grep -F "$$flop holds" $$log | head -n 2 | grep .; } \
+		|| { echo "scan-sim-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
+
+# reset from an unknown state
+reset-x:
+	@mkdir -p $(CHECKS_DIR)
+	$(RESET_CHECK) --work $(CHECKS_DIR)/reset_x
+
+# With the reset of the beam_valid flop tied off, beam_valid must stay unknown into the reset.
+reset-x-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/reset_x.tie_reset.log; \
+	if $(RESET_CHECK) --work $(CHECKS_DIR)/reset_x_tie --damage tie-reset > $$log 2>&1; then \
+		echo "reset-x-fault: the netlist with a tied-off reset passed"; exit 1; \
+	fi; \
+	grep "^unknown beam_valid" $$log || { echo "reset-x-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
+
+# clock skew and insertion at each corner, and utilization
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+		log=$(CHECKS_DIR)/clock_report.$$corner.log; \
+		CORNER=$$corner $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+		grep -E "^(clock report|clk|ring_clk|utilization|FAIL)" $$log; \
+		grep -q "^clock report at $$corner: PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
+# A chain of delay cells in front of the earliest register must make it the latest sink.
+clock-report-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/clock_report.late_register.log; \
+	if CORNER=slow DAMAGE=late-register $(CLOCK_REPORT) > $$log 2>&1; then \
+		echo "clock-report-fault: the copy with a late register passed"; exit 1; \
+	fi; \
+	pin=$$(sed -n 's/^damaged copy: .* in front of \(.*\), which .*/\1/p' $$log); \
+	{ test -n "$$pin" && grep -F "FAIL clk at slow: skew" $$log | grep -F "latest $$pin"; } \
+		|| { echo "clock-report-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
+
+# manufacturability rules on the routed layout
+rule-report:
+	@mkdir -p $(CHECKS_DIR)
+	@$(RULE_REPORT) > $(CHECKS_DIR)/rule_report.log 2>&1; status=$$?; \
+	cat $(CHECKS_DIR)/rule_report.log; exit $$status
+
+# each rule must fail on a copy with its own fault, and name it
+rule-report-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@for damage in clock-metal2 neighbour reserved-track; do \
+		log=$(CHECKS_DIR)/rule_report.$$damage.log; \
+		if $(RULE_REPORT) --damage $$damage > $$log 2>&1; then \
+			echo "rule-report-fault: the copy with $$damage passed"; exit 1; \
+		fi; \
+		net=$$(sed -n 's/^damaged copy: .*net \([^ ]*\) .*/\1/p' $$log); \
+		case $$damage in \
+			clock-metal2) symptom="rule 1: clock net $$net has a Metal2 wire";; \
+			neighbour) symptom="has fault_neighbour (sg13g2_buf_1) within one site";; \
+			reserved-track) symptom="rule 3: signal net $$net at";; \
+		esac; \
+		grep -F "$$symptom" $$log || { echo "rule-report-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
+	done
