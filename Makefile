@@ -97,7 +97,7 @@ check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
 
 # checks
 check-bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
@@ -120,7 +120,8 @@ check-floorplan:
 check: check-bench check-model check-placed check-equiv check-early check-floorplan
 
 # what CI runs, in this order
-test: tools-check check-bench check-model synth place check-placed check-equiv check-early check-floorplan
+test: tools-check check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
+	check-floorplan-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
 # full sign-off from a clean build
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
