@@ -400,6 +400,7 @@ module galangal_tb;
 
   // configuration registers as seen by the core
   typedef struct {
+    int      register;
     longint  value;
     realtime accept;
     bit      unsure;
@@ -410,7 +411,8 @@ module galangal_tb;
     realtime response_time;
   } confirmation_t;
 
-  config_entry_t config_history[3][$];
+  // every register's values in the order written; Verilator 5.046 mishandles arrays of queues
+  config_entry_t config_entries[$];
   confirmation_t confirmations[$];
   longint        config_default[3];
   longint        config_mask[3];
@@ -435,38 +437,51 @@ module galangal_tb;
     return options;
   endfunction
 
+  typedef config_entry_t entry_list_t[$];
+
+  function automatic entry_list_t register_entries(int register);
+    entry_list_t list;
+    for (int i = 0; i < config_entries.size(); i++)
+      if (config_entries[i].register == register)
+        list.push_back(config_entries[i]);
+    return list;
+  endfunction
+
   // values the core may use from time 'from' on
   function automatic value_list_t config_options(int register, realtime from);
     value_list_t options;
+    entry_list_t list;
     int base;
+    list = register_entries(register);
     base = 0;
-    for (int i = 0; i < config_history[register].size(); i++)
-      if (!config_history[register][i].unsure && write_done_by(config_history[register][i].accept) < from)
+    for (int i = 0; i < list.size(); i++)
+      if (!list[i].unsure && write_done_by(list[i].accept) < from)
         base = i;
-    for (int i = base; i < config_history[register].size(); i++)
-      options = add_option(options, config_history[register][i].value);
+    for (int i = base; i < list.size(); i++)
+      options = add_option(options, list[i].value);
     return options;
   endfunction
 
   // values a read accepted at 'accept' may return
   function automatic value_list_t config_read_options(int register, realtime accept);
     value_list_t options;
+    entry_list_t list;
     int base;
+    list = register_entries(register);
     base = 0;
-    for (int i = 0; i < config_history[register].size(); i++)
-      if (!config_history[register][i].unsure && config_history[register][i].accept <= accept)
+    for (int i = 0; i < list.size(); i++)
+      if (!list[i].unsure && list[i].accept <= accept)
         base = i;
-    for (int i = base; i < config_history[register].size(); i++)
-      if (config_history[register][i].accept <= accept)
-        options = add_option(options, config_history[register][i].value);
+    for (int i = base; i < list.size(); i++)
+      if (list[i].accept <= accept)
+        options = add_option(options, list[i].value);
     return options;
   endfunction
 
   function automatic void config_defaults(realtime now);
-    for (int r = 0; r < 3; r++) begin
-      config_history[r].delete();
-      config_history[r].push_back('{value: config_default[r], accept: now, unsure: 1'b0});
-    end
+    config_entries.delete();
+    for (int r = 0; r < 3; r++)
+      config_entries.push_back('{register: r, value: config_default[r], accept: now, unsure: 1'b0});
   endfunction
 
   // nominal weights
@@ -479,27 +494,42 @@ module galangal_tb;
 
   logic [23:0]    nominal_value[2048];
   bit             nominal_known[2048];
-  logic [23:0]    nominal_alternatives[2048][$];
+  logic [23:0]    nominal_alternatives[2048][4];
+  int             nominal_alternative_count[2048];
   realtime        nominal_accept[2048];
   longint         nominal_writes[2048];
   nominal_write_t recent_nominal[$];
+
+  // a value the store may hold besides the last one written
+  function automatic void add_alternative(int address, logic [23:0] value);
+    if (nominal_alternative_count[address] < 4) begin
+      nominal_alternatives[address][nominal_alternative_count[address]] = value;
+      nominal_alternative_count[address]++;
+    end else begin
+      nominal_known[address] = 1'b0;
+    end
+  endfunction
 
   // writes that may not have landed when a reset hit
   task automatic unsettle_writes(realtime now, bit keep_registers);
     foreach (recent_nominal[i]) begin
       if (write_done_by(recent_nominal[i].accept) >= now) begin
         if (recent_nominal[i].old_known)
-          nominal_alternatives[recent_nominal[i].address].push_back(recent_nominal[i].old_value);
+          add_alternative(recent_nominal[i].address, recent_nominal[i].old_value);
         else
           nominal_known[recent_nominal[i].address] = 1'b0;
       end
     end
     recent_nominal.delete();
     if (keep_registers)
-      for (int r = 0; r < 3; r++)
-        for (int i = 0; i < config_history[r].size(); i++)
-          if (write_done_by(config_history[r][i].accept) >= now)
-            config_history[r][i].unsure = 1'b1;
+        for (int i = 0; i < config_entries.size(); i++) begin
+          config_entry_t entry;
+          entry = config_entries[i];
+          if (write_done_by(entry.accept) >= now) begin
+            entry.unsure = 1'b1;
+            config_entries[i] = entry;
+          end
+        end
   endtask
 
   // vector file expectation riding with a snapshot
@@ -528,7 +558,8 @@ module galangal_tb;
   longint        drop_count;
   bit            drop_next[256];
   BurstRecord    current_burst;
-  WeightUpdate   history[256][$];
+  WeightUpdate   settled[256];
+  WeightUpdate   recent[$];
   WeightUpdate   open_updates[$];
   BeamItem       beam_queue[$];
 
@@ -566,13 +597,18 @@ module galangal_tb;
   function automatic state_list_t latest_states(int channel);
     state_list_t states;
     WeightUpdate last;
-    if (history[channel].size() == 0) begin
+    last = settled[channel];
+    for (int i = 0; i < recent.size(); i++) begin
+      WeightUpdate update;
+      update = recent[i];
+      if (update.channel == channel)
+        last = update;
+    end
+    if (last == null)
       states.push_back(NO_WEIGHTS);
-    end else begin
-      last = history[channel][history[channel].size() - 1];
+    else
       foreach (last.states[i])
         states.push_back(last.states[i]);
-    end
     return states;
   endfunction
 
@@ -584,21 +620,33 @@ module galangal_tb;
     return states;
   endfunction
 
-  // weights a burst of 'channel' starting at 'start' may use
-  function automatic state_list_t burst_candidates(int channel, longint start);
+  // updates 128 cycles old settle, the newest of each channel standing for all before it
+  function automatic void settle_updates();
+    while (recent.size() != 0) begin
+      WeightUpdate oldest;
+      oldest = recent[0];
+      if (cycle - oldest.cause_end < NEW_WEIGHT_CYCLES)
+        break;
+      settled[oldest.channel] = oldest;
+      void'(recent.pop_front());
+    end
+  endfunction
+
+  // weights a burst of 'channel' starting now may use
+  function automatic state_list_t burst_candidates(int channel);
     state_list_t states;
     WeightUpdate update;
-    int base;
-    base = -1;
-    for (int i = 0; i < history[channel].size(); i++)
-      if (start - history[channel][i].cause_end >= NEW_WEIGHT_CYCLES)
-        base = i;
-    if (base < 0)
+    update = settled[channel];
+    if (update == null)
       states.push_back(NO_WEIGHTS);
-    for (int i = (base < 0) ? 0 : base; i < history[channel].size(); i++) begin
-      update = history[channel][i];
+    else
       foreach (update.states[k])
         states = add_candidate(states, update.states[k]);
+    for (int i = 0; i < recent.size(); i++) begin
+      update = recent[i];
+      if (update.channel == channel)
+        foreach (update.states[k])
+          states = add_candidate(states, update.states[k]);
     end
     return states;
   endfunction
@@ -657,7 +705,7 @@ module galangal_tb;
     current_burst = new();
     current_burst.channel = channel;
     current_burst.start = cycle;
-    states = burst_candidates(channel, cycle);
+    states = burst_candidates(channel);
     foreach (states[i])
       current_burst.candidates.push_back(states[i]);
 
@@ -702,7 +750,7 @@ module galangal_tb;
       for (int e = 0; e < 8; e++) begin
         int address;
         address = channel * 8 + e;
-        if (!nominal_known[address] || nominal_alternatives[address].size() != 0
+        if (!nominal_known[address] || nominal_alternative_count[address] != 0
             || write_done_by(nominal_accept[address]) >= $realtime)
           construction_error($sformatf("dump of channel %0d with nominal weight %0d not settled", channel, e));
         update.nominal[24 * e +: 24] = nominal_value[address];
@@ -735,10 +783,8 @@ module galangal_tb;
                              bypass: bypass, shift: int'(result.shift), weights: result});
     end
 
-    history[channel].push_back(update);
+    recent.push_back(update);
     open_updates.push_back(update);
-    while (history[channel].size() >= 2 && cycle - history[channel][1].cause_end >= NEW_WEIGHT_CYCLES)
-      void'(history[channel].pop_front());
   endtask
 
   task automatic end_burst();
@@ -808,8 +854,9 @@ module galangal_tb;
       this_block[c] = 1'b0;
       mem_valid[c] = 1'b0;
       drop_next[c] = 1'b0;
-      history[c].delete();
+      settled[c] = null;
     end
+    recent.delete();
     open_updates.delete();
     unsettle_writes($realtime, 1'b0);
     config_defaults($realtime);
@@ -839,6 +886,7 @@ module galangal_tb;
     cycle++;
     last_clk_edge = $realtime;
     active = rst_n && core_sync2;
+    settle_updates();
     if (active) begin
       thru_stage[2] = thru_stage[1];
       thru_stage[1] = thru_stage[0];
@@ -878,6 +926,7 @@ module galangal_tb;
   endfunction
 
   task automatic check_beam_sample(BeamItem item);
+    BurstRecord    burst;
     weight_state_t kept[$];
     logic [31:0]   expected;
     longint        latency;
@@ -893,18 +942,19 @@ module galangal_tb;
     if (beam_sync !== item.sync)
       fail($sformatf("beam_sync %b, expected %b (channel %0d)", beam_sync, item.sync, item.channel));
 
-    foreach (item.burst.candidates[i])
-      if (beam_sample(item.burst.candidates[i], item.data) === beam_data)
-        kept.push_back(item.burst.candidates[i]);
+    burst = item.burst;
+    foreach (burst.candidates[i])
+      if (beam_sample(burst.candidates[i], item.data) === beam_data)
+        kept.push_back(burst.candidates[i]);
     if (kept.size() == 0) begin
-      expected = beam_sample(item.burst.candidates[0], item.data);
+      expected = beam_sample(burst.candidates[0], item.data);
       fail($sformatf("beam channel %0d snapshot cycle %0d: got (%0d,%0d) expected (%0d,%0d) from %0d weight sets, first %s%s",
                      item.channel, item.cycle, $signed(beam_data[31:16]), $signed(beam_data[15:0]),
-                     $signed(expected[31:16]), $signed(expected[15:0]), item.burst.candidates.size(),
-                     weight_text(item.burst.candidates[0]), item.burst.preempted ? " (pre-empted)" : ""));
+                     $signed(expected[31:16]), $signed(expected[15:0]), burst.candidates.size(),
+                     weight_text(burst.candidates[0]), burst.preempted ? " (pre-empted)" : ""));
       return;
     end
-    item.burst.candidates = kept;
+    burst.candidates = kept;
 
     if (item.expectation[32] && beam_data !== item.expectation[31:0])
       fail($sformatf("beam channel %0d: got (%0d,%0d), vector file gives (%0d,%0d)", item.channel,
@@ -1009,45 +1059,50 @@ module galangal_tb;
     if (word[45:44] == OP_WRITE) begin
       // a reset that came after the edge but before this check leaves the write undecided
       if (address < 12'h800 && accept < fifo_reset_time) begin
-        nominal_alternatives[address].push_back(data[23:0]);
+        add_alternative(int'(address), data[23:0]);
         nominal_writes[address]++;
       end else if (address < 12'h800) begin
         recent_nominal.push_back('{address: int'(address), old_value: nominal_value[address],
                                    old_known: nominal_known[address], accept: accept});
         nominal_value[address] = data[23:0];
         nominal_known[address] = 1'b1;
-        nominal_alternatives[address].delete();
+        nominal_alternative_count[address] = 0;
         nominal_accept[address] = accept;
         nominal_writes[address]++;
-        foreach (open_updates[i])
-          if (open_updates[i].channel == int'(address[10:3]) && open_updates[i].may_load
-              && open_updates[i].sample_until >= accept)
+        for (int i = 0; i < open_updates.size(); i++) begin
+          WeightUpdate update;
+          update = open_updates[i];
+          if (update.channel == int'(address[10:3]) && update.may_load && update.sample_until >= accept)
             construction_error($sformatf("nominal write to channel %0d during its dump", address[10:3]));
+        end
       end else if (register >= 0 && accept < core_reset_time) begin
         return;
       end else if (register >= 0) begin
-        config_history[register].push_back('{value: longint'(data) & config_mask[register], accept: accept,
-                                             unsure: accept < ring_reset_time});
+        config_entries.push_back('{register: register, value: longint'(data) & config_mask[register], accept: accept,
+                                   unsure: accept < ring_reset_time});
         // dumps still sampling may see the new value
         if (register != REG_BLOCK_LENGTH)
-          foreach (open_updates[i])
-            if (open_updates[i].sample_until >= accept) begin
+          for (int i = 0; i < open_updates.size(); i++) begin
+            WeightUpdate update;
+            update = open_updates[i];
+            if (update.sample_until >= accept) begin
               if (register == REG_THRESHOLD)
-                open_updates[i].thresholds.push_back(longint'(data));
+                update.thresholds.push_back(longint'(data));
               else if (data[0])
-                open_updates[i].may_load = 1'b1;
+                update.may_load = 1'b1;
               else
-                open_updates[i].may_skip = 1'b1;
-              if (open_updates[i].may_load)
+                update.may_skip = 1'b1;
+              if (update.may_load)
                 for (int e = 0; e < 8; e++) begin
                   int nominal_address;
-                  nominal_address = open_updates[i].channel * 8 + e;
-                  if (!nominal_known[nominal_address] || nominal_alternatives[nominal_address].size() != 0)
-                    construction_error($sformatf("weights_loaded set during a dump of unloaded channel %0d", open_updates[i].channel));
-                  open_updates[i].nominal[24 * e +: 24] = nominal_value[nominal_address];
+                  nominal_address = update.channel * 8 + e;
+                  if (!nominal_known[nominal_address] || nominal_alternative_count[nominal_address] != 0)
+                    construction_error($sformatf("weights_loaded set during a dump of unloaded channel %0d", update.channel));
+                  update.nominal[24 * e +: 24] = nominal_value[nominal_address];
                 end
-              open_updates[i].evaluate();
+              update.evaluate();
             end
+          end
       end
       return;
     end
@@ -1061,7 +1116,7 @@ module galangal_tb;
         expected.any_value = 1'b1;
       end else begin
         expected.values.push_back({8'd0, nominal_value[address]});
-        for (int i = 0; i < nominal_alternatives[address].size(); i++)
+        for (int i = 0; i < nominal_alternative_count[address]; i++)
           expected.values.push_back({8'd0, nominal_alternatives[address][i]});
       end
     end else if (register >= 0) begin
@@ -1118,7 +1173,7 @@ module galangal_tb;
     if (expected.address < 12'h800 && matched && nominal_writes[address] == expected.write_count) begin
       nominal_value[address] = word[23:0];
       nominal_known[address] = 1'b1;
-      nominal_alternatives[address].delete();
+      nominal_alternative_count[address] = 0;
     end
   endtask
 
@@ -1290,9 +1345,12 @@ module galangal_tb;
   function automatic int pending_responses();
     int count;
     count = 0;
-    foreach (expected_responses[i])
-      if (expected_responses[i].accept_time > fifo_reset_time)
+    for (int i = 0; i < expected_responses.size(); i++) begin
+      ExpectedResponse expected;
+      expected = expected_responses[i];
+      if (expected.accept_time > fifo_reset_time)
         count++;
+    end
     return count;
   endfunction
 
@@ -1431,6 +1489,13 @@ module galangal_tb;
     traffic_running = 1'b0;
   endtask
 
+  task automatic clk_pulse();
+    clk_hold = 1'b0;
+    @(posedge clk);
+    clk_hold = 1'b1;
+    @(negedge clk);
+  endtask
+
   task automatic stop_traffic();
     traffic_on = 1'b0;
     wait (!traffic_running);
@@ -1461,10 +1526,15 @@ module galangal_tb;
     end
   endtask
 
+  // Both resets are high for a few cycles first, so that the synchronizer outputs rise and the
+  // assertion gives every register a falling reset edge; a clock-gated register otherwise never
+  // sees its reset in a simulator that starts from zeros.
   task automatic start_bench();
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    #1;
+    repeat (3)
+      @(negedge ring_clk);
+    wait_ring_moment();
     checking = 1'b1;
     core_reset_model();
     rst_n = 1'b0;
@@ -1558,7 +1628,7 @@ module galangal_tb;
     int     throughput;
     deadline = 400000.0;
     set_register(BLOCK_LENGTH_ADDRESS, 1);
-    set_register(THRESHOLD_ADDRESS, 100);
+    set_register(THRESHOLD_ADDRESS, 688);
     traffic_on = 1'b1;
     fork
       background_traffic(0, 256, 0, 1'b0);
@@ -1578,6 +1648,7 @@ module galangal_tb;
     require(throughput == 100, "one beam sample per cycle");
     require(thru_latency == 3, "through-bus latency measured");
     require(count_written > 400, "weight updates");
+    require(count_bypass > 100 && count_written - count_bypass > 100, "dumps on both sides of the threshold");
     require(count_weighted > 6000, "beam samples on updated weights");
   endtask
 
@@ -1585,7 +1656,7 @@ module galangal_tb;
     deadline = 300000.0;
     load_nominal(0, 16, 0);
     set_register(BLOCK_LENGTH_ADDRESS, 2);
-    set_register(THRESHOLD_ADDRESS, 200);
+    set_register(THRESHOLD_ADDRESS, 1376);
     set_register(CONTROL_ADDRESS, 1);
     ring_background_on = 1'b1;
     fork
@@ -1619,7 +1690,7 @@ module galangal_tb;
   endtask
 
   // rst_n pulsed so that the first accepted snapshot has the given phase in its burst
-  task automatic core_reset_at(int assert_phase, int release_phase, int hold_cycles);
+  task automatic core_reset_at(int assert_phase, int release_phase, int hold_cycles, int release_channel = -1);
     do
       wait_core_moment();
     while (driven_phase != assert_phase);
@@ -1628,13 +1699,13 @@ module galangal_tb;
     wait_cycles(hold_cycles);
     do
       wait_core_moment();
-    while (driven_phase != (release_phase + 14) % 16);
+    while (driven_phase != (release_phase + 14) % 16 || (release_channel >= 0 && driven_channel != release_channel));
     rst_n = 1'b1;
     ring_queue.push_front('{valid: 1'b1, word: ring_word(2'd0, OP_READ, THRESHOLD_ADDRESS, 32'd0)});
   endtask
 
   task automatic test_core_reset();
-    int phases[4] = '{0, 7, 15, 3};
+    int phases[5] = '{0, 7, 15, 3, 1};
     deadline = 300000.0;
     load_nominal(0, 8, 0);
     set_register(CONTROL_ADDRESS, 1);
@@ -1647,12 +1718,13 @@ module galangal_tb;
       ring_background(200);
     join_none
     wait_cycles(6 * 128);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       if (k % 2)
         hold_responses();
       ring_write(THRESHOLD_ADDRESS, 32'h7777 + k);
       ring_read(THRESHOLD_ADDRESS);
-      core_reset_at((phases[k] + 5) % 16, phases[k], 3 + k);
+      // the last release comes just after a round's sync snapshot, which the reset swallows
+      core_reset_at((phases[k] + 5) % 16, phases[k], 3 + k, (k == 4) ? 7 : -1);
       if (!ring_background_on) begin
         ring_background_on = 1'b1;
         fork
@@ -1728,6 +1800,11 @@ module galangal_tb;
     int stopped_taken;
     deadline = 800000.0;
 
+    // reset values
+    for (int a = 12'h800; a < 12'h806; a++)
+      ring_read(12'(a));
+    ring_wait(20000.0);
+
     // every nominal weight, back to back, with both resets in the stream
     for (int a = 0; a < 2048; a++) begin
       ring_write(12'(a), $urandom);
@@ -1757,7 +1834,7 @@ module galangal_tb;
 
     // words that the resets may have lost are written again
     for (int a = 0; a < 2048; a++)
-      if (!nominal_known[a] || nominal_alternatives[a].size() != 0)
+      if (!nominal_known[a] || nominal_alternative_count[a] != 0)
         ring_write(12'(a), $urandom);
     ring_sync();
 
@@ -1770,7 +1847,7 @@ module galangal_tb;
     taken_before = taken_requests;
     refusals_before = refusals_seen;
     for (int k = 0; k < 16; k++) begin
-      if (k % 4 == 1)
+      if (k > 8 && k % 3 == 1)
         ring_write(12'(k * 37), $urandom);
       else
         ring_read(12'(k * 37));
@@ -1784,9 +1861,28 @@ module galangal_tb;
       fail($sformatf("%0d requests taken while clk was stopped, expected 8", stopped_taken));
     require(refusals_seen - refusals_before > 16, "refused words from a full request FIFO");
 
-    // the queued reads answer at once while more reads stream in, so the response FIFO fills
     for (int k = 0; k < 32; k++)
       ring_read(12'(k * 61));
+    clk_hold = 1'b0;
+    ring_wait(40000.0);
+
+    // Eight nominal reads wait with clk stopped, then clk runs one cycle in every three ring
+    // cycles, so that the ring takes further reads while earlier responses are still crossing
+    // and the responses pile up behind them.
+    ring_idle(8);
+    ring_wait(20000.0);
+    clk_hold = 1'b1;
+    repeat (4)
+      @(negedge ring_clk);
+    for (int k = 0; k < 24; k++)
+      ring_read(12'(k * 83 + 5));
+    repeat (12)
+      @(negedge ring_clk);
+    repeat (120) begin
+      clk_pulse();
+      repeat (3)
+        @(negedge ring_clk);
+    end
     clk_hold = 1'b0;
     ring_wait(40000.0);
 
@@ -2155,6 +2251,17 @@ module galangal_tb;
     for (int e = 0; e < 8; e++)
       ring_write(12'(16 + e), wide[e]);
 
+    // channel 5: weights and snapshots that land one step inside full scale
+    for (int e = 0; e < 8; e++)
+      ring_write(12'(40 + e), (e < 7) ? {12'h7FF, 12'h7FF} : {12'd8, 12'd1});
+    for (int k = 0; k < 16; k++)
+      case (k % 4)
+        0: burst_table[5][k] = {8'h00, complex_byte(-8, 2), complex_byte(7, 7), {6{complex_byte(-8, -5)}}};
+        1: burst_table[5][k] = {8'h00, complex_byte(-8, 6), complex_byte(-8, 2), {6{complex_byte(-8, 1)}}};
+        2: burst_table[5][k] = {8'h00, complex_byte(-5, -8), complex_byte(2, -8), {6{complex_byte(1, -8)}}};
+        default: burst_table[5][k] = {8'h00, complex_byte(6, 6), complex_byte(3, 7), {6{complex_byte(2, 7)}}};
+      endcase
+
     // short probe bursts of channels 1 and 2 with full-scale elements
     for (int k = 0; k < 16; k++) begin
       burst_table[3][k] = random_data();
@@ -2168,6 +2275,8 @@ module galangal_tb;
         drive_burst(c, 16, 0, 1'b0);
         idle_cycles(2);
       end
+      drive_burst(5, 16, 0, 1'b0);
+      idle_cycles(2);
       for (int c = 1; c < 3; c++) begin
         for (int k = 0; k < 12; k++)
           snapshot(c, (k < 6) ? burst_table[4][k] : random_data(), 1'b0, k);
@@ -2351,6 +2460,7 @@ module galangal_tb;
       nominal_known[a] = 1'b0;
       nominal_value[a] = '0;
       nominal_accept[a] = 0.0;
+      nominal_alternative_count[a] = 0;
       nominal_writes[a] = 0;
     end
     next_expectation = '0;
