@@ -125,7 +125,11 @@ test: tools-check check-bench check-model synth place check-placed check-equiv c
 
 # full sign-off from a clean build
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG)
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-x CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-report rule-report || status=1; \
+	exit $$status
 
 # one bench run in the simulator, TEST=name
 TEST ?= workload

@@ -1,4 +1,4 @@
-include = "signoff/galangal_rfi.limits.toml"
+include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
 design = "design.json"
 
 [files]
