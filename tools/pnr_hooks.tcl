@@ -3,3 +3,64 @@ proc build_clock_tree {} {
   global clock_buffers clock_leaf_fanout clock_tree_skew
   clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew
 }
+
+# each chosen clock net gets the clock layers, whatever its loads
+proc route_on_clock_layers {nets} {
+  global clock_layers
+  set_net_routing -layers $clock_layers [get_nets [lmap net $nets {$net getName}]]
+  return [llength $nets]
+}
+
+# repair on extracted wires, routing and extracting again after each round, then mend the wires
+# that the rounds left as rings
+proc repair_routed_design {} {
+  global platform_dir extraction_rules setup_margin hold_margin
+  set rules [file join $platform_dir $extraction_rules]
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+  finish_route
+  for {set round 0} {$round < 2} {incr round} {
+    set looped [wiring_faults Loop]
+    if {[llength $looped] == 0} {
+      break
+    }
+    foreach name [lsort -unique $looped] {
+      odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    }
+    detailed_route -verbose 0
+  }
+  extract_for_timing
+}
+
+# extraction straight into the timer
+proc extract_for_timing {} {
+  global platform_dir extraction_rules
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir $extraction_rules]
+}
+
+# nets with wiring faults of one kind, by check_wiring's listing
+proc wiring_faults {kind} {
+  with_output_to_variable text {check_wiring -verbose}
+  set nets {}
+  foreach {match name} [regexp -all -inline -line "^$kind (\\S+) " $text] {
+    lappend nets [string map {\\ {}} $name]
+  }
+  return $nets
+}
+
+# the router's own rule check
+proc count_route_violations {report} {
+  drt::check_drc -output_file $report
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Rings of wire are listed, but not counted as faults, because they leave no net open or shorted.
+proc count_wiring_faults {} {
+  set faults [check_wiring -verbose]
+  set rings [wiring_faults Loop]
+  puts "wiring: [llength $rings] rings of wire[expr {[llength $rings] ? ", on [join [lsort -unique $rings] {, }]" : ""}]"
+  return [expr {$faults - [llength $rings]}]
+}

@@ -7,6 +7,8 @@ SYNTH_REF = gatesyn ref --threads $(THREADS)
 
 # place and route, timing checks on a layout
 PNR = laypnr -no_splash -exit -threads $(THREADS)
+# the router's own line on overflow, which the route stage prints
+PNR_ROUTE_NOTE = GRT-9010
 
 # simulation
 SIM = poppy sim
