@@ -87,3 +87,66 @@ check-floorplan-fault:
 		fi; \
 		grep "^FAIL.*$$symptom" $$log || { echo "check-floorplan-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
 	done
+
+# clock tree, routing and the final layout, with the layout tool's own steps from its hook file
+LAYOUT_HOOKS ?= $(wildcard tools/pnr_hooks.tcl)
+LAYOUT_ENV += LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+LAYOUT_LATE := $(LAYOUT_SCRIPTS)/closing.tcl $(LAYOUT_HOOKS)
+LAYOUT_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+GDS_WRITER := python3 scripts/write_gds.py --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --kit $(KIT) \
+	--macros $(LAYOUT_MACROS)
+
+.PHONY: cts route final gds
+
+# as layout_run, but a failed run takes its stamp away, so that the next call runs the stage again
+define layout_run_again
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) $(PNR) $(2) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 40 $(LAYOUT_DIR)/logs/$(1).log; rm -f $<; exit 1; }
+endef
+
+# clock tree, macro clock lead and timing repair
+$(LAYOUT_DIR)/4_cts.sha: FORCE $(LAYOUT_DIR)/3_place.odb
+	$(call layout_stamp,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) $(LAYOUT_LATE) $(LAYOUT_SCRIPTS)/cts.tcl,$(PNR))
+
+$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def &: $(LAYOUT_DIR)/4_cts.sha
+	$(call layout_run_again,4_cts,$(LAYOUT_SCRIPTS)/cts.tcl)
+	@grep -E "^(clock port|macro lead: [^ ]+ on a|macro outputs|clock .* at |timing cts|cts:)" $(LAYOUT_DIR)/logs/4_cts.log
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+# global route, repair, antennas and detailed route
+$(LAYOUT_DIR)/5_route.sha: FORCE $(LAYOUT_DIR)/4_cts.odb
+	$(call layout_stamp,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) $(LAYOUT_LATE) $(LAYOUT_SCRIPTS)/route.tcl,$(PNR))
+
+$(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.def &: $(LAYOUT_DIR)/5_route.sha
+	$(call layout_run_again,5_route,$(LAYOUT_SCRIPTS)/route.tcl)
+	@grep -E "^(clock layers|clock .* at |timing (global_route|route) |route:)|$(PNR_ROUTE_NOTE)" $(LAYOUT_DIR)/logs/5_route.log
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+# fill, the rules of the specification, timing on extracted wires and the final views
+$(LAYOUT_DIR)/6_final.sha: FORCE $(LAYOUT_DIR)/5_route.odb
+	$(call layout_stamp,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) $(LAYOUT_LATE) $(LAYOUT_SCRIPTS)/finish.tcl,$(PNR))
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(FINAL_DEF) $(FINAL_NETLIST) &: \
+		$(LAYOUT_DIR)/6_final.sha
+	$(call layout_run_again,6_final,$(LAYOUT_SCRIPTS)/finish.tcl)
+	@grep -E "^(rule|ports|scan_en|routing|wiring|antennas|clock .* at |timing final|clocks|macro outputs|final:)" $(LAYOUT_DIR)/logs/6_final.log
+
+final: $(FINAL_DEF)
+
+# the final layout with the kit's cell and macro layouts
+$(LAYOUT_DIR)/final.gds.sha: FORCE $(FINAL_DEF)
+	$(call layout_stamp,$(FINAL_DEF) scripts/write_gds.py,$(GDS_WRITER))
+
+$(FINAL_GDS): $(LAYOUT_DIR)/final.gds.sha
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(GDS_WRITER) --def $(FINAL_DEF) --gds $@ > $(LAYOUT_DIR)/logs/final_gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/final_gds.log; rm -f $<; exit 1; }
+	@grep "^write_gds: wrote" $(LAYOUT_DIR)/logs/final_gds.log
+
+gds: $(FINAL_GDS)

@@ -92,3 +92,32 @@ set tree_minimum_loads 32
 set padding_sites 1
 set padding_min_signal_pins 5
 set place_density 0.55
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_buffer sg13g2_buf_8
+set clock_leaf_fanout 8
+set clock_tree_skew 0.15
+set clock_skew_limit 0.6
+set clock_insertion_limit 2.7
+set clock_layers Metal4-Metal5
+set macro_clock_pin A_CLK
+# The lead is aimed low in its range, because routing adds about 0.06 ns to it.
+set macro_clock_lead 0.33
+set macro_clock_lead_range {0.3 0.5}
+set setup_margin 0.1
+set hold_margin 0.1
+# The macros' Liberty gives this output load limit in the wrong unit, so the repairs see none.
+set macro_output_limit 0.064
+set macro_output_buffer sg13g2_buf_4
+
+# routing
+set congestion_iterations 100
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set extraction_rules rcx_patterns.rules
+
+# finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# wire of a clock trunk below the clock layers counts as a way into a pin within one row of it
+set clock_access_reach 3.78

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir closing.tcl]
+
+proc repair_global_route_timing {} {
+  global setup_margin hold_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+proc repair_routed_design {} {
+  extract_for_timing
+}
+
+source_hooks
+
+load_stage 4_cts
+load_wire_model
+load_modes_after_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
+pad_dense_cells $padding_sites $padding_min_signal_pins
+assign_clock_layers
+
+# global route
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file [stage_path 5_route congestion.rpt]
+estimate_parasitics -global_routing
+report_scene_timing global_route
+
+# timing and antennas on the global routes
+global_route -start_incremental
+repair_global_route_timing
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+pad_dense_cells $padding_sites $padding_min_signal_pins
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals
+report_scene_timing repaired_global_route
+
+# detailed route
+assign_clock_layers
+detailed_route -output_drc [stage_path 5_route drc.rpt] -verbose 1
+repair_routed_design
+report_cell_figures route
+report_clock_arrivals
+report_scene_timing route
+report_worst_paths
+save_stage 5_route
