@@ -49,7 +49,7 @@ clock-report:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		log=$(CHECKS_DIR)/clock_report.$$corner.log; \
-		CORNER=$$corner $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+		CORNER=$$corner SPEF_OUT=$(CHECKS_DIR)/clock_report.$$corner.spef $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
 		grep -E "^(clock report|clk|ring_clk|utilization|FAIL)" $$log; \
 		grep -q "^clock report at $$corner: PASS" $$log || status=1; \
 	done; \

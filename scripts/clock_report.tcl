@@ -69,7 +69,15 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  set parasitics "extracted from the routed wires"
+  # written out and read back, so that the timer uses the extracted wires whatever the tool's default
+  if {[info exists ::env(SPEF_OUT)] && $::env(SPEF_OUT) ne ""} {
+    set spef_file $::env(SPEF_OUT)
+  } else {
+    close [file tempfile spef_file clock_report.spef]
+  }
+  write_spef $spef_file
+  read_spef $spef_file
+  set parasitics "extracted from the routed wires (through $spef_file)"
 } else {
   source [file join $platform_dir setRC.tcl]
   estimate_parasitics -placement
