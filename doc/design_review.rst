@@ -2,7 +2,7 @@
 Galangal-RFI design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it. R1 to R8 are the findings of the first review. S1 to S5 come from a second review of the plan with those fixes, and each of them held against it. Every fix below is part of doc/spec.rst and doc/interface.rst.
+The plan was reviewed before design work by reviewers who had no part in it. R1 to R8 are the findings of the first review. S1 to S5 come from a second review of the plan with those fixes, and each of them held against it. Every fix below is part of the Galangal-RFI specification and the Galangal-RFI interface.
 
 Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Checks marked planned belong to sign-off and have not been run yet.
 
@@ -59,7 +59,7 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
      - With full-scale nominal weights (W_e = 2047 + 2047j) and c_e = 16384 for e < 7 and −16384 for e = 7, V_7 is 3582 per part. Saturating each weight alone leaves an interferer response of 1,537 per part.
      - high
      - A common weight shift s of 0 to 2, stored in bits 49:48 of the applied words and undone in the beamformer.
-     - ``test_full_scale_weights_use_common_shift``, ``test_weight_shift_boundaries``, ``test=saturation``, ``test=model_vectors``
+     - ``test=saturation``, ``test=model_vectors``, ``test_full_scale_weights_use_common_shift``, ``test_weight_shift_boundaries``
    * - S2
      - A reset of one domain cleared only its own side of the Gray-pointer FIFOs, so the other side saw stale pointers and replayed old requests.
      - high
@@ -69,7 +69,7 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
      - A channel whose first burst of a block came after the block's first round was never dumped, so its weights never changed.
      - high
      - A per-channel ``this_block`` bit, cleared at every block start. A channel's first well-formed burst of a block dumps and replaces in any round.
-     - ``test_late_channel_dumps_in_later_round``, ``test=blocks``
+     - ``test=blocks``, ``test_late_channel_dumps_in_later_round``
    * - S4
      - All four blocks answered with the same response word, so the master could not tell which block had sent it.
      - medium
@@ -79,4 +79,28 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
      - ``weights_loaded`` was checked when the result was written, so a dump that read the nominal store before the weights were loaded could still be written.
      - medium
      - ``weights_loaded`` is sampled at the dump's first nominal read and carried with the dump. If it is 0, nothing is written and no valid bit changes.
-     - ``test_weights_loaded_sampled_at_dump``, ``test=early_sync``
+     - ``test=early_sync``, ``test_weights_loaded_sampled_at_dump``
+
+Mutants that change no output
+=============================
+
+The mutation check keeps a mutant as a survivor when its proof does not finish in time. The survivors below were seen with seeds 0 to 3 or in the CI draw, and cannot change any output, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - reason
+   * - ``u_engine.magnitude_or``, bit 0 stuck at 1
+     - The leading one moves only when every part is zero. Such a dump then misses the bypass, but c is zero, so the projection is zero whatever the divider gives for N = 0, and the engine writes W' = W with s = 0, which is the bypass result.
+   * - ``weight_round``, ``value[13:2] == 2047`` stuck at 0, or with ``value[6]`` stuck at 1
+     - Both change the result only for values of 8,124 or more at s = 2, and V stays below 7,060 (the specification, section Update engine).
+   * - ``u_ref.rmw_dump`` loaded in every cycle except that of ``burst_done``
+     - The flag is used only three cycles after ``burst_done``, and ``burst_dump`` still holds the finished burst's value in those cycles.
+   * - ``u_nom.capture0``, ``u_engine.request_slot`` and ``u_snap.s1_sync`` without reset
+     - Each is used only while a valid bit that is reset is 1, and is loaded before that bit rises.
+   * - ``u_ref.old_power`` without reset
+     - It is loaded at step 2 of every read-modify-write and read only at step 3 of the same one (the sum written back) and by the covariance unit while ``old_power_valid``, which is reset and rises after that load. The step register is reset, so no step 3 comes without its step 2.
+   * - ``u_engine.upd_valid`` without reset
+     - A reset of two or more clk edges clears it through its input. Only a reset shorter than a clk period in test mode leaves it set, and the update then writes zero weights to channel 0, whose beam is zero as without weights.

@@ -74,6 +74,45 @@ def build_vectors():
     vectors.append(([(112, 112)] * 8, 16, [(-2048, 2047)] * 8, 0))
     for bursts in (1, 2, 3, 4, 1, 2, 3):
         vectors.append((random_sums(rng, bursts), 16 * bursts, random_weights(rng), rng.randint(0, 16 * bursts)))
+
+    vectors += random_vectors(random.Random(20261223), 256)
+    vectors += long_block_vectors(random.Random(20261224), 24)
+    return vectors
+
+
+def random_vectors(rng, count):
+    """Blocks of 1 to 4 bursts with random sums and weights, about one in ten under the threshold."""
+    vectors = []
+    for _ in range(count):
+        bursts = rng.randint(1, 4)
+        power = 16 * bursts
+        threshold = power + rng.randint(1, 8) if rng.random() < 0.1 else rng.randint(0, power)
+        vectors.append((random_sums(rng, bursts), power, random_weights(rng), threshold))
+    return vectors
+
+
+def long_block_vectors(rng, count):
+    """Blocks of 64 bursts with one part at -8192, the only value of 2^13 or more that a reference of 1
+    gives. The signature is then shifted left by one bit only, so its low bits reach the projection.
+    Every other vector has weights close to a multiple of the signature, which makes alpha large."""
+    vectors = []
+    for index in range(count):
+        sums = random_sums(rng, 64)
+        place = rng.randrange(16)
+        element = list(sums[place // 2])
+        element[place % 2] = -8192
+        sums[place // 2] = tuple(element)
+        if index % 2:
+            scale = rng.choice([-1, 1]) * rng.uniform(0.1, 0.25)
+            turn = rng.choice([(1, 0), (0, 1), (-1, 0), (0, -1)])
+            weights = []
+            for re, im in sums:
+                wr = scale * (re * turn[0] - im * turn[1]) + rng.randint(-40, 40)
+                wi = scale * (re * turn[1] + im * turn[0]) + rng.randint(-40, 40)
+                weights.append((max(-2048, min(2047, round(wr))), max(-2048, min(2047, round(wi)))))
+        else:
+            weights = random_weights(rng)
+        vectors.append((sums, 16 * 64, weights, 0))
     return vectors
 
 

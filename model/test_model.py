@@ -372,7 +372,7 @@ def test_engine_vectors_match_model():
     path = Path(__file__).resolve().parent.parent / "tests" / "cases" / "engine_vectors.hex"
     words = [int(line, 16) for line in path.read_text().split()]
     count = words[0]
-    assert len(words) == 1 + 27 * count and 20 <= count <= 30
+    assert len(words) == 1 + 27 * count and 20 <= count <= 512
     for index in range(count):
         vector = words[1 + 27 * index:1 + 27 * (index + 1)]
         sums = [(signed(word >> 32, 32), signed(word, 32)) for word in vector[0:8]]
@@ -381,7 +381,7 @@ def test_engine_vectors_match_model():
         threshold = vector[17]
         expected = [unpack_weight(word) for word in vector[18:26]]
         bursts = power // 16
-        assert power == 16 * bursts and 1 <= bursts <= 4
+        assert power == 16 * bursts and 1 <= bursts <= 64
         assert all(-128 * bursts <= part <= 112 * bursts for element in sums for part in element)
         result = engine_update(sums, power, weights, threshold)
         assert (result.weights, result.shift) == (expected, vector[26])

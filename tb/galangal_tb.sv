@@ -201,6 +201,8 @@ package galangal_model_pkg;
     longint        start;
     bit            preempted;
     weight_state_t candidates[$];
+    bit            pinned;
+    weight_state_t required;
   endclass
 
   class BeamItem;
@@ -220,6 +222,7 @@ package galangal_model_pkg;
     logic [511:0]  sums;
     longint        power;
     logic [191:0]  nominal;
+    logic [191:0]  nominal_options[$];
     longint        thresholds[$];
     bit            may_load;
     bit            may_skip;
@@ -237,8 +240,11 @@ package galangal_model_pkg;
       bit bypass;
       states.delete();
       if (may_load)
-        foreach (thresholds[i])
+        foreach (thresholds[i]) begin
           add_state(engine_update(sums, power, nominal, thresholds[i], bypass));
+          foreach (nominal_options[k])
+            add_state(engine_update(sums, power, nominal_options[k], thresholds[i], bypass));
+        end
       if (may_skip)
         foreach (fallback[i])
           add_state(fallback[i]);
@@ -392,6 +398,9 @@ module galangal_tb;
   bit      ring_sync1, ring_sync2;
   bit      fifo_sync1, fifo_sync2;
   bit      ready_sync1, ready_sync2;
+  bit      fifo_core_sync1, fifo_core_sync2;
+  bit      core_ready;
+  realtime core_ready_since;
   int      take_budget;
   realtime core_reset_time;
   realtime ring_reset_time;
@@ -574,6 +583,17 @@ module galangal_tb;
 
   dump_record_t dump_log[$];
 
+  // what directed checks look back on
+  BurstRecord    last_burst[256];
+  WeightUpdate   last_update[256];
+  realtime       burst_end_time[256];
+  bit            pin_next[256];
+  weight_state_t pin_state[256];
+  int            pinned_samples[256];
+  longint        pinned_peak[256];
+  bit            nominal_race;
+  logic [31:0]   read_back[int];
+
   // coverage of what the runs reached
   int count_dumps;
   int count_written;
@@ -708,6 +728,14 @@ module galangal_tb;
     states = burst_candidates(channel);
     foreach (states[i])
       current_burst.candidates.push_back(states[i]);
+    if (pin_next[channel]) begin
+      current_burst.pinned = 1'b1;
+      current_burst.required = pin_state[channel];
+      pin_next[channel] = 1'b0;
+      if (current_burst.candidates.size() != 1 || current_burst.candidates[0] != pin_state[channel])
+        construction_error($sformatf("burst of channel %0d starts before its dump's weights are certain", channel));
+    end
+    last_burst[channel] = current_burst;
 
     have_burst = 1'b1;
     burst_channel = channel;
@@ -758,6 +786,7 @@ module galangal_tb;
 
     update.fallback = latest_states(channel);
     update.evaluate();
+    last_update[channel] = update;
 
     // an update that finds the write buffer full is lost and counted
     if (drop_next[channel]) begin
@@ -831,8 +860,10 @@ module galangal_tb;
     item.expectation = driven_expectation;
     beam_queue.push_back(item);
 
-    if (burst_length == 16)
+    if (burst_length == 16) begin
+      burst_end_time[channel] = $realtime;
       end_burst();
+    end
   endtask
 
   task automatic core_reset_model();
@@ -885,7 +916,7 @@ module galangal_tb;
     bit active;
     cycle++;
     last_clk_edge = $realtime;
-    active = rst_n && core_sync2;
+    active = rst_n && (core_sync2 || test_mode);
     settle_updates();
     if (active) begin
       thru_stage[2] = thru_stage[1];
@@ -900,6 +931,20 @@ module galangal_tb;
     end else begin
       core_sync2 = core_sync1;
       core_sync1 = 1'b1;
+    end
+
+    // the core end of the FIFOs and the core-ready flag behind it
+    if (!(rst_n && ring_rst_n)) begin
+      fifo_core_sync1 = 1'b0;
+      fifo_core_sync2 = 1'b0;
+      core_ready = 1'b0;
+    end else begin
+      if (!core_ready && (fifo_core_sync2 || test_mode)) begin
+        core_ready = 1'b1;
+        core_ready_since = $realtime;
+      end
+      fifo_core_sync2 = fifo_core_sync1;
+      fifo_core_sync1 = 1'b1;
     end
     while (open_updates.size() != 0) begin
       WeightUpdate oldest;
@@ -955,6 +1000,19 @@ module galangal_tb;
       return;
     end
     burst.candidates = kept;
+    if (burst.pinned) begin
+      pinned_samples[item.channel]++;
+      if (magnitude(longint'($signed(beam_data[31:16]))) > pinned_peak[item.channel])
+        pinned_peak[item.channel] = magnitude(longint'($signed(beam_data[31:16])));
+      if (magnitude(longint'($signed(beam_data[15:0]))) > pinned_peak[item.channel])
+        pinned_peak[item.channel] = magnitude(longint'($signed(beam_data[15:0])));
+    end
+    if (burst.pinned && beam_sample(burst.required, item.data) !== beam_data) begin
+      expected = beam_sample(burst.required, item.data);
+      fail($sformatf("beam channel %0d snapshot cycle %0d: got (%0d,%0d), the weights of its dump give (%0d,%0d)",
+                     item.channel, item.cycle, $signed(beam_data[31:16]), $signed(beam_data[15:0]),
+                     $signed(expected[31:16]), $signed(expected[15:0])));
+    end
 
     if (item.expectation[32] && beam_data !== item.expectation[31:0])
       fail($sformatf("beam channel %0d: got (%0d,%0d), vector file gives (%0d,%0d)", item.channel,
@@ -1028,9 +1086,17 @@ module galangal_tb;
   bit              edge_stage_active;
   bit              edge_fifo_active;
   bit              edge_ready;
+  int              ring_edge_count = 0;
+  int              edge_number;
   realtime         edge_time;
   ExpectedResponse expected_responses[$];
   bit              resend_refused;
+  bit              refuse_all;
+  int              watch_take_edge;
+  int              watch_pass_edge;
+  int              hop_seen[4][4];
+  int              responses_since_reset;
+  realtime         control_accept;
   int              taken_requests;
   int              refusals_seen;
 
@@ -1072,12 +1138,21 @@ module galangal_tb;
         for (int i = 0; i < open_updates.size(); i++) begin
           WeightUpdate update;
           update = open_updates[i];
-          if (update.channel == int'(address[10:3]) && update.may_load && update.sample_until >= accept)
-            construction_error($sformatf("nominal write to channel %0d during its dump", address[10:3]));
+          if (update.channel == int'(address[10:3]) && update.may_load && update.sample_until >= accept) begin
+            logic [191:0] option;
+            if (!nominal_race)
+              construction_error($sformatf("nominal write to channel %0d during its dump", address[10:3]));
+            option = (update.nominal_options.size() != 0) ? update.nominal_options[$] : update.nominal;
+            option[24 * int'(address[2:0]) +: 24] = data[23:0];
+            update.nominal_options.push_back(option);
+            update.evaluate();
+          end
         end
       end else if (register >= 0 && accept < core_reset_time) begin
         return;
       end else if (register >= 0) begin
+        if (register == REG_CONTROL)
+          control_accept = accept;
         config_entries.push_back('{register: register, value: longint'(data) & config_mask[register], accept: accept,
                                    unsure: accept < ring_reset_time});
         // dumps still sampling may see the new value
@@ -1086,13 +1161,12 @@ module galangal_tb;
             WeightUpdate update;
             update = open_updates[i];
             if (update.sample_until >= accept) begin
-              if (register == REG_THRESHOLD)
+              if (register == REG_THRESHOLD) begin
                 update.thresholds.push_back(longint'(data));
-              else if (data[0])
+              end else if (data[0] && !update.may_load) begin
+                // the weights read are those the store holds when the flag is taken
                 update.may_load = 1'b1;
-              else
-                update.may_skip = 1'b1;
-              if (update.may_load)
+                update.nominal_options.delete();
                 for (int e = 0; e < 8; e++) begin
                   int nominal_address;
                   nominal_address = update.channel * 8 + e;
@@ -1100,6 +1174,9 @@ module galangal_tb;
                     construction_error($sformatf("weights_loaded set during a dump of unloaded channel %0d", update.channel));
                   update.nominal[24 * e +: 24] = nominal_value[nominal_address];
                 end
+              end else if (!data[0]) begin
+                update.may_skip = 1'b1;
+              end
               update.evaluate();
             end
           end
@@ -1154,6 +1231,8 @@ module galangal_tb;
       fail($sformatf("response for address %h, expected address %h", word[43:32], expected.address));
       return;
     end
+    read_back[int'(expected.address)] = word[31:0];
+    responses_since_reset++;
     matched = expected.any_value;
     high = (expected.address == SHORT_BURSTS_ADDRESS) ? short_count : drop_count;
     if (expected.is_range)
@@ -1215,15 +1294,23 @@ module galangal_tb;
 
     if (word[45] == 1'b0 && word[47:46] != 2'd0) begin
       count_passed++;
+      if (watch_pass_edge == 0)
+        watch_pass_edge = edge_number;
       if (!out_valid || out !== {word[47:46] - 2'd1, word[45:0]})
         fail($sformatf("passing request %s came out as %s", word_text(word), out_valid ? word_text(out) : "idle"));
+      else
+        hop_seen[word[45:44]][word[47:46]]++;
       return;
     end
 
     if (word[45] == 1'b1) begin
       count_passed++;
+      if (watch_pass_edge == 0)
+        watch_pass_edge = edge_number;
       if (!out_valid || out !== {(word[47:46] == 2'd3) ? 2'd3 : word[47:46] + 2'd1, word[45:0]})
         fail($sformatf("passing response %s came out as %s", word_text(word), out_valid ? word_text(out) : "idle"));
+      else
+        hop_seen[word[45:44]][word[47:46]]++;
       return;
     end
 
@@ -1242,6 +1329,10 @@ module galangal_tb;
     end
     if (!edge_ready)
       fail($sformatf("request %s taken before the FIFO ends and the core-ready flag are out of reset", word_text(word)));
+    if (refuse_all)
+      fail($sformatf("request %s taken while the request FIFO is full", word_text(word)));
+    if (watch_take_edge == 0)
+      watch_take_edge = edge_number;
     if (take_budget > 0)
       take_budget--;
     if (out_valid) begin
@@ -1255,16 +1346,18 @@ module galangal_tb;
 
   always @(posedge ring_clk) begin
     edge_time = $realtime;
+    edge_number = ring_edge_count + 1;
     edge_slot = driven_slot;
-    edge_stage_active = ring_rst_n && ring_sync2;
-    edge_fifo_active = rst_n && ring_rst_n && fifo_sync2;
+    ring_edge_count++;
+    edge_stage_active = ring_rst_n && (ring_sync2 || test_mode);
+    edge_fifo_active = rst_n && ring_rst_n && (fifo_sync2 || test_mode);
     edge_ready = edge_fifo_active && ready_sync2;
     if (checking && edge_stage_active && !edge_ready && edge_slot.valid && edge_slot.word[47:45] == 3'b000)
       count_forced_refusals++;
     // the core-ready flag crosses behind the ring-side FIFO reset
     if (edge_fifo_active) begin
       ready_sync2 = ready_sync1;
-      ready_sync1 = 1'b1;
+      ready_sync1 = core_ready && core_ready_since < $realtime;
     end else begin
       ready_sync1 = 1'b0;
       ready_sync2 = 1'b0;
@@ -1318,6 +1411,13 @@ module galangal_tb;
       ready_sync2 = 1'b0;
       take_budget = 8;
     end
+
+  always @(negedge rst_n or negedge ring_rst_n) begin
+    fifo_core_sync1 = 1'b0;
+    fifo_core_sync2 = 1'b0;
+    core_ready = 1'b0;
+    responses_since_reset = 0;
+  end
 
   // ring requests
   task automatic ring_write(logic [11:0] address, logic [31:0] data);
@@ -1594,6 +1694,311 @@ module galangal_tb;
       @(negedge clk);
   endtask
 
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // a reset edge at least a nanosecond away from the next rising clk edge
+  task automatic clear_of_clk();
+    realtime since;
+    since = $realtime - last_clk_edge;
+    if (clk_hold)
+      return;
+    if (clk_period - since < 1.0)
+      #(clk_period - since + 1.2);
+    else if (since < 1.0)
+      #(1.2 - since);
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] value, string what);
+    read_back.delete(int'(address));
+    ring_read(address);
+    ring_wait(20000.0);
+    if (!read_back.exists(int'(address)))
+      fail($sformatf("%s: no response to the read of %h", what, address));
+    else if (read_back[int'(address)] !== value)
+      fail($sformatf("%s: read of %h returned %h, expected %h", what, address, read_back[int'(address)], value));
+  endtask
+
+  // hop-0 requests in every slot across a reset release that is swept over the ring_clk period
+  // in 2.8 ns steps; the first request taken is the one sampled at the fifth ring edge
+  task automatic release_sweep(bit ring_side);
+    for (int step = 0; step < 13; step++) begin
+      int      base;
+      realtime phase;
+      ring_wait(20000.0);
+      wait_ring_moment();
+      if (ring_side)
+        ring_rst_n = 1'b0;
+      else
+        rst_n = 1'b0;
+      repeat (3)
+        @(negedge ring_clk);
+      @(posedge ring_clk);
+      #(1.5 + 2.8 * step);
+      clear_of_clk();
+      repeat (8)
+        ring_read(CONTROL_ADDRESS);
+      watch_take_edge = 0;
+      base = ring_edge_count;
+      phase = $realtime - edge_time;
+      if (ring_side)
+        ring_rst_n = 1'b1;
+      else
+        rst_n = 1'b1;
+      repeat (8) begin
+        @(negedge ring_clk);
+        #1;
+      end
+      if (watch_take_edge - base != 5)
+        fail($sformatf("%s released %0.1f ns after a ring edge: first request taken at ring edge %0d, expected 5",
+                       ring_side ? "ring_rst_n" : "rst_n", phase, watch_take_edge - base));
+    end
+    ring_wait(20000.0);
+  endtask
+
+  // With clk stopped the core end of the FIFOs cannot leave reset, so every request is refused
+  // until clk runs. The core-ready flag is set at the third clk edge after the release (two for
+  // the synchronizer) and reaches the ring two ring edges later.
+  task automatic stopped_clock_release(bit ring_side);
+    int base;
+    ring_wait(20000.0);
+    clk_hold = 1'b1;
+    repeat (2)
+      @(negedge ring_clk);
+    #1;
+    if (ring_side)
+      ring_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (3)
+      @(negedge ring_clk);
+    #7;
+    if (ring_side)
+      ring_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    repeat (6)
+      ring_read(THRESHOLD_ADDRESS);
+    watch_take_edge = 0;
+    repeat (10)
+      @(negedge ring_clk);
+    if (watch_take_edge != 0)
+      fail("request taken after a reset with clk stopped");
+    for (int pulse = 1; pulse <= 3; pulse++) begin
+      @(posedge ring_clk);
+      #8;
+      base = ring_edge_count;
+      watch_take_edge = 0;
+      clk_pulse();
+      repeat (6) begin
+        @(negedge ring_clk);
+        #1;
+      end
+      if (pulse < 3 && watch_take_edge != 0)
+        fail($sformatf("request taken %0d ring edges after clk edge %0d of the release, expected none before the third",
+                       watch_take_edge - base, pulse));
+      if (pulse == 3 && watch_take_edge - base != 3)
+        fail($sformatf("first request taken %0d ring edges after the third clk edge, expected 3", watch_take_edge - base));
+    end
+    clk_hold = 1'b0;
+    ring_wait(20000.0);
+  endtask
+
+  // test_mode bypasses the four reset synchronizers, so each reset acts and releases directly
+  task automatic test_mode_resets();
+    int base;
+    ring_wait(20000.0);
+    wait_core_moment();
+    test_mode = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      background_traffic(0, 8, 0, 1'b0);
+    join_none
+    wait_cycles(100);
+
+    // core resets that no clk edge sees: every stage register must still be cleared
+    for (int k = 0; k < 4; k++) begin
+      @(negedge clk);
+      #1.0;
+      rst_n = 1'b0;
+      #2.0;
+      rst_n = 1'b1;
+      wait_cycles(70 + 9 * k);
+    end
+
+    // short resets of either domain between two ring edges: a word for another block passes at
+    // the first edge, and a request is taken at the third, after the core-ready flag has crossed
+    for (int k = 0; k < 4; k++) begin
+      ring_wait(20000.0);
+      @(posedge ring_clk);
+      #10;
+      ring_queue.push_back('{valid: 1'b1, word: ring_word(2'd1 + 2'(k % 3), OP_READ, 12'h801, $urandom)});
+      repeat (6)
+        ring_read(THRESHOLD_ADDRESS);
+      @(negedge ring_clk);
+      #2;
+      clear_of_clk();
+      base = ring_edge_count;
+      watch_take_edge = 0;
+      watch_pass_edge = 0;
+      if (k % 2) begin
+        rst_n = 1'b0;
+        #5;
+        clear_of_clk();
+        rst_n = 1'b1;
+      end else begin
+        ring_rst_n = 1'b0;
+        #5;
+        clear_of_clk();
+        ring_rst_n = 1'b1;
+      end
+      repeat (6) begin
+        @(negedge ring_clk);
+        #1;
+      end
+      if (watch_pass_edge - base != 1)
+        fail($sformatf("test mode: first word for another block passed at ring edge %0d, expected 1", watch_pass_edge - base));
+      if (watch_take_edge - base != 3)
+        fail($sformatf("test mode: first request taken at ring edge %0d, expected 3", watch_take_edge - base));
+    end
+    stop_traffic();
+    idle_cycles(20);
+    ring_wait(20000.0);
+    wait_core_moment();
+    test_mode = 1'b0;
+  endtask
+
+  // Responses pile up until the response FIFO is full. Eight reads wait in the request FIFO with
+  // clk stopped, a ninth is taken once the executor has popped the first, and a tenth in the ring
+  // edge that loads the first response, so that one response is held, eight fill the FIFO and the
+  // executor waits with the tenth read. Words for other blocks then fill every slot, and the
+  // responses leave in order when idle slots come.
+  task automatic fill_response_fifo(int oldest_slot, int first_address);
+    int taken;
+    int pad;
+    logic [11:0] address[10];
+    ring_wait(20000.0);
+    pad = (oldest_slot - 1 - responses_since_reset) & 7;
+    for (int k = 0; k < pad; k++)
+      ring_read(12'(first_address + 200 + k));
+    ring_wait(20000.0);
+    // register reads first, so that the executor's pop and push are one clk edge apart
+    for (int k = 0; k < 10; k++)
+      address[k] = (k < 2 || k % 3 == 1) ? 12'(12'h800 + k % 5) : 12'(first_address + 37 * k);
+
+    clk_hold = 1'b1;
+    repeat (3)
+      @(negedge ring_clk);
+    taken = taken_requests;
+    resend_refused = 1'b0;
+    for (int k = 0; k < 8; k++)
+      ring_read(address[k]);
+    ring_write(12'h805, 32'h1);
+    ring_read(12'h123);
+    for (int k = 0; k < 20 && taken_requests - taken < 8; k++) begin
+      @(negedge ring_clk);
+      #1;
+    end
+    refuse_all = 1'b1;
+    repeat (4)
+      @(negedge ring_clk);
+    refuse_all = 1'b0;
+    if (taken_requests - taken != 8)
+      fail($sformatf("%0d requests taken with clk stopped, expected 8", taken_requests - taken));
+
+    // the executor pops the first read and stops before its response
+    resend_refused = 1'b1;
+    @(posedge ring_clk);
+    #5;
+    repeat (3)
+      clk_pulse();
+    ring_read(address[8]);
+    repeat (5)
+      @(negedge ring_clk);
+    if (taken_requests - taken != 9)
+      construction_error("the ninth read was not taken behind the executor's first pop");
+
+    // the first response and the second pop reach the ring side at the same edge
+    ring_read(address[9]);
+    for (int k = 0; k < 6; k++) begin
+      ring_queue.push_back('{valid: 1'b1, word: ring_word(2'd1, OP_READ, 12'($urandom), $urandom)});
+      if (k % 2)
+        ring_write(12'h805, 32'h2);
+      else
+        ring_read(12'h806);
+    end
+    for (int k = 0; k < 40; k++)
+      ring_queue.push_back('{valid: 1'b1, word: ring_word(2'(1 + k % 3), 2'(k % 4), 12'($urandom), $urandom)});
+    @(posedge ring_clk);
+    #5;
+    repeat (2)
+      clk_pulse();
+    for (int k = 0; k < 20 && taken_requests - taken < 10; k++) begin
+      @(negedge ring_clk);
+      #1;
+    end
+    resend_refused = 1'b0;
+    refuse_all = 1'b1;
+    for (int k = 0; k < 30 && ring_queue.size() >= 38; k++)
+      @(negedge ring_clk);
+    if (taken_requests - taken != 10)
+      construction_error("the tenth read was not taken");
+    refuse_all = 1'b0;
+    resend_refused = 1'b1;
+
+    // clk runs while words for other blocks fill every slot
+    clk_hold = 1'b0;
+    ring_wait(40000.0);
+  endtask
+
+  // every hop of a passing response and refused word, and requests for the other blocks
+  task automatic ring_hops();
+    for (int hop = 0; hop < 4; hop++) begin
+      ring_queue.push_back('{valid: 1'b1, word: ring_word(2'(hop), OP_RESPONSE, 12'($urandom), $urandom)});
+      ring_queue.push_back('{valid: 1'b1, word: ring_word(2'(hop), OP_REFUSED, 12'($urandom), $urandom)});
+      if (hop > 0) begin
+        ring_queue.push_back('{valid: 1'b1, word: ring_word(2'(hop), OP_READ, 12'($urandom), $urandom)});
+        ring_queue.push_back('{valid: 1'b1, word: ring_word(2'(hop), OP_WRITE, 12'($urandom), $urandom)});
+      end
+    end
+    ring_wait(20000.0);
+  endtask
+
+  // a drained stream of register writes, then a reset of one domain alone; any request that ran
+  // again would leave its value in a register
+  task automatic reset_after_stream(bit ring_side);
+    ring_wait(20000.0);
+    for (int k = 1; k <= 11; k++) begin
+      ring_write(THRESHOLD_ADDRESS, 32'h5100 + k);
+      ring_write(BLOCK_LENGTH_ADDRESS, 32'd40 + k);
+      ring_write(CONTROL_ADDRESS, k % 2);
+      ring_read(12'h805);
+    end
+    ring_wait(20000.0);
+    wait_ring_moment();
+    if (ring_side)
+      ring_rst_n = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (3)
+      @(negedge ring_clk);
+    wait_ring_moment();
+    if (ring_side)
+      ring_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    repeat (30) begin
+      ring_pass();
+      ring_idle(1);
+    end
+    ring_wait(20000.0);
+    read_expect(THRESHOLD_ADDRESS, ring_side ? 32'h510B : 32'd0, "THRESHOLD after a reset");
+    read_expect(BLOCK_LENGTH_ADDRESS, ring_side ? 32'd51 : 32'd16, "BLOCK_LENGTH after a reset");
+    read_expect(CONTROL_ADDRESS, ring_side ? 32'd1 : 32'd0, "CONTROL after a reset");
+  endtask
+
   // random traffic for other blocks and reads of this one
   bit ring_background_on;
 
@@ -1706,7 +2111,7 @@ module galangal_tb;
 
   task automatic test_core_reset();
     int phases[5] = '{0, 7, 15, 3, 1};
-    deadline = 300000.0;
+    deadline = 1.0e6;
     load_nominal(0, 8, 0);
     set_register(CONTROL_ADDRESS, 1);
     traffic_on = 1'b1;
@@ -1742,10 +2147,31 @@ module galangal_tb;
     idle_cycles(20);
     require(count_forced_refusals >= 4, "requests refused around core resets");
     require(count_weighted > 2000, "beam samples on updated weights");
+
+    release_sweep(1'b0);
+    stopped_clock_release(1'b0);
+    test_mode_resets();
+
+    // no request runs again after a core reset, so weights_loaded stays 0 and no update is written
+    reset_after_stream(1'b0);
+    set_register(BLOCK_LENGTH_ADDRESS, 1);
+    begin
+      int weighted;
+      weighted = count_weighted;
+      for (int round = 0; round < 4; round++)
+        for (int c = 0; c < 8; c++) begin
+          drive_burst(c, 16, 0, 1'b0);
+          idle_cycles(2);
+        end
+      idle_cycles(20);
+      if (count_weighted != weighted)
+        fail("beam samples on updated weights after a core reset cleared weights_loaded");
+    end
+    read_expect(CONTROL_ADDRESS, 32'd0, "CONTROL after dumps that followed a core reset");
   endtask
 
   task automatic test_ring_reset();
-    deadline = 300000.0;
+    deadline = 1.0e6;
     load_nominal(0, 8, 0);
     set_register(THRESHOLD_ADDRESS, 50);
     set_register(CONTROL_ADDRESS, 1);
@@ -1792,6 +2218,10 @@ module galangal_tb;
     idle_cycles(20);
     require(count_lost >= 8, "words lost in the ring stage");
     require(count_weighted > 2000, "beam samples on updated weights");
+
+    release_sweep(1'b1);
+    stopped_clock_release(1'b1);
+    reset_after_stream(1'b1);
   endtask
 
   task automatic test_ring_stream();
@@ -1911,6 +2341,19 @@ module galangal_tb;
     ring_write(12'h123, 32'hFF12_3456);
     ring_read(12'h123);
     ring_wait(20000.0);
+
+    // the response FIFO full with each of its eight words the oldest
+    for (int slot = 0; slot < 8; slot++)
+      fill_response_fifo(slot, 16 * slot + 1);
+
+    ring_hops();
+    for (int hop = 0; hop < 4; hop++) begin
+      require(hop_seen[OP_RESPONSE][hop] > 0, $sformatf("passing response with hop %0d", hop));
+      require(hop_seen[OP_REFUSED][hop] > 0, $sformatf("passing refused word with hop %0d", hop));
+      if (hop > 0)
+        require(hop_seen[OP_READ][hop] > 0 && hop_seen[OP_WRITE][hop] > 0, $sformatf("requests with hop %0d", hop));
+    end
+    require(count_refused > 40, "refused words of this block");
     require(count_forced_refusals > 0, "requests refused in reset");
     require(count_lost > 0, "words lost in a ring reset");
     require(count_responses > 2048, "read responses");
@@ -2030,11 +2473,40 @@ module galangal_tb;
       require(seen_high, "threshold with bit 31 set");
       require(seen_low, "update of channel 0 differs from its nominal weights");
     end
+
+    // Back-to-back bursts in blocks of two rounds. The last dump of a block's first round (channel 7)
+    // is followed at once by a burst that does not dump, and the dump before it (channel 6) lies on
+    // the other side of the threshold, so each dump must carry its own power.
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < 16; k++) begin
+        logic [71:0] data;
+        data = random_data();
+        data[71:64] = (c % 2) ? complex_byte(4, 0) : complex_byte(3, 0);
+        burst_table[c][k] = data;
+      end
+    set_register(THRESHOLD_ADDRESS, 400);
+    set_register(BLOCK_LENGTH_ADDRESS, 2);
+    for (int round = 0; round < 8; round++)
+      for (int c = 0; c < 8; c++)
+        drive_burst(c, 16, 0, 1'b0);
+    idle_cycles(150);
+    begin
+      int updated, bypassed;
+      updated = 0;
+      bypassed = 0;
+      foreach (dump_log[i])
+        if (dump_log[i].threshold == 400 && dump_log[i].channel == 7 && dump_log[i].power == 512 && !dump_log[i].bypass)
+          updated++;
+        else if (dump_log[i].threshold == 400 && dump_log[i].channel == 6 && dump_log[i].power == 288 && dump_log[i].bypass)
+          bypassed++;
+      require(updated >= 3 && bypassed >= 3, "dumps on both sides of the threshold back to back");
+    end
   endtask
 
   int long_lengths[3] = '{24, 60, 300};
 
   task automatic test_blocks();
+    longint late_start;
     deadline = 1.0e6;
     load_nominal(0, 10, 0);
     set_register(BLOCK_LENGTH_ADDRESS, 3);
@@ -2086,6 +2558,34 @@ module galangal_tb;
         idle_cycles(2);
       end
     idle_cycles(150);
+
+    // A block started by snap_sync at channel 4: channels 0 to 3 have their first burst of the
+    // block in its second round, and dump there. Every burst that starts a round after a dump
+    // must use exactly the weights that dump gives.
+    set_register(BLOCK_LENGTH_ADDRESS, 2);
+    for (int round = 0; round < 5; round++) begin
+      for (int c = 0; c < 8; c++)
+        if (round > 0 && last_update[c] != null && last_update[c].states.size() == 1) begin
+          pin_next[c] = 1'b1;
+          pin_state[c] = last_update[c].states[0];
+        end
+      for (int c = 0; c < 8; c++) begin
+        if (round == 2 && c == 0)
+          late_start = cycle;
+        drive_burst(c, 16, 0, round == 1 && c == 4);
+        idle_cycles(2);
+      end
+      if (round == 2)
+        for (int c = 0; c < 4; c++) begin
+          if (last_update[c] == null || last_update[c].cause_end < late_start)
+            construction_error($sformatf("channel %0d did not dump in the second round of the block", c));
+          else if (last_update[c].states.size() != 1 || last_update[c].states[0] == last_burst[c].candidates[0])
+            construction_error($sformatf("the dump of channel %0d leaves its weights unchanged", c));
+        end
+    end
+    idle_cycles(150);
+    for (int c = 0; c < 8; c++)
+      require(pinned_samples[c] == 4 * 16, $sformatf("bursts of channel %0d on the weights of their dump", c));
 
     // long blocks of one channel, so that the sums outgrow the engine's 16 bits
     for (int e = 0; e < 8; e++)
@@ -2192,8 +2692,202 @@ module galangal_tb;
     require(count_weighted > 1000, "beam samples on updated weights");
   endtask
 
+  // weights_loaded around a dump's first nominal read
+  localparam int SWEEP_CHANNEL = 12;
+  localparam int SWEEP_ELEMENT = 3;
+  localparam int SWEEP_OTHER   = 6;
+
+  typedef struct {
+    real delay;
+    int  outcome;
+  } sweep_point_t;
+
+  sweep_point_t raise_points[$];
+  sweep_point_t clear_points[$];
+
+  function automatic logic [191:0] channel_nominal(int channel);
+    logic [191:0] weights;
+    for (int e = 0; e < 8; e++)
+      weights[24 * e +: 24] = nominal_value[channel * 8 + e];
+    return weights;
+  endfunction
+
+  function automatic weight_state_t copied_state(logic [191:0] weights);
+    weight_state_t state;
+    state.valid = 1'b1;
+    state.shift = 2'd0;
+    state.weights = weights;
+    return state;
+  endfunction
+
+  function automatic logic [23:0] fresh_weight(logic [23:0] old);
+    logic [23:0] value;
+    do
+      value = 24'($urandom);
+    while (value == old);
+    return value;
+  endfunction
+
+  // One point: the burst whose dump is watched ends 'target' before the ring edge that takes a
+  // nominal write, and a CONTROL write follows in the next slot. The outcome is read from a later
+  // burst: 0 no update, 1 the update with the new nominal weight, 2 with the old one.
+  task automatic loaded_point(bit raise, realtime target, output sweep_point_t point);
+    logic [191:0]  old_nominal;
+    logic [191:0]  new_nominal;
+    logic [23:0]   value;
+    weight_state_t applied;
+    weight_state_t seen;
+    realtime       slot_edge;
+    realtime       ends;
+    realtime       taken;
+    BurstRecord    probe;
+
+    old_nominal = channel_nominal(SWEEP_CHANNEL);
+    value = fresh_weight(old_nominal[24 * SWEEP_ELEMENT +: 24]);
+    new_nominal = old_nominal;
+    new_nominal[24 * SWEEP_ELEMENT +: 24] = value;
+
+    @(negedge ring_clk);
+    slot_edge = $realtime + 20.0;
+    while (slot_edge - target < $realtime + 20.0 * clk_period)
+      slot_edge += 40.0;
+    fork
+      begin
+        wait_until(slot_edge - 55.0);
+        ring_write(12'(SWEEP_CHANNEL * 8 + SWEEP_ELEMENT), {8'd0, value});
+        ring_write(CONTROL_ADDRESS, raise ? 32'd1 : 32'd0);
+        ring_read(CONTROL_ADDRESS);
+      end
+    join_none
+    while ($realtime + 17.0 * clk_period < slot_edge - target)
+      bubble();
+    drive_burst(SWEEP_CHANNEL, 16, 0, 1'b0);
+    idle_cycles(BEAM_LATENCY + 2);
+    ends = burst_end_time[SWEEP_CHANNEL];
+    applied = last_burst[SWEEP_CHANNEL].candidates[0];
+    wait_until(slot_edge + 65.0);
+    taken = control_accept;
+    if (taken < slot_edge)
+      construction_error("the CONTROL write of a sweep point was not taken behind its nominal write");
+
+    // the flag is restored behind the sampling point, before the probe burst's own dump
+    if (!raise) begin
+      wait_until(ends + 85.0 * clk_period);
+      ring_write(CONTROL_ADDRESS, 32'd1);
+      ring_read(CONTROL_ADDRESS);
+    end
+    while ($realtime < ends + 129.0 * clk_period)
+      bubble();
+    drive_burst(SWEEP_CHANNEL, 16, 0, 1'b0);
+    idle_cycles(BEAM_LATENCY + 2);
+    probe = last_burst[SWEEP_CHANNEL];
+    if (probe.candidates.size() != 1)
+      construction_error("probe burst matches more than one weight set");
+    seen = probe.candidates[0];
+    point.delay = (taken - ends) / clk_period;
+    if (seen == copied_state(new_nominal))
+      point.outcome = 1;
+    else if (seen == copied_state(old_nominal))
+      point.outcome = 2;
+    else if (seen == applied)
+      point.outcome = 0;
+    else
+      fail($sformatf("weights after a CONTROL write %0.1f cycles after the burst end match no outcome", point.delay));
+    if (raise && point.outcome == 2)
+      fail($sformatf("CONTROL written to 1 behind a nominal write that missed the dump (%0.1f cycles) was applied",
+                     point.delay));
+
+    // the probe's own dump applies the new weight; a second element changes so that every outcome differs
+    idle_cycles(90);
+    if (raise)
+      ring_write(CONTROL_ADDRESS, 32'd0);
+    ring_write(12'(SWEEP_CHANNEL * 8 + SWEEP_OTHER), {8'd0, fresh_weight(nominal_value[SWEEP_CHANNEL * 8 + SWEEP_OTHER])});
+    ring_sync();
+  endtask
+
+  // coarse steps of one ring period from the burst end, then fine steps across the change
+  task automatic loaded_sweep(bit raise);
+    sweep_point_t point;
+    real          low;
+    real          high;
+    int           last;
+    set_register(CONTROL_ADDRESS, raise ? 32'd0 : 32'd1);
+    last = -1;
+    low = 0.0;
+    high = 0.0;
+    for (int k = 0; k < 19; k++) begin
+      loaded_point(raise, 40.0 * k + 5.0, point);
+      if (raise)
+        raise_points.push_back(point);
+      else
+        clear_points.push_back(point);
+      if (last >= 0 && (last == 0) != (point.outcome == 0) && high == 0.0) begin
+        low = 40.0 * (k - 1);
+        high = 40.0 * k + 10.0;
+      end
+      last = point.outcome;
+    end
+    if (high == 0.0) begin
+      fail($sformatf("weights_loaded %s at no point of the sweep", raise ? "set" : "cleared"));
+      return;
+    end
+    for (int k = 0; k < 14; k++) begin
+      loaded_point(raise, low + (high - low) * (k + 0.5) / 14.0, point);
+      if (raise)
+        raise_points.push_back(point);
+      else
+        clear_points.push_back(point);
+    end
+  endtask
+
+  // the last delay before and the first delay after the change, each side given by its outcomes
+  function automatic bit sweep_change(sweep_point_t points[$], bit applied_first, output real last_early, output real first_late);
+    last_early = -1.0e9;
+    first_late = 1.0e9;
+    foreach (points[i]) begin
+      bit early;
+      early = ((points[i].outcome != 0) == applied_first);
+      if (early && points[i].delay > last_early)
+        last_early = points[i].delay;
+      if (!early && points[i].delay < first_late)
+        first_late = points[i].delay;
+    end
+    return last_early < first_late;
+  endfunction
+
+  task automatic check_loaded_sweeps();
+    real raise_before, raise_after, clear_before, clear_after;
+    bit  raise_ok, clear_ok;
+    raise_ok = sweep_change(raise_points, 1'b1, raise_before, raise_after);
+    clear_ok = sweep_change(clear_points, 1'b0, clear_before, clear_after);
+    $display("weights_loaded sweep: set applies up to %0.2f and not from %0.2f cycles, cleared skips up to %0.2f and applies from %0.2f",
+             raise_before, raise_after, clear_before, clear_after);
+    if (!raise_ok)
+      fail("setting weights_loaded applies at a later delay than one where it did not");
+    if (!clear_ok)
+      fail("clearing weights_loaded skips at a later delay than one where it applied");
+    if (raise_ok && clear_ok && !(raise_before < clear_after && clear_before < raise_after))
+      fail("setting and clearing weights_loaded change at different sampling points");
+    if (raise_before >= real'(ENGINE_SAMPLE_CYCLES))
+      fail($sformatf("weights_loaded sampled %0.1f cycles after the burst end", raise_before));
+    begin
+      bit seen_new, seen_old;
+      seen_new = 0;
+      seen_old = 0;
+      foreach (clear_points[i]) begin
+        seen_new |= (clear_points[i].outcome == 1);
+        seen_old |= (clear_points[i].outcome == 2);
+      end
+      require(seen_new && seen_old, "dumps that saw the nominal write and dumps that missed it");
+    end
+    foreach (clear_points[i])
+      foreach (clear_points[j])
+        if (clear_points[i].outcome == 2 && clear_points[j].outcome == 1 && clear_points[j].delay > clear_points[i].delay)
+          fail("a dump saw a nominal write that an earlier write delay had missed");
+  endtask
+
   task automatic test_early_sync();
-    deadline = 300000.0;
+    deadline = 800000.0;
     traffic_on = 1'b1;
     fork
       background_traffic(0, 8, 0, 1'b1);
@@ -2208,6 +2902,23 @@ module galangal_tb;
     stop_traffic();
     idle_cycles(20);
     require(count_weighted > 800, "beam samples on updated weights");
+
+    // Every burst of the channel dumps, and every dump bypasses, so an update that is written
+    // holds exactly the nominal weights that the dump read.
+    load_nominal(SWEEP_CHANNEL, 1, 0);
+    set_register(THRESHOLD_ADDRESS, 32'hFFFF_FFFF);
+    set_register(BLOCK_LENGTH_ADDRESS, 1);
+    nominal_race = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      drive_burst(SWEEP_CHANNEL, 16, 0, 1'b0);
+      idle_cycles(130);
+    end
+    ring_write(12'(SWEEP_CHANNEL * 8 + SWEEP_OTHER), {8'd0, fresh_weight(nominal_value[SWEEP_CHANNEL * 8 + SWEEP_OTHER])});
+    ring_sync();
+    loaded_sweep(1'b1);
+    loaded_sweep(1'b0);
+    nominal_race = 1'b0;
+    check_loaded_sweeps();
   endtask
 
   // the same snapshot for a whole burst
@@ -2217,7 +2928,8 @@ module galangal_tb;
   endtask
 
   task automatic test_saturation();
-    logic [23:0] wide[8];
+    logic [23:0]   wide[8];
+    weight_state_t full_scale;
     deadline = 300000.0;
 
     // channel 0: extreme nominal weights, no reference, so the engine copies them
@@ -2262,6 +2974,22 @@ module galangal_tb;
         default: burst_table[5][k] = {8'h00, complex_byte(6, 6), complex_byte(3, 7), {6{complex_byte(2, 7)}}};
       endcase
 
+    // channel 6: full-scale nominal weights and an interferer with the signature +c on elements 0
+    // to 6 and -c on element 7; the update needs the common shift, s = 1
+    for (int e = 0; e < 8; e++)
+      ring_write(12'(48 + e), {12'h7FF, 12'h7FF});
+    for (int k = 0; k < 16; k++) begin
+      longint symbol_re, symbol_im;
+      symbol_re = (k % 4 == 0) ? 7 : (k % 4 == 2) ? -7 : 0;
+      symbol_im = (k % 4 == 1) ? 7 : (k % 4 == 3) ? -7 : 0;
+      burst_table[6][k] = {complex_byte(symbol_re, symbol_im), complex_byte(-symbol_re, -symbol_im),
+                           {7{complex_byte(symbol_re, symbol_im)}}};
+    end
+    full_scale.valid = 1'b1;
+    full_scale.shift = 2'd1;
+    for (int e = 0; e < 8; e++)
+      full_scale.weights[24 * e +: 24] = (e < 7) ? {12'd256, 12'd256} : {12'd1791, 12'd1791};
+
     // short probe bursts of channels 1 and 2 with full-scale elements
     for (int k = 0; k < 16; k++) begin
       burst_table[3][k] = random_data();
@@ -2277,6 +3005,12 @@ module galangal_tb;
       end
       drive_burst(5, 16, 0, 1'b0);
       idle_cycles(2);
+      if (round >= 3) begin
+        pin_next[6] = 1'b1;
+        pin_state[6] = full_scale;
+      end
+      drive_burst(6, 16, 0, 1'b0);
+      idle_cycles(2);
       for (int c = 1; c < 3; c++) begin
         for (int k = 0; k < 12; k++)
           snapshot(c, (k < 6) ? burst_table[4][k] : random_data(), 1'b0, k);
@@ -2288,6 +3022,9 @@ module galangal_tb;
     require(count_shift[1] > 0, "weights with s = 1");
     require(count_shift[2] > 0, "weights with s = 2");
     require(count_saturated > 40, "saturated beam samples");
+    require(pinned_samples[6] == 5 * 16, "interferer samples on the full-scale update");
+    if (pinned_peak[6] > 4)
+      fail($sformatf("interferer response %0d on full-scale weights after the update, expected rounding level", pinned_peak[6]));
   endtask
 
   localparam int VECTOR_WORDS = 27;
