@@ -97,7 +97,7 @@ check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
 
 # checks
 check-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
@@ -123,10 +123,11 @@ check: check-bench check-model check-placed check-equiv check-early check-floorp
 test: tools-check check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
 	check-floorplan-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
-# full sign-off from a clean build
+# full sign-off from a clean build; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim reset-x CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-report rule-report || status=1; \
 	exit $$status

@@ -2,7 +2,7 @@
 Galangal-RFI integration notes
 =================================
 
-These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in doc/interface.rst and the design in doc/spec.rst.
+These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in the Galangal-RFI interface and the design in the Galangal-RFI specification.
 
 Hand-off views
 ==============
@@ -38,7 +38,7 @@ The block holds its own static drop to 3% of each rail, measured from those feed
 Reserved Metal5 tracks
 ======================
 
-One Metal5 track in four stays free over the whole block for the chip's beam-sum routes. The Metal5 tracks have a pitch of 0.42 um from the block's origin, and tracks 4n (every 1.68 um) are reserved. The block has no wire, strap or via on them. The block must be placed with its origin on the chip's Metal5 track grid, with the chip's reserved tracks on the same 4n positions. The outline height (1,638.00 um in the plan) is a multiple of 1.68 um, so a mirrored placement keeps the reserved tracks in place.
+One Metal5 track in four stays free over the whole block for the chip's beam-sum routes. The Metal5 tracks have a pitch of 0.42 um from the block's origin, and tracks 4n (every 1.68 um) are reserved. The block has no wire, strap or via on them. The block must be placed with its origin on the chip's Metal5 track grid, with the chip's reserved tracks on the same 4n positions. The outline height (1,693.44 um, fixed at RTL freeze) is a multiple of 1.68 um, so a mirrored placement keeps the reserved tracks in place.
 
 Pins
 ====

@@ -2,7 +2,7 @@
 Galangal-RFI interface
 ======================
 
-This document states what is seen at the ports and registers of ``galangal_rfi``, fully enough to verify the block from. The internal structure and the bit-exact update arithmetic are in the specification (doc/spec.rst), and the reference model is ``model/galangal_model.py``.
+This document states what is seen at the ports and registers of ``galangal_rfi``, fully enough to verify the block from. The internal structure and the bit-exact update arithmetic are in the Galangal-RFI specification, and the reference model is ``model/galangal_model.py``.
 
 Edges are counted on the clock of the port. A value "in cycle n" is the value that the block or its neighbour samples at rising edge n.
 
@@ -268,7 +268,7 @@ Address map
      - 0
      - updates dropped at a full write buffer since the core reset, saturating
 
-Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets. The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. ``THRESHOLD`` and ``weights_loaded`` are sampled by the engine at a dump's first nominal-store read, which comes within 80 cycles after the last snapshot of the burst that causes the dump.
+Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets. The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
 
 Shared resources
 ================

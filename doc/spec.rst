@@ -4,7 +4,7 @@ Galangal-RFI specification
 
 Galangal-RFI is the spatial-null RFI canceller of the station beamformer chip. One block serves one quarter of the 1,024-channel band (256 channels) for an eight-element tile and a reference horn that points at the interferer. It takes one snapshot per core clock cycle from the channelizer, integrates the covariance of every element with the reference, and once per block computes applied weights that remove the interferer's direction from the nominal weights. The beamformer applies those weights to every snapshot and emits one beam sample per snapshot. The block also carries the next block's 145-bit sample bus through three register stages.
 
-The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 120 MHz with nine SRAM macros. What is seen at the ports and registers is specified in doc/interface.rst. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
+The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 120 MHz with nine SRAM macros. What is seen at the ports and registers is specified in the Galangal-RFI interface. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
 
 Names
 =====
@@ -115,7 +115,7 @@ The burst sums are double-buffered in flops, so that a burst can be read into th
 Update engine
 =============
 
-For each dump the engine receives the eight sums C_e, the power P and, from the nominal store, the eight nominal weights W_e. It samples ``THRESHOLD`` (T) and ``weights_loaded`` when it issues the dump's first nominal-store read, and carries both with the dump. All steps are exact integer operations, and ``>>`` is an arithmetic right shift (floor).
+For each dump the engine receives the eight sums C_e, the power P and, from the nominal store, the eight nominal weights W_e. It samples ``THRESHOLD`` (T) when the dump's power P enters normalization, and ``weights_loaded`` when it issues the dump's first nominal-store read a few cycles later, and carries both with the dump. All steps are exact integer operations, and ``>>`` is an arithmetic right shift (floor).
 
 1. Bypass. If P < T (unsigned) or every part of every C_e is zero, then W'_e = W_e and s = 0.
 2. Normalization. M is the bitwise OR of the magnitudes of all 16 parts, and L is the index of its leading one. If L ≥ 14, c = C >> (L − 14). Otherwise c = C << (14 − L), which is exact. The largest part magnitude of c lies in [2^14, 2^15], and every part fits 16-bit signed.
@@ -125,7 +125,7 @@ For each dump the engine receives the eight sums C_e, the power P and, from the 
 6. Weight shift. s is the smallest of 0, 1 and 2 for which every part of R_s(V_e), over all eight elements, lies in [−2048, 2047], where R_0(v) = v and R_s(v) = (v + 2^(s−1)) >> s. If none fits, s = 2 and the parts are saturated to [−2048, 2047]. W'_e = R_s(V_e).
 7. Write. If ``weights_loaded`` was 1 at the sample point, the update (W'_e and s) goes to the applied store. Otherwise it is discarded, with no applied-store write and no change of ``app_valid``.
 
-The projection makes sum_e conj(c_e)·V_e zero, which nulls the beam y = sum conj(W_e)·x_e of doc/interface.rst for any x along c. Normalizing in both directions keeps abs(alpha) at most 0.5, because the largest part of c is at least 2^14 and the norm of W is at most 8,192, and it keeps short blocks at full precision. V_e stays below 7,060 in magnitude (the norm of V is at most that of W, and V_e differs from W_e only by the projection), so s = 2 always suffices and the saturation in step 6 never acts for 12-bit nominal weights. It is kept as a guard, and its branch cannot be reached from the ports. s is needed because saturating each part alone would destroy the null. The case W_e = 2047 + 2047j with c_e = 16384 for e < 7 and c_7 = −16384 gives V_7 = 3582 + 3582j, and saturating it leaves an interferer response of 1,537 per part, where s = 1 leaves 2.
+The projection makes sum_e conj(c_e)·V_e zero, which nulls the beam y = sum conj(W_e)·x_e of the Galangal-RFI interface for any x along c. Normalizing in both directions keeps abs(alpha) at most 0.5, because the largest part of c is at least 2^14 and the norm of W is at most 8,192, and it keeps short blocks at full precision. V_e stays below 7,060 in magnitude (the norm of V is at most that of W, and V_e differs from W_e only by the projection), so s = 2 always suffices and the saturation in step 6 never acts for 12-bit nominal weights. It is kept as a guard, and its branch cannot be reached from the ports. s is needed because saturating each part alone would destroy the null. The case W_e = 2047 + 2047j with c_e = 16384 for e < 7 and c_7 = −16384 gives V_7 = 3582 + 3582j, and saturating it leaves an interferer response of 1,537 per part, where s = 1 leaves 2.
 
 A dump needs 24 complex products (8 for N, 8 for D, 8 for p). Each of the ``ENGINE_LANES`` lanes is an 18x16 complex multiplier in two pipeline stages, so two lanes give 32 products in 16 cycles and three give 48. The divider produces alpha_re and alpha_im to 18 bits and accepts one dump every 16 cycles. The engine accepts one dump every 16 cycles and raises ``upd_valid`` at most 64 cycles after the dump's word 0. No engine stage has more than about 6.5 ns of logic at the slow corner.
 
@@ -187,7 +187,7 @@ The update of a dump is written about 70 cycles after the last snapshot of the b
 Beamformer
 ==========
 
-The beamformer computes the beam sample defined in doc/interface.rst, section Beam samples, for every valid snapshot. The weight register holds the eight 24-bit weights, s and ``w_valid`` for the burst in flight. Each product W·x is 12x4 bits, the sum of eight complex products fits 20 bits signed per part, and the shifted sum 22 bits before the rounding to 16 bits.
+The beamformer computes the beam sample defined in the Galangal-RFI interface, section Beam samples, for every valid snapshot. The weight register holds the eight 24-bit weights, s and ``w_valid`` for the burst in flight. Each product W·x is 12x4 bits, the sum of eight complex products fits 20 bits signed per part, and the shifted sum 22 bits before the rounding to 16 bits.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +220,7 @@ Through-bus
 Register ring
 =============
 
-The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word per cycle. Requests for this block enter the request FIFO (eight words of 45 bits) towards ``clk``. The executor in ``u_regs`` pops them in order, performs register accesses and nominal-store requests, and pushes read data into the response FIFO (eight words of 44 bits) towards ``ring_clk``. It pops a read only when the response FIFO has room. The ring stage sends the oldest response in the next free slot. The word format, address map and behaviour are in doc/interface.rst, section Register ring.
+The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word per cycle. Requests for this block enter the request FIFO (eight words of 45 bits) towards ``clk``. The executor in ``u_regs`` pops them in order, performs register accesses and nominal-store requests, and pushes read data into the response FIFO (eight words of 44 bits) towards ``ring_clk``. It pops a read only when the response FIFO has room. The ring stage sends the oldest response in the next free slot. The word format, address map and behaviour are in the Galangal-RFI interface, section Register ring.
 
 Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. A ``clk`` register that ``fifo_core_rst_n`` clears, and that is set in the first cycle after its release, is carried into the ``ring_clk`` domain by a further ``sync_2ff``, reset by ``fifo_ring_rst_n``, as the core-ready flag. A hop-0 request is taken only while the ring-side FIFO ends are out of reset and this flag is 1. The pointer and data paths between the domains are constrained by a maximum delay of 8.333 ns without clock latency, with their hold checks removed, and the reset inputs likewise.
 
@@ -260,7 +260,7 @@ A core reset alone clears the stage registers, the burst, round and block state,
 
 A ring reset alone clears the ring stage, the held response and both ends of both FIFOs. Requests still in the request FIFO are neither executed nor answered, and responses not yet sent are lost. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected.
 
-No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in doc/interface.rst, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses all four synchronizers, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
+No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in the Galangal-RFI interface, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses all four synchronizers, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
 
 Test
 ====
@@ -272,7 +272,7 @@ In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1. `
 Floorplan
 =========
 
-The outline is a rectangle 1.6 wide to 1 tall, fixed at RTL freeze. The core is sized so that the macros and the standard cells of the scan-inserted netlist fill 46% of it. The core is then snapped to whole sites (0.48 um) and rows (3.78 um), and the outline is a 1.6:1 rectangle around it with at least 10 um on every side, rounded so that the core origin lies on the site grid and on the Metal5 track grid. Until the first synthesis the cell area is the plan estimate of 0.68 mm^2, so the sizes below are provisional and are recomputed from the first scan-inserted netlist.
+The outline is a rectangle 1.6 wide to 1 tall, fixed at RTL freeze. The core is sized so that the macros and the standard cells of the scan-inserted netlist fill 46% of it. The core is then snapped to whole sites (0.48 um) and to rows in steps of four (4 x 3.78 um), and the outline is a 1.6:1 rectangle around it with at least 20 um on every side, rounded so that the core origin lies on the site grid and on the Metal5 track grid and the outline height is a multiple of 1.68 um. The figures below are those of the scan-inserted netlist at RTL freeze (run P1 of the run table), and the flow settings hold them as fixed numbers.
 
 .. list-table::
    :header-rows: 1
@@ -281,23 +281,21 @@ The outline is a rectangle 1.6 wide to 1 tall, fixed at RTL freeze. The core is 
    * - quantity
      - value
    * - macro area, 8 x 784.48 x 191.34 + 416.64 x 118.78
-     - 1,250,307.7 um^2
-   * - standard cells, plan estimate
-     - 680,000 um^2
-   * - **standard cells, first scan-inserted synthesis**
-     - **open, filled in from the first synthesis**
+     - 1,250,308 um^2
+   * - standard cells after the scan swap, at RTL freeze
+     - 778,316 um^2 (the plan estimated 680,000)
    * - core area at 46%
-     - 4,196,321 um^2
-   * - core, 5,398 sites x 428 rows
-     - 2,591.04 x 1,617.84 um (46.05%)
+     - 4,410,052 um^2
+   * - core, 5,561 sites x 436 rows
+     - 2,669.28 x 1,648.08 um (46.11%)
    * - outline
-     - 2,620.80 x 1,638.00 um
+     - 2,709.60 x 1,693.44 um
    * - core inset
-     - 14.88 um west and east (31 sites), 10.08 um south and north (24 Metal5 tracks)
-   * - each logic band
-     - about 522 um tall
+     - 20.16 um west and east, 22.68 um south and north
+   * - logic bands
+     - 536.8 um (south) and 537.3 um (north)
    * - middle row, both gaps together
-     - 237.6 um (2,591.04 − 3 x 784.48)
+     - 315.8 um (2,669.28 - 3 x 784.48)
 
 The macros stand in three rows with their pins towards the two logic bands, so that the west-to-east data flow never crosses a macro. The macros' signal pins are on their lower edge in R0.
 
@@ -320,7 +318,7 @@ The macros stand in three rows with their pins towards the two logic bands, so t
 
 The north band holds the beamformer above the applied store, the engine between the nominal store and the middle row, the reference-power logic under ``u_ref_mem`` and the ring logic at the north pin gap. The south band holds the covariance unit and the three through-bus stages. The snapshot registers sit in the middle row's west gap and feed both bands. The north pin gap and the centre gap line up as a spine for the clock trunk, the resets and the dump bus.
 
-The middle row needs a core about 2,500 um wide for three macros and two gaps, which the outline gives while the scan-inserted cells stay above 0.55 mm^2. If the first synthesis comes in lower, the rows are rearranged before the outline is fixed, keeping every macro's pins towards the band that uses it.
+The middle row needs a core about 2,500 um wide for three macros and two gaps. The scan-inserted cells came in at 0.78 mm^2, above the 0.55 mm^2 that this needs, so the rows stand as planned.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +344,7 @@ Power grid
 
 The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical TopMetal1 straps, which are the block's supply pins (``VDD`` and ``VSS``). The Metal5 straps also cross each macro's Metal4 supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``), which connect to the block's ``VDD`` and ``VSS``. Nothing is drawn on TopMetal2, which belongs to the chip. The Metal5 straps are centred on tracks 4n+2 and are at most 1.0 um wide, so that they keep their spacing to the reserved tracks on both sides. A rail that does not lie under a strap's centre connects through a via stack whose Metal4 landing is moved into the strap (an offset landing). The starting pitches (a VDD and VSS TopMetal1 pair in every 100 um of width, and Metal5 pairs over every macro row and in every 8 rows of the bands) are set by the ir check and recorded with the run that set them.
 
-The static IR drop limit is 3% of each rail (36 mV at 1.20 V) for the block's own drop. It is measured from the block's TopMetal1 pins, with feed points where the chip's TopMetal2 straps cross them, at the pitch given in doc/integration.rst. The chip's own drop to those points comes on top and is accounted at chip level.
+The static IR drop limit is 3% of each rail (36 mV at 1.20 V) for the block's own drop. It is measured from the block's TopMetal1 pins, with feed points where the chip's TopMetal2 straps cross them, at the pitch given in the Galangal-RFI integration notes, section Supply and IR drop. The chip's own drop to those points comes on top and is accounted at chip level.
 
 Manufacturability rules
 =======================

@@ -1,4 +1,4 @@
-"""Bit-exact reference model of galangal_rfi, written from doc/spec.rst and doc/interface.rst."""
+"""Bit-exact reference model of galangal_rfi, written from the Galangal-RFI specification and interface."""
 
 from dataclasses import dataclass, field
 

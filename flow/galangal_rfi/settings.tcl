@@ -19,9 +19,10 @@ set aspect_ratio 1.6
 # core margins on the site and row grid
 set core_margin_x 20.16
 set core_margin_y 22.68
-# empty until the outline is frozen, then the core in um
-set core_width {}
-set core_height {}
+# The core in um, fixed at RTL freeze from the scan-inserted cell area of 778,316 um2 and the
+# macros' 1,250,308 um2 at 46% and 1.6:1 (run P1); the die is 2,709.60 x 1,693.44 um.
+set core_width 2669.28
+set core_height 1648.08
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
