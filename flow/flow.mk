@@ -150,3 +150,14 @@ $(FINAL_GDS): $(LAYOUT_DIR)/final.gds.sha
 	@grep "^write_gds: wrote" $(LAYOUT_DIR)/logs/final_gds.log
 
 gds: $(FINAL_GDS)
+
+# picture of the routed block, from the final layout
+ROUTED_PICTURE := doc/figures/layout.png
+
+.PHONY: layout-picture
+
+layout-picture: $(FINAL_DEF) scripts/layout_picture.tcl
+	@mkdir -p $(dir $(ROUTED_PICTURE)) $(LAYOUT_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(ROUTED_PICTURE) PICTURE_WIDTH=1600 \
+		$(PICTURE_TOOL) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/layout_picture.log; exit 1; }
