@@ -32,3 +32,38 @@ must remove.
      - 46,327
      - 830,286
      - `first placement <p1-first-placement.rst>`_
+   * - R6
+     - 22587ab
+     - GDS
+     - +0.443
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 49,386
+     - 876,248
+     - `clock tree to GDS <r1-r6-clock-tree-to-gds.rst>`_
+   * - S1
+     - f201ca0
+     - sign-off, clean checkout
+     - +0.273
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 49,386
+     - 876,248
+     - `full sign-off <s1-signoff.rst>`_
+
+From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
+nominal extraction, S1 the sign-off figures at the slow corner for setup and the fast corner for
+hold, with 1.12 times the capacitance at the slow corner.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f201ca0. The scan-inserted netlist has 778,316 um2 of standard cells
+beside 1,250,308 um2 of macros, which at 46% utilization and 1.6:1 give a core of 2,669.28 x
+1,648.08 um (5,561 sites by 436 rows, 46.11%) inside a die of 2,709.60 x 1,693.44 um. The flow
+settings now hold the core as fixed numbers. From here on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
