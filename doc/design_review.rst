@@ -4,7 +4,7 @@ Galangal-RFI design review
 
 The plan was reviewed before design work by reviewers who had no part in it. R1 to R8 are the findings of the first review. S1 to S5 come from a second review of the plan with those fixes, and each of them held against it. Every fix below is part of the Galangal-RFI specification and the Galangal-RFI interface.
 
-Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Checks marked planned belong to sign-off and have not been run yet.
+Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Sign-off checks named below were run in run F1.
 
 .. list-table::
    :header-rows: 1
@@ -44,17 +44,17 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
      - The nominal store is random after power-up, and a sync soon after reset applies weights computed from random words, with ``beam_valid`` high, for a whole block.
      - medium
      - ``weights_loaded`` in ``CONTROL``, cleared by the core reset. While it is 0 no update is written and the beam stays zero.
-     - ``test=early_sync``, ``test_weights_loaded_sampled_at_dump``, gate-level bench runs from random memory contents at sign-off (planned)
+     - ``test=early_sync``, ``test_weights_loaded_sampled_at_dump``, gate-level bench runs on the synthesized and final netlists from three random initial states and from all ones (sign-off gatesim check, run F1)
    * - R7
      - A clock gate that drives 192 flops feeds about 24 leaf buffers, yet the net into it counted as a leaf net and could route on Metal1 to Metal3. A ``ring_clk`` pin on Metal2 broke the same rule.
      - high
      - A leaf net has only register or macro clock pins as loads, and gates are tree cells. Every other clock net, both clock ports included, routes on Metal4 and Metal5, and both clock pins are on Metal4.
-     - rule report on the routed database (planned)
+     - rule report on the routed database (run F1: 0 violations of each rule)
    * - R8
      - With 1% drop in the chip's TopMetal2 grid, a block that passes at 2.9% leaves its cells at 3.9%.
      - medium
      - The block's own drop is held to 3% from its TopMetal1 pins, with feed points at the chip's TopMetal2 crossings. The integration notes state that the chip's drop comes on top.
-     - ir check at sign-off with those feed points (planned)
+     - ir check at sign-off with those feed points (run F1: 0.28% worst rail)
    * - S1
      - With full-scale nominal weights (W_e = 2047 + 2047j) and c_e = 16384 for e < 7 and −16384 for e = 7, V_7 is 3582 per part. Saturating each weight alone leaves an interferer response of 1,537 per part.
      - high

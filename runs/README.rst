@@ -43,7 +43,7 @@ must remove.
      - 49,386
      - 876,248
      - `clock tree to GDS <r1-r6-clock-tree-to-gds.rst>`_
-   * - S1
+   * - F1
      - f201ca0
      - sign-off, clean checkout
      - +0.273
@@ -53,10 +53,10 @@ must remove.
      - 0
      - 49,386
      - 876,248
-     - `full sign-off <s1-signoff.rst>`_
+     - `full sign-off <f1-signoff.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, S1 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze

@@ -3,7 +3,7 @@ Runs T1 to R6: clock tree to GDS
 
 All runs start from the P1 placement (3_place.odb of the current netlist, 46,327 cells), on 8
 threads. These runs were made on the scripts before they were committed; their final form is
-commit 22587ab, and run S1 repeats the whole flow from a clean checkout. Timing is at the slow corner in func unless named; skew and insertion
+commit 22587ab, and run F1 repeats the whole flow from a clean checkout. Timing is at the slow corner in func unless named; skew and insertion
 are over every register and macro clock pin, each pin at the middle of its early and late arrival.
 
 .. list-table::

@@ -1,4 +1,4 @@
-S1: full sign-off from a clean checkout
+F1: full sign-off from a clean checkout
 =======================================
 
 The whole flow and sign-off from a clean checkout of commit f201ca0 (RTL freeze), with an empty
