@@ -125,9 +125,10 @@ test: tools-check check-bench check-model synth place check-placed check-equiv c
 
 # full sign-off from a clean build; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-fault || status=1; \
 	$(MAKE) --no-print-directory scan-sim reset-x CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-report rule-report || status=1; \
 	exit $$status

@@ -7,24 +7,26 @@ These notes are for placing ``galangal_rfi`` in the station beamformer chip, whi
 Hand-off views
 ==============
 
+The views are written by ``make views`` into build/pnr/views/, beside the final layout in build/pnr/.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - view
      - contents
-   * - GDS
-     - routed block with the SRAM macros merged
-   * - LEF
-     - abstract with signal pins, the TopMetal1 supply pins and obstructions. Metal5 is open on the reserved tracks.
-   * - Liberty
-     - timing model at the slow, fast and typical corners, with the clock insertion delay
-   * - netlist
+   * - GDS (``final.gds``)
+     - routed block with the kit's cell and SRAM macro layouts merged
+   * - LEF (``galangal_rfi.lef``)
+     - abstract with the signal pins on Metal2 to Metal4, the ``VDD`` and ``VSS`` TopMetal1 straps as supply pins, and obstructions. On Metal5 the obstruction is a set of strips that leave 0.31 um free on each side of every reserved track centre, so that the chip can route on those tracks.
+   * - Liberty (``galangal_rfi_slow.lib``, ``_typ.lib``, ``_fast.lib``)
+     - timing model of the ``func`` mode at one corner each (libraries ``galangal_rfi_slow_1p08V_125C``, ``galangal_rfi_typ_1p20V_25C`` and ``galangal_rfi_fast_1p32V_m40C``), with propagated clocks, so the clock insertion delay is in the arcs. Each is written in a session of its own, without driving cells and without derates, because the chip applies its own. The model leaves out the block's internal path exceptions with ``-through`` or ``-to`` (the reset and FIFO crossing bounds), which do not reach the ports. All three are timed on the one nominal extraction, so the slow model has about 12% less wire capacitance than sign-off's slow corner, and the fast model about 12% more than its fast corner.
+   * - netlist (``final.v``)
      - Verilog of the routed block, scan chains stitched
-   * - SPEF
-     - parasitics of the routed block for each corner
+   * - SPEF (``galangal_rfi.spef``)
+     - parasitics of the routed block from one nominal extraction. The kit's extraction rules are nominal, so the corners (about 1.12 and 0.88 times the capacitance) are left to the chip's timing tool.
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the block's constraints for ``func`` and ``shift`` in constraints/
 
 The block is one level, so the chip times it either from its Liberty model or flat from its netlist and SPEF.
 

@@ -161,3 +161,6 @@ layout-picture: $(FINAL_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(ROUTED_PICTURE) PICTURE_WIDTH=1600 \
 		$(PICTURE_TOOL) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/layout_picture.log; exit 1; }
+
+# hand-off views of the routed block
+include flow/views.mk
