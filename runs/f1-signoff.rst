@@ -75,3 +75,22 @@ Not checked here: the DRC run notes that density was not checked and that the ma
 boxes, LVS treats the macros as black boxes, and the equivalence and RTL checks compare with
 ``scan_en`` and ``test_mode`` at 0 (the scan shift simulation covers the chains). The RTL check
 rests 389 of its 24,799 compare points on 20,000 random cycles, because their proof did not finish.
+
+Hand-off views
+--------------
+
+The views were added after this run and built on its layout with ``make views check-views
+check-views-fault`` (15 s). The LEF keeps every reserved Metal5 track open, and each Liberty's
+pins equal the netlist's ports.
+
+.. code-block:: text
+
+   LEF: 2709.60 x 1693.44 um, 536 pins (2 supply), 536 of the DEF's 536 ports
+   LEF: 1008 Metal5 shapes, 0 on reserved tracks
+   views: slow with build/pnr/views/galangal_rfi.spef, setup slack 0.918 ns, hold slack 0.361 ns
+   views: typ with build/pnr/views/galangal_rfi.spef, setup slack 2.396 ns, hold slack 0.227 ns
+   views: fast with build/pnr/views/galangal_rfi.spef, setup slack 2.904 ns, hold slack 0.136 ns
+   check views: PASS (0 faults)
+
+The slacks of the view sessions are without the 5% derates, which the chip applies to the model
+itself, so they read higher than the sign-off figures above.
