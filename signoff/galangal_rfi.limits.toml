@@ -83,3 +83,14 @@ max = 8
 figure = "bench_thru_latency_cycles"
 min = 3
 max = 3
+
+[[goal]]
+figure = "die_area_um2"
+min = 4588000.0
+max = 4589100.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.599
+max = 1.601
