@@ -4,6 +4,8 @@ THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_REF = gatesyn ref --threads $(THREADS)
+# the same synthesis with each unit kept as a module, for the size table only
+SYNTH_UNITS_SCRIPT = tools/synth_units.tcl
 
 # place and route, timing checks on a layout
 PNR = laypnr -no_splash -exit -threads $(THREADS)
