@@ -32,7 +32,7 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan signoff sim clean FORCE
+	check-early check-floorplan signoff sim clean size-report size-report-fault FORCE
 
 all: synth
 
@@ -57,6 +57,29 @@ $(SYNTH_NETLIST): build/stamps/synth.sha
 	@grep -E "FLOW-040|worst slack" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
+
+# size by unit, from a synthesis that keeps each unit as a module, and the cells that the layout adds
+SIZE_DIR := build/synth_units
+SIZE_TABLE = python3 scripts/size_table.py --flat $(SYNTH_DIR)/cells.rpt --def $(FINAL_DEF)
+
+build/stamps/synth_units.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_UNITS_SCRIPT),$(SYNTH_ENV) $(SYNTH) $(SYNTH_UNITS_SCRIPT))
+
+$(SIZE_DIR)/units.rpt: build/stamps/synth_units.sha
+	@mkdir -p $(SIZE_DIR)
+	$(SYNTH_ENV) SYNTH_DIR=$(SIZE_DIR) $(SYNTH) $(SYNTH_UNITS_SCRIPT) > $(SIZE_DIR)/synth.log 2>&1 \
+		|| { tail -n 40 $(SIZE_DIR)/synth.log; exit 1; }
+
+size-report: $(SIZE_DIR)/units.rpt $(SYNTH_NETLIST) $(FINAL_DEF)
+	$(SIZE_TABLE) --units $(SIZE_DIR)/units.rpt > $(SIZE_DIR)/size.rst
+	@cat $(SIZE_DIR)/size.rst
+
+# a report that lacks a unit must fail
+size-report-fault: $(SIZE_DIR)/units.rpt $(SYNTH_NETLIST)
+	@sed '/^=== thru_pipe ===/,/^=== /{/^=== thru_pipe ===/d;/^=== /!d}' $(SIZE_DIR)/units.rpt > $(SIZE_DIR)/units.damaged.rpt
+	@if $(SIZE_TABLE) --units $(SIZE_DIR)/units.damaged.rpt > $(SIZE_DIR)/fault.log 2>&1; then \
+		echo "size-report-fault: the report without thru_pipe passed"; exit 1; fi
+	@grep "thru_pipe is not in the report" $(SIZE_DIR)/fault.log
 
 # equivalence: reference from the RTL without the scan outputs, which the layout rewires
 EQUIV_DIR := build/equiv
@@ -131,6 +154,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(MAKE) --no-print-directory check-views check-views-fault || status=1; \
 	$(MAKE) --no-print-directory scan-sim reset-x CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-report rule-report || status=1; \
+	$(MAKE) --no-print-directory size-report size-report-fault || status=1; \
 	exit $$status
 
 # one bench run in the simulator, TEST=name
