@@ -378,3 +378,150 @@ Hold into the macros. The macros need about 1.0 ns of hold on ``A_DIN`` and ``A_
 Ports. The budgets count from the mean clock arrival at the port registers. An input port with 3.3 ns outside leaves 8.333 − 3.3 − 0.25 ≈ 4.8 ns inside, and an output port with 4.2 ns outside leaves 8.333 − 4.2 − 0.25 ≈ 3.9 ns, clock-to-output included. Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period.
 
 Latency. Snapshot to beam sample is 7 cycles (8 allowed), and the through-bus is exactly 3 cycles. Neither can grow to absorb wire, which is why the port registers and the through-bus stages are placed as above.
+
+Size
+====
+
+The requirements estimate the block at about 31,000 placed cells. That estimate is corrected to the measured size of the frozen RTL: 39,671 cells and 7,357 registers after synthesis, and 49,386 placed cells (fill and macros not counted) in the routed layout of run F1. ``ENGINE_LANES`` is 2, the lowest value that meets the engine's 16-cycle dump rate, and the update engine alone takes about 18,500 cells, so nothing below the full design reaches the estimate. Nothing is padded or cut to meet a count.
+
+The table by unit comes from a synthesis of the frozen RTL that keeps every module, with the same libraries, constraints and register policy as the flat build and logic still optimised over the unit borders. It counts 39,902 cells, 0.6% more than the flat netlist, and the same 7,357 registers. Cell area is that of the standard cells. Each unit's figures include its clock gates, synchronizers and macro wrappers. Rounding and clamping are small combinational modules that synthesis merges into the engine's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 14 10
+
+   * - unit
+     - cells
+     - registers
+     - clock gates
+     - cell area (um2)
+     - SRAM macros
+   * - snap_input (u_snap)
+     - 2,388
+     - 644
+     - 3
+     - 46,867
+     - 0
+   * - cov_unit (u_cov)
+     - 6,285
+     - 1,245
+     - 13
+     - 112,227
+     - 4
+   * - ref_power (u_ref)
+     - 381
+     - 114
+     - 4
+     - 8,226
+     - 1
+   * - update_engine (u_engine)
+     - 18,475
+     - 2,633
+     - 60
+     - 283,149
+     - 0
+   * -    lanes (complex_lane)
+     - 8,987
+     - 314
+     - 4
+     - 99,152
+     - 0
+   * -    divider (alpha_divider)
+     - 1,834
+     - 183
+     - 3
+     - 24,560
+     - 0
+   * -    control, normalization, rounding and clamping
+     - 7,654
+     - 2,136
+     - 53
+     - 159,436
+     - 0
+   * - nominal_store (u_nom)
+     - 200
+     - 103
+     - 1
+     - 5,795
+     - 2
+   * - applied_store (u_app)
+     - 1,974
+     - 788
+     - 5
+     - 48,927
+     - 2
+   * - beamformer (u_beam)
+     - 7,418
+     - 428
+     - 0
+     - 89,096
+     - 0
+   * - thru_pipe (u_thru)
+     - 435
+     - 435
+     - 0
+     - 21,310
+     - 0
+   * - ring_node (u_ring)
+     - 508
+     - 94
+     - 1
+     - 8,817
+     - 0
+   * - ring_cdc (u_cdc)
+     - 1,044
+     - 767
+     - 16
+     - 40,646
+     - 0
+   * - config_regs (u_regs)
+     - 474
+     - 102
+     - 3
+     - 8,985
+     - 0
+   * - reset synchronizers and top-level buffers
+     - 320
+     - 4
+     - 0
+     - 2,689
+     - 0
+   * - total
+     - 39,902
+     - 7,357
+     - 106
+     - 676,733
+     - 9
+
+The layout adds about 9,700 cells to the synthesized netlist. Timing repair, the clock tree and the buffer trees of ``scan_en`` and the resets account for most of them. The counts below are taken from the final layout of run F1 by the names that each step gives its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 20
+
+   * - step
+     - cells
+   * - synthesized netlist
+     - 39,671
+   * - change within the synthesized cells (tie cells added, synthesis buffers and inverters removed)
+     - +259
+   * - setup repair buffers
+     - +3,944
+   * - hold repair delay cells and buffers
+     - +1,071
+   * - clock tree buffers
+     - +1,446
+   * - scan enable tree
+     - +1,055
+   * - reset tree
+     - +1,050
+   * - fanout and slew repair buffers
+     - +359
+   * - port buffers
+     - +528
+   * - antenna diodes
+     - +3
+   * - placed cells, without fill and macros
+     - 49,386
+
+Tie cells are added where a scan flop's reset or a constant input is tied, one for each pin (1,730 in the final layout). The tables are written by ``make size-report`` (``scripts/size_table.py``) from the synthesis reports and the final DEF.
