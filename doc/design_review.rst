@@ -84,7 +84,7 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
 Mutants that change no output
 =============================
 
-The mutation check keeps a mutant as a survivor when its proof does not finish in time. The survivors below were seen with seeds 0 to 3 or in the CI draw, and cannot change any output, so no test can catch them.
+The mutation check keeps a mutant as a survivor when its proof does not finish in time. The survivors below were seen with seeds 0 to 3 or in the CI draw. All but the last cannot change any output in any mode, so no test can catch them. The last differs only under a reset that the Galangal-RFI interface excludes from functional operation.
 
 .. list-table::
    :header-rows: 1
@@ -103,4 +103,4 @@ The mutation check keeps a mutant as a survivor when its proof does not finish i
    * - ``u_ref.old_power`` without reset
      - It is loaded at step 2 of every read-modify-write and read only at step 3 of the same one (the sum written back) and by the covariance unit while ``old_power_valid``, which is reset and rises after that load. The step register is reset, so no step 3 comes without its step 2.
    * - ``u_engine.upd_valid`` without reset
-     - A reset of two or more clk edges clears it through its input. Only a reset shorter than a clk period in test mode leaves it set, and the update then writes zero weights to channel 0, whose beam is zero as without weights.
+     - With ``test_mode`` at 0 every core reset reaches the engine through ``reset_sync``, which holds it over at least the two ``clk`` edges of its release, and at those edges the register loads ``finish && update_loaded``, which the reset holds at 0. Only with ``test_mode`` at 1, where the reset bypasses the synchronizer, can a ``rst_n`` pulse that spans no ``clk`` edge leave it set, and the engine then writes one update after the reset. The interface holds ``test_mode`` at 0 in ``func`` (Galangal-RFI interface, section Ports), and in scan test the register's value is loaded by the shift, so no functional test can show the difference. It is a real difference under that excluded reset, not an equivalent mutant.
