@@ -168,7 +168,7 @@ def main():
     def add_row(label, cells, area):
         row = figures(cells, area)
         rows.append([label, number(row["cells"]), number(row["registers"]), number(row["gates"]),
-                     number(row["area"]), str(row["macros"]) if row["macros"] else ""])
+                     number(row["area"]), str(row["macros"])])
         return row
 
     for instance, module in UNITS:
