@@ -66,10 +66,13 @@ clock-report-fault:
 	{ test -n "$$pin" && grep -F "FAIL clk at slow: skew" $$log | grep -F "latest $$pin"; } \
 		|| { echo "clock-report-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
 
-# manufacturability rules on the routed layout
+# manufacturability rules on the routed layout, also handed off beside the views
+RULE_REPORT_VIEW := $(VIEWS_DIR)/$(TOP).rules.rpt
+
 rule-report:
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_DIR) $(VIEWS_DIR)
 	@$(RULE_REPORT) > $(CHECKS_DIR)/rule_report.log 2>&1; status=$$?; \
+	cp $(CHECKS_DIR)/rule_report.log $(RULE_REPORT_VIEW); \
 	cat $(CHECKS_DIR)/rule_report.log; exit $$status
 
 # each rule must fail on a copy with its own fault, and name it
