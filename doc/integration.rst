@@ -85,3 +85,101 @@ Clocks and budgets
      - 20% of the period, and every port in ``shift``
 
 The budgets count from the mean clock arrival at the block's port registers. The block is timed with inputs driven by sg13g2_buf_4, clocks by sg13g2_buf_8 and a 20 fF load on every output. Both resets may be asserted at any time and are synchronized inside the block.
+
+Measured clock tree
+-------------------
+
+The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the final layout of run F1, one corner a session with the routed wires extracted. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (0.233 ns at the slow corner in sign-off's check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - ``clk`` insertion (ns)
+     - mean register arrival (ns)
+     - ``clk`` skew with macros (ns)
+     - ``ring_clk`` insertion, skew (ns)
+   * - slow
+     - 1.727
+     - 1.630
+     - 0.527
+     - 0.774, 0.231
+   * - typical
+     - 1.175
+     - 1.096
+     - 0.366
+     - 0.506, 0.150
+   * - fast
+     - 0.862
+     - 0.788
+     - 0.274
+     - 0.347, 0.101
+   * - specification
+     - at most 2.7
+     -
+     - at most 0.6
+     -
+
+Scan
+====
+
+Every flip-flop is on one of eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - chain
+     - clock
+     - input
+     - output
+     - flops
+   * - 0 to 2, 4 to 6
+     - ``clk``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 982 each
+   * - 3
+     - ``clk``
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 981
+   * - 7
+     - ``ring_clk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 484
+
+To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at 20 MHz (50 ns), with ``rst_n`` and ``ring_rst_n`` held at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` routes both resets past their synchronizers, so a reset pin at 0 would clear the chains. A full load takes 982 ``clk`` cycles, and chain 7 needs 484 ``ring_clk`` cycles. Every scan port has 20% of the 50 ns period outside the block. The flow through all eight chains is simulated on the final netlist (``make scan-sim``).
+
+Timing the block at the chip
+============================
+
+The block can be timed flat or from its model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - mode
+     - flat timing
+     - model
+   * - ``func``
+     - ``final.v``, the SPEF of the corner, and the written ``func`` constraints
+     - ``galangal_rfi_CORNER.lib`` with the abstract LEF
+   * - ``shift``
+     - ``final.v``, the SPEF of the corner, and the written ``shift`` constraints
+     - none. The models are of ``func`` only, so ``shift`` is timed flat.
+
+The models include the clock insertion delay in their arcs, because they are written with propagated clocks. The chip's own derates and uncertainty apply on top, since the models are written without them.
+
+Fill and density
+================
+
+Metal and active density are not checked in the block. The block's rows are filled with the kit's fill cells, but no metal fill is drawn, and the density rules are left to the chip's fill over the whole die. That fill must keep every reserved Metal5 track (section Reserved Metal5 tracks) free, and it must respect the block's obstructions in the abstract LEF.
+
+SRAM macros
+===========
+
+The nine SRAM macros are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (eight) and RM_IHPSG13_1P_256x32_c2_bm_bist (one). DRC and LVS in sign-off treat them as black boxes: their pins are compared and the spacing and shorts of the block's metal to theirs are checked, but their inner layout is taken as the kit's and is not checked. The IR drop analysis draws each macro's Liberty power at its supply pins, so the drop inside a macro is not analysed. The equivalence check compares the macros at their pins. Timing uses their Liberty views at each corner, and the gate-level simulations use the kit's behavioural models.
