@@ -32,7 +32,7 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan signoff sim clean size-report size-report-fault FORCE
+	check-early check-floorplan signoff sim clean size-report size-report-fault worst-paths FORCE
 
 all: synth
 
@@ -155,7 +155,14 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
 	$(MAKE) --no-print-directory scan-sim reset-x CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-report rule-report || status=1; \
 	$(MAKE) --no-print-directory size-report size-report-fault || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
+
+# worst endpoints and port-group slacks of the last sign-off run, for its record
+worst-paths:
+	@mkdir -p build/pnr/checks
+	python3 scripts/worst_paths.py --report build/signoff/$(TOP) > build/pnr/checks/worst_paths.rst
+	@echo "worst-paths: build/pnr/checks/worst_paths.rst"
 
 # one bench run in the simulator, TEST=name
 TEST ?= workload
