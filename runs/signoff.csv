@@ -5,6 +5,7 @@ galangal_rfi,bench_thru_latency_cycles,3
 galangal_rfi,cell_area_um2,876248
 galangal_rfi,core_area_um2,4.39919e+06
 galangal_rfi,die_area_um2,4.58855e+06
+galangal_rfi,die_aspect,1.60006
 galangal_rfi,excepted_endpoints,468
 galangal_rfi,exceptions,16
 galangal_rfi,hold_slack_ns,0.077781
