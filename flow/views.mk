@@ -2,7 +2,7 @@ VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_SCRIPT := $(LAYOUT_SCRIPTS)/views.tcl
 VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
-VIEW_SPEF := $(VIEWS_DIR)/$(TOP).spef
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_LIB_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/views_$(corner).sha)
 VIEW_INPUTS := $(LAYOUT_DIR)/6_final.odb $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_SCRIPTS)/settings.tcl $(VIEW_SCRIPT)
@@ -24,21 +24,21 @@ $(LAYOUT_DIR)/views_lef.sha: FORCE $(LAYOUT_DIR)/6_final.odb
 $(VIEW_LEF): $(LAYOUT_DIR)/views_lef.sha
 	$(call view_run,views_lef,$(VIEW_SCRIPT),LAYOUT_VIEW=lef LAYOUT_VIEW_FILE=$@)
 
-# parasitics of the routed wires
+# parasitics of the routed wires, one file a corner from one extraction
 $(LAYOUT_DIR)/views_spef.sha: FORCE $(LAYOUT_DIR)/6_final.odb
-	$(call layout_stamp,$(VIEW_INPUTS),$(PNR) spef)
+	$(call layout_stamp,$(VIEW_INPUTS),$(PNR) spef $(VIEW_CORNERS))
 
-$(VIEW_SPEF): $(LAYOUT_DIR)/views_spef.sha
-	$(call view_run,views_spef,$(VIEW_SCRIPT),LAYOUT_VIEW=spef LAYOUT_VIEW_FILE=$@)
+$(VIEW_SPEFS) &: $(LAYOUT_DIR)/views_spef.sha
+	$(call view_run,views_spef,$(VIEW_SCRIPT),LAYOUT_VIEW=spef LAYOUT_VIEW_FILE=$(VIEWS_DIR)/$(TOP).spef)
 
-# timing model of the func mode, one corner a session
-$(VIEW_LIB_STAMPS): $(LAYOUT_DIR)/views_%.sha: FORCE $(LAYOUT_DIR)/6_final.odb $(VIEW_SPEF)
-	$(call layout_stamp,$(VIEW_INPUTS) $(VIEW_SPEF) $(LAYOUT_SDC_FILES),$(PNR) lib $*)
+# timing model of the func mode, one corner a session, on that corner's parasitics
+$(VIEW_LIB_STAMPS): $(LAYOUT_DIR)/views_%.sha: FORCE $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/$(TOP)_%.spef
+	$(call layout_stamp,$(VIEW_INPUTS) $(VIEWS_DIR)/$(TOP)_$*.spef $(LAYOUT_SDC_FILES),$(PNR) lib $*)
 
 $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/views_%.sha
-	$(call view_run,views_$*,$(VIEW_SCRIPT),LAYOUT_VIEW=lib LAYOUT_CORNER=$* LAYOUT_SPEF=$(VIEW_SPEF) LAYOUT_VIEW_FILE=$@)
+	$(call view_run,views_$*,$(VIEW_SCRIPT),LAYOUT_VIEW=lib LAYOUT_CORNER=$* LAYOUT_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef LAYOUT_VIEW_FILE=$@)
 
-views: $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_LIBS)
+views: $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_LIBS)
 
 # the views against the final layout and netlist
 VIEW_CHECK = python3 scripts/check_views.py --lef $(VIEW_LEF) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
