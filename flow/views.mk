@@ -40,9 +40,13 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/views_%.sha
 
 views: $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_LIBS)
 
-# the views against the final layout and netlist
+# the views against the final layout and netlist, and the models' port timing against sign-off's of the
+# same layout, which make signoff writes first
+VIEW_SIGNOFF ?= build/signoff/$(TOP)
+VIEW_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib $(KIT)/sg13g2_stdcell/lib
 VIEW_CHECK = python3 scripts/check_views.py --lef $(VIEW_LEF) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
-	$(addprefix --lib ,$(VIEW_LIBS))
+	$(addprefix --lib ,$(VIEW_LIBS)) $(addprefix --spef ,$(VIEW_SPEFS)) \
+	--signoff $(VIEW_SIGNOFF) $(addprefix --cell-lib-dir ,$(VIEW_CELL_LIBS))
 
 check-views: views
 	$(VIEW_CHECK)
@@ -52,7 +56,7 @@ check-views-fault: views
 	@mkdir -p $(LAYOUT_DIR)/logs
 	@for fault in "drop-pin:missing from the LEF" "turn-pin:direction" "drop-supply:supply pin" \
 			"grow-lef:size" "block-track:reserved track" "unclock-lib:not marked as a clock" \
-			"drop-lib-pin:missing from"; do \
+			"drop-lib-pin:missing from" "spef-corner:names corner" "shift-report:differs from sign-off"; do \
 		damage=$${fault%%:*}; symptom=$${fault#*:}; \
 		log=$(LAYOUT_DIR)/logs/check_views.$$damage.log; \
 		if $(VIEW_CHECK) --damage $$damage > $$log 2>&1; then \

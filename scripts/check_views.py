@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views to the final layout and netlist."""
+"""Hold the hand-off views to the final layout and netlist, and the timing models to sign-off's port timing."""
 
 import argparse
+import bisect
+import json
 import os
 import re
 import sys
@@ -9,7 +11,18 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import SETTINGS, read_settings, tcl_list  # noqa: E402
 
-DAMAGES = ("drop-pin", "turn-pin", "drop-supply", "grow-lef", "block-track", "unclock-lib", "drop-lib-pin")
+DAMAGES = ("drop-pin", "turn-pin", "drop-supply", "grow-lef", "block-track", "unclock-lib", "drop-lib-pin",
+           "spef-corner", "shift-report")
+
+# Largest difference between a model's port slack and sign-off's, in ns, once the derates and driving cells
+# that the model leaves out are put back. What stays is the capture register's own clock latency, which the
+# comparison takes to be that of sign-off's reference register (the 10% derate spread on their difference,
+# up to 0.04 ns at slow), the driving cell's delay, which the timer works out on the port wire's own model
+# (up to 0.02 ns more than the tables give), and the router's extraction, which reads short nets 5 to 14%
+# above sign-off's. Models timed on the nominal extraction were 0.08 to 0.36 ns off.
+SIGNOFF_TOLERANCE = 0.06
+# the shift-report damage moves one corner's output slacks by this much
+SHIFT = 0.1
 
 
 def microns(text):
@@ -127,6 +140,225 @@ def read_netlist_ports(path, top):
     return ports
 
 
+def liberty_groups(text):
+    """A Liberty file as nested groups of {kind, name, attributes, groups}."""
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    root = {"kind": "", "name": "", "attributes": {}, "groups": []}
+    stack = [root]
+    token = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*([^;]*);|(\w+)\s*\(([^)]*)\)\s*;')
+    for match in token.finditer(text):
+        if match.group(1):
+            group = {"kind": match.group(1), "name": match.group(2).strip().strip('"'), "attributes": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif match.group(0) == "}":
+            if len(stack) > 1:
+                stack.pop()
+        elif match.group(3):
+            stack[-1]["attributes"][match.group(3)] = match.group(4).strip().strip('"')
+        else:
+            stack[-1]["attributes"][match.group(5)] = match.group(6).strip()
+    return root
+
+
+def liberty_library(text):
+    """Library, lookup-table templates and cells by name."""
+    libraries = [group for group in liberty_groups(text)["groups"] if group["kind"] == "library"]
+    if not libraries:
+        raise ValueError("no library group")
+    library = libraries[0]
+    templates = {group["name"]: group for group in library["groups"] if group["kind"] == "lu_table_template"}
+    cells = {group["name"]: group for group in library["groups"] if group["kind"] == "cell"}
+    return library, templates, cells
+
+
+def cell_pins(cell):
+    pins = {}
+    for group in cell["groups"]:
+        members = group["groups"] if group["kind"] == "bus" else [group]
+        pins.update((pin["name"], pin) for pin in members if pin["kind"] == "pin")
+    return pins
+
+
+def numbers(text):
+    return [float(word) for word in text.replace('"', "").replace(" ", "").split(",") if word]
+
+
+def interpolate(points, values, x):
+    """Linear in each interval, and carried on beyond the ends as the timer does."""
+    if len(points) == 1:
+        return values[0]
+    right = max(1, min(len(points) - 1, bisect.bisect_left(points, x)))
+    x0, x1 = points[right - 1], points[right]
+    return values[right - 1] + (values[right] - values[right - 1]) * (x - x0) / (x1 - x0)
+
+
+def table_value(templates, table, variables):
+    rows = [numbers(row) for row in re.findall(r'"([^"]*)"', table["attributes"]["values"])]
+    template = templates.get(table["name"])
+    if template is None:
+        return rows[0][0]
+    indexes = []
+    for axis in ("1", "2"):
+        variable = template["attributes"].get("variable_" + axis)
+        if variable is not None:
+            index = table["attributes"].get("index_" + axis, template["attributes"].get("index_" + axis))
+            indexes.append((variables[variable], numbers(index)))
+    if len(indexes) == 1:
+        return interpolate(indexes[0][1], rows[0], indexes[0][0])
+    (first, first_points), (second, second_points) = indexes
+    return interpolate(first_points, [interpolate(second_points, row, second) for row in rows], first)
+
+
+def late_tables(pin, timing_type, clock, kinds):
+    """Tables of the pin's late arcs of one type from one clock pin. The model writes its early arcs with an
+    sdf_cond, and its late ones without."""
+    for timing in pin["groups"]:
+        attributes = timing["attributes"]
+        if timing["kind"] != "timing" or attributes.get("timing_type") != timing_type:
+            continue
+        if attributes.get("related_pin") != clock or "sdf_cond" in attributes:
+            continue
+        for table in timing["groups"]:
+            if table["kind"] in kinds:
+                yield table
+
+
+def driver_delay(library, cell_name, pin_name, load):
+    """Delay that a driving cell adds at a port, its delay less its delay at no load, and its slew."""
+    _, templates, cells = library
+    pin = cell_pins(cells[cell_name])[pin_name]
+    timing = [group for group in pin["groups"] if group["kind"] == "timing"][0]
+    tables = {table["kind"]: table for table in timing["groups"]}
+
+    def at(kind, capacitance):
+        return table_value(templates, tables[kind], {"input_net_transition": 0.0, "total_output_net_capacitance": capacitance})
+
+    delay = max(at(kind, load) - at(kind, 0.0) for kind in ("cell_rise", "cell_fall"))
+    return delay, max(at("rise_transition", load), at("fall_transition", load))
+
+
+def read_signoff(directory, corner):
+    """What sign-off's report of one corner gives for the ports: clocks, port budgets, loads, drivers,
+    derates, and the worst setup slack from each input and into each output. Times in ns, loads in pF."""
+    report_path = os.path.join(directory, "report.json")
+    with open(report_path) as stream:
+        json.load(stream)
+    timing = os.path.join(directory, "timing", "func", corner)
+    figures = {"periods": {}, "clock_ports": {}, "uncertainty": {}, "references": {}, "inputs": {}, "outputs": {},
+               "loads": {}, "drivers": {}, "derates": {}, "input_slack": {}, "output_slack": {}}
+    with open(os.path.join(timing, "sta.tsv")) as stream:
+        for line in stream:
+            words = line.rstrip("\n").split("\t")
+            if words[0] == "clock":
+                figures["periods"][words[1]] = float(words[2])
+            elif words[0] == "reference":
+                figures["references"][words[1]] = float(words[3])
+            elif words[0] == "slack" and words[1] == "max" and words[2] in ("setup", "output setup"):
+                side, port = ("input_slack", words[6]) if words[2] == "setup" else ("output_slack", words[5])
+                if words[2] == "setup" and "/" in port:
+                    continue
+                figures[side][port] = min(figures[side].get(port, float("inf")), float(words[4]))
+    # the timer writes its constraints in ns and fF
+    patterns = {
+        "clock": r"create_clock -name (\S+) -period (\S+) .*\[get_ports \{(\S+)\}\]",
+        "uncertainty": r"set_clock_uncertainty -setup (\S+) (\S+)$",
+        "delay": r"set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max .*\[get_ports \{(\S+)\}\]$",
+        "load": r"set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$",
+        "driver": r"set_driving_cell -lib_cell (\S+) -pin \{(\S+)\} .*\[get_ports \{(\S+)\}\]$",
+        "derate": r"set_timing_derate -(early|late) (\S+)$",
+    }
+    with open(os.path.join(timing, "effective.sdc")) as stream:
+        for line in stream:
+            line = line.strip()
+            for kind, pattern in patterns.items():
+                match = re.match(pattern, line)
+                if not match:
+                    continue
+                if kind == "clock":
+                    figures["clock_ports"][match.group(1)] = match.group(3)
+                elif kind == "uncertainty":
+                    figures["uncertainty"][match.group(2)] = float(match.group(1))
+                elif kind == "delay":
+                    side = "inputs" if match.group(1) == "input" else "outputs"
+                    figures[side][match.group(4)] = (match.group(3), float(match.group(2)))
+                elif kind == "load":
+                    figures["loads"][match.group(2)] = float(match.group(1)) / 1000
+                elif kind == "driver":
+                    figures["drivers"][match.group(3)] = (match.group(1), match.group(2))
+                else:
+                    figures["derates"][match.group(1)] = float(match.group(2))
+    for key in ("periods", "references", "input_slack", "output_slack", "inputs", "outputs", "loads", "drivers"):
+        if not figures[key]:
+            raise ValueError("no %s in the report of %s" % (key.replace("_", " "), corner))
+    for clock in figures["periods"]:
+        for key in ("clock_ports", "uncertainty", "references"):
+            if clock not in figures[key]:
+                raise ValueError("no %s for clock %s in the report of %s" % (key.replace("_", " "), clock, corner))
+    if set(figures["derates"]) != {"early", "late"}:
+        raise ValueError("no early and late derates in the report of %s" % corner)
+    return figures
+
+
+def model_port_slacks(model, cell_library, signoff):
+    """Worst setup slack from the inputs and into the outputs, as (slack, port), that the chip would read
+    from the model under sign-off's budgets, with sign-off's derates and driving cells put back.
+
+    Sign-off starts a port's budget at its reference register's late clock arrival, and the model's arcs
+    count from the clock pin without the driving cell. An input's register is taken to have the reference
+    register's latency for its early capture, and an output's arc is read at its own pin's capacitance
+    with the load, since the model's tables count the block's wire in that index."""
+    _, templates, cells = model
+    pins = cell_pins(list(cells.values())[0])
+    early, late = signoff["derates"]["early"], signoff["derates"]["late"]
+    clocks = {}
+    for clock, port in signoff["clock_ports"].items():
+        if port not in pins or port not in signoff["drivers"]:
+            raise ValueError("clock port %s is missing from the model or has no driving cell" % port)
+        clocks[clock] = driver_delay(cell_library, *signoff["drivers"][port], float(pins[port]["attributes"]["capacitance"]))
+
+    worst_input = None
+    for port, (clock, budget) in signoff["inputs"].items():
+        if port not in pins or clock not in clocks:
+            continue
+        clock_delay, clock_slew = clocks[clock]
+        if port in signoff["drivers"]:
+            port_delay, port_slew = driver_delay(cell_library, *signoff["drivers"][port],
+                                                 float(pins[port]["attributes"]["capacitance"]))
+        else:
+            port_delay, port_slew = 0.0, 0.0
+        variables = {"related_pin_transition": clock_slew, "constrained_pin_transition": port_slew}
+        constraints = [table_value(templates, table, variables) for table in
+                       late_tables(pins[port], "setup_rising", signoff["clock_ports"][clock],
+                                  ("rise_constraint", "fall_constraint"))]
+        if not constraints:
+            continue
+        reference = signoff["references"][clock]
+        slack = (signoff["periods"][clock] - signoff["uncertainty"][clock] - late * reference - budget - port_delay
+                 - late * max(constraints) - (late - early) * (reference - clock_delay) + early * clock_delay)
+        if worst_input is None or slack < worst_input[0]:
+            worst_input = (slack, port)
+
+    worst_output = None
+    for port, (clock, budget) in signoff["outputs"].items():
+        if port not in pins or clock not in clocks:
+            continue
+        clock_delay, clock_slew = clocks[clock]
+        load = signoff["loads"].get(port, 0.0) + float(pins[port]["attributes"]["capacitance"])
+        variables = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
+        delays = [table_value(templates, table, variables) for table in
+                  late_tables(pins[port], "rising_edge", signoff["clock_ports"][clock], ("cell_rise", "cell_fall"))]
+        if not delays:
+            continue
+        slack = (signoff["periods"][clock] - signoff["uncertainty"][clock] + late * signoff["references"][clock]
+                 - budget - late * (clock_delay + max(delays)))
+        if worst_output is None or slack < worst_output[0]:
+            worst_output = (slack, port)
+    if worst_input is None or worst_output is None:
+        raise ValueError("the model has no setup arc from an input or no arc to an output that sign-off times")
+    return worst_input, worst_output
+
+
 def remove_group(lines, start_pattern, end_test):
     """Drop the lines from the first that matches start_pattern through the first that end_test accepts."""
     for first, line in enumerate(lines):
@@ -202,6 +434,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--spef", action="append", default=[])
+    parser.add_argument("--signoff", required=True, help="sign-off's report folder of the same layout")
+    parser.add_argument("--cell-lib-dir", action="append", default=[],
+                        help="folder of the cells' Liberty files, for the driving cells; the first that has a corner wins")
     parser.add_argument("--top", default="galangal_rfi")
     parser.add_argument("--damage", choices=DAMAGES)
     args = parser.parse_args()
@@ -219,7 +455,16 @@ def main():
     for path in args.lib:
         with open(path) as stream:
             libraries[path] = stream.readlines()
-    if args.damage:
+    spef_headers = {}
+    for path in args.spef:
+        with open(path) as stream:
+            spef_headers[path] = [line for _, line in zip(range(60), stream)]
+    if args.damage == "spef-corner":
+        path = sorted(spef_headers)[0]
+        spef_headers[path] = [re.sub(r"corner (\w+)", lambda match: "corner " + ("typ" if match.group(1) != "typ" else "slow"), line)
+                              for line in spef_headers[path]]
+        print("damaged copy: %s (header of %s)" % (args.damage, os.path.basename(path)))
+    elif args.damage and args.damage != "shift-report":
         lef_lines, libraries = damage_views(args.damage, lef_lines, libraries, settings)
 
     # size and pins
@@ -285,6 +530,60 @@ def main():
               % (name, len(lib_pins), len(netlist), " ".join(pin for pin, (_, clock) in sorted(lib_pins.items()) if clock)))
     if not libraries:
         fault("no Liberty given")
+
+    # corner parasitics
+    spef_corners = {}
+    for path, lines in sorted(spef_headers.items()):
+        named = re.match(r"%s_(\w+)\.spef$" % re.escape(args.top), os.path.basename(path))
+        header = [match.group(1) for match in (re.match(r"//\s*corner\s+(\w+):", line) for line in lines) if match]
+        if not named:
+            fault("SPEF %s has no corner in its name" % os.path.basename(path))
+        elif not header:
+            fault("SPEF %s names no corner in its header" % os.path.basename(path))
+        elif header[0] != named.group(1):
+            fault("SPEF %s names corner %s in its header" % (os.path.basename(path), header[0]))
+        else:
+            spef_corners[named.group(1)] = path
+    print("SPEF: corners %s" % (" ".join(sorted(spef_corners)) or "none"))
+
+    # models against sign-off's port timing
+    for path, lines in sorted(libraries.items()):
+        corner = re.match(r"%s_(\w+)\.lib$" % re.escape(args.top), os.path.basename(path))
+        corner = corner.group(1) if corner else os.path.basename(path)
+        if args.spef and corner not in spef_corners:
+            fault("model %s has no SPEF of its corner" % os.path.basename(path))
+        try:
+            model = liberty_library("".join(lines))
+            library_name = model[0]["name"]
+            if not library_name.startswith(args.top + "_"):
+                raise ValueError("library %s is not named after %s" % (library_name, args.top))
+            signoff_corner = library_name[len(args.top) + 1:]
+            figures = read_signoff(args.signoff, signoff_corner)
+            cell_files = [os.path.join(folder, "sg13g2_stdcell_%s.lib" % signoff_corner) for folder in args.cell_lib_dir]
+            cell_files = [name for name in cell_files if os.path.exists(name)]
+            if not cell_files:
+                raise ValueError("no cell Liberty of %s in %s" % (signoff_corner, " ".join(args.cell_lib_dir) or "no folder"))
+            with open(cell_files[0]) as stream:
+                cell_library = liberty_library(stream.read())
+            model_input, model_output = model_port_slacks(model, cell_library, figures)
+            if args.damage == "shift-report" and path == sorted(libraries)[0]:
+                figures["output_slack"] = {port: slack + SHIFT for port, slack in figures["output_slack"].items()}
+                print("damaged copy: %s (output slacks of %s %+.3f ns)" % (args.damage, signoff_corner, SHIFT))
+            signoff_input = min((slack, port) for port, slack in figures["input_slack"].items() if port in figures["inputs"])
+            signoff_output = min((slack, port) for port, slack in figures["output_slack"].items())
+        except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
+            fault("%s against sign-off in %s: %s" % (corner, args.signoff, error))
+            continue
+        line = []
+        for side, (model_slack, model_port), (signoff_slack, signoff_port) in (
+                ("inputs", model_input, signoff_input), ("outputs", model_output, signoff_output)):
+            difference = model_slack - signoff_slack
+            line.append("%s model %+.3f ns (%s), sign-off %+.3f ns (%s), difference %+.3f ns"
+                        % (side, model_slack, model_port, signoff_slack, signoff_port, difference))
+            if abs(difference) > SIGNOFF_TOLERANCE:
+                fault("%s %s: the model's worst setup slack %+.3f ns differs from sign-off's %+.3f ns by %+.3f ns, "
+                      "over the %.3f ns allowed" % (corner, side, model_slack, signoff_slack, difference, SIGNOFF_TOLERANCE))
+        print("%s against sign-off %s: %s; allowed %.3f ns" % (corner, signoff_corner, "; ".join(line), SIGNOFF_TOLERANCE))
 
     print("check views: %s (%d faults)" % ("FAIL" if faults else "PASS", len(faults)))
     return 1 if faults else 0
