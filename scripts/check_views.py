@@ -21,7 +21,7 @@ DAMAGES = ("drop-pin", "turn-pin", "drop-supply", "grow-lef", "block-track", "un
 # (up to 0.02 ns more than the tables give), and the router's extraction, which reads short nets 5 to 14%
 # above sign-off's. Models timed on the nominal extraction were 0.08 to 0.36 ns off.
 SIGNOFF_TOLERANCE = 0.06
-# the shift-report damage moves one corner's output slacks by this much
+# the shift-report damage moves one corner's worst output slack by this much
 SHIFT = 0.1
 
 
@@ -240,13 +240,18 @@ def driver_delay(library, cell_name, pin_name, load):
 
 def read_signoff(directory, corner):
     """What sign-off's report of one corner gives for the ports: clocks, port budgets, loads, drivers,
-    derates, and the worst setup slack from each input and into each output. Times in ns, loads in pF."""
-    report_path = os.path.join(directory, "report.json")
-    with open(report_path) as stream:
-        json.load(stream)
+    derates, the worst output path and the worst setup slack from each input. Times in ns, loads in pF."""
+    with open(os.path.join(directory, "report.json")) as stream:
+        report = json.load(stream)
+    item = "output_setup/func/%s" % corner
+    texts = [entry.get("text", "") for entry in report["checks"]["slack"]["items"] if entry.get("name") == item]
+    found = re.match(r"\s*([-+0-9.eE]+) ns\b.* to (\S+)$", texts[0]) if texts else None
+    if not found:
+        raise ValueError("no figure for %s in report.json" % item)
     timing = os.path.join(directory, "timing", "func", corner)
     figures = {"periods": {}, "clock_ports": {}, "uncertainty": {}, "references": {}, "inputs": {}, "outputs": {},
-               "loads": {}, "drivers": {}, "derates": {}, "input_slack": {}, "output_slack": {}}
+               "loads": {}, "drivers": {}, "derates": {}, "input_slack": {},
+               "worst_output": (float(found.group(1)), found.group(2))}
     with open(os.path.join(timing, "sta.tsv")) as stream:
         for line in stream:
             words = line.rstrip("\n").split("\t")
@@ -254,11 +259,8 @@ def read_signoff(directory, corner):
                 figures["periods"][words[1]] = float(words[2])
             elif words[0] == "reference":
                 figures["references"][words[1]] = float(words[3])
-            elif words[0] == "slack" and words[1] == "max" and words[2] in ("setup", "output setup"):
-                side, port = ("input_slack", words[6]) if words[2] == "setup" else ("output_slack", words[5])
-                if words[2] == "setup" and "/" in port:
-                    continue
-                figures[side][port] = min(figures[side].get(port, float("inf")), float(words[4]))
+            elif words[0] == "slack" and words[1:3] == ["max", "setup"] and "/" not in words[6]:
+                figures["input_slack"][words[6]] = min(figures["input_slack"].get(words[6], float("inf")), float(words[4]))
     # the timer writes its constraints in ns and fF
     patterns = {
         "clock": r"create_clock -name (\S+) -period (\S+) .*\[get_ports \{(\S+)\}\]",
@@ -288,7 +290,7 @@ def read_signoff(directory, corner):
                     figures["drivers"][match.group(3)] = (match.group(1), match.group(2))
                 else:
                     figures["derates"][match.group(1)] = float(match.group(2))
-    for key in ("periods", "references", "input_slack", "output_slack", "inputs", "outputs", "loads", "drivers"):
+    for key in ("periods", "references", "input_slack", "inputs", "outputs", "loads", "drivers"):
         if not figures[key]:
             raise ValueError("no %s in the report of %s" % (key.replace("_", " "), corner))
     for clock in figures["periods"]:
@@ -567,10 +569,10 @@ def main():
                 cell_library = liberty_library(stream.read())
             model_input, model_output = model_port_slacks(model, cell_library, figures)
             if args.damage == "shift-report" and path == sorted(libraries)[0]:
-                figures["output_slack"] = {port: slack + SHIFT for port, slack in figures["output_slack"].items()}
-                print("damaged copy: %s (output slacks of %s %+.3f ns)" % (args.damage, signoff_corner, SHIFT))
+                figures["worst_output"] = (figures["worst_output"][0] + SHIFT, figures["worst_output"][1])
+                print("damaged copy: %s (output figure of %s %+.3f ns)" % (args.damage, signoff_corner, SHIFT))
             signoff_input = min((slack, port) for port, slack in figures["input_slack"].items() if port in figures["inputs"])
-            signoff_output = min((slack, port) for port, slack in figures["output_slack"].items())
+            signoff_output = figures["worst_output"]
         except (OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
             fault("%s against sign-off in %s: %s" % (corner, args.signoff, error))
             continue
