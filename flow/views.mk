@@ -64,3 +64,4 @@ check-views-fault: views
 		fi; \
 		grep "^FAIL.*$$symptom" $$log || { echo "check-views-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
 	done
+include flow/views_sdc.mk
