@@ -9,21 +9,25 @@ VIEW_SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(LAYOUT_DIR)/views_sdc_$(mode).
 # the constraints source it, so its content is an input too
 SDC_HELPER := /opt/signoff/sdc.tcl
 VIEW_SDC_INPUTS := $(LAYOUT_DIR)/6_final.odb $(sort $(wildcard flow/lib/*.tcl)) $(LAYOUT_SCRIPTS)/settings.tcl \
-	$(VIEW_SDC_SCRIPT) $(LAYOUT_SDC_FILES) $(SDC_HELPER) $(VIEW_SPEF)
+	$(VIEW_SDC_SCRIPT) $(LAYOUT_SDC_FILES) $(SDC_HELPER)
+# parasitics that a corner's clock arrival is timed on
+arrival_spef = $(VIEW_SPEF)
+ARRIVAL_SPEFS := $(sort $(foreach corner,$(VIEW_CORNERS),$(call arrival_spef,$(corner))))
+arrival_corner = $(word 2,$(subst _, ,$(1)))
 
 .PHONY: check-views-sdc check-views-sdc-fault
 
 # mean clock arrival and reference pins, one mode and corner a session
-$(VIEW_ARRIVAL_STAMPS): $(LAYOUT_DIR)/views_arrival_%.sha: FORCE $(LAYOUT_DIR)/6_final.odb $(VIEW_SPEF)
-	$(call layout_stamp,$(VIEW_SDC_INPUTS),$(PNR) arrival $*)
+$(VIEW_ARRIVAL_STAMPS): $(LAYOUT_DIR)/views_arrival_%.sha: FORCE $(LAYOUT_DIR)/6_final.odb $(ARRIVAL_SPEFS)
+	$(call layout_stamp,$(VIEW_SDC_INPUTS) $(call arrival_spef,$(call arrival_corner,$*)),$(PNR) arrival $*)
 
 $(VIEW_ARRIVALS): $(ARRIVALS_DIR)/%.tcl: $(LAYOUT_DIR)/views_arrival_%.sha
 	$(call view_run,views_arrival_$*,$(VIEW_SDC_SCRIPT),LAYOUT_VIEW=arrival LAYOUT_MODE=$(word 1,$(subst _, ,$*)) \
-		LAYOUT_CORNER=$(word 2,$(subst _, ,$*)) LAYOUT_SPEF=$(VIEW_SPEF) LAYOUT_VIEW_FILE=$@)
+		LAYOUT_CORNER=$(call arrival_corner,$*) LAYOUT_SPEF=$(call arrival_spef,$(call arrival_corner,$*)) LAYOUT_VIEW_FILE=$@)
 
 # constraints as the timer writes them, port delays resolved against the clock, with their notes
 $(VIEW_SDC_STAMPS): $(LAYOUT_DIR)/views_sdc_%.sha: FORCE $(LAYOUT_DIR)/6_final.odb $(VIEW_SPEF) $(VIEW_ARRIVALS)
-	$(call layout_stamp,$(VIEW_SDC_INPUTS) $(filter $(ARRIVALS_DIR)/$*_%,$(VIEW_ARRIVALS)),$(PNR) sdc $*)
+	$(call layout_stamp,$(VIEW_SDC_INPUTS) $(VIEW_SPEF) $(filter $(ARRIVALS_DIR)/$*_%,$(VIEW_ARRIVALS)),$(PNR) sdc $*)
 
 $(VIEWS_DIR)/$(TOP).%.sdc $(VIEWS_DIR)/$(TOP).%.sdc.notes: $(LAYOUT_DIR)/views_sdc_%.sha
 	$(call view_run,views_sdc_$*,$(VIEW_SDC_SCRIPT),LAYOUT_VIEW=sdc LAYOUT_MODE=$* LAYOUT_SPEF=$(VIEW_SPEF) \
