@@ -309,6 +309,9 @@ if {$view eq "sdc"} {
 
   set stream [open $view_file.notes.new w]
   puts $stream "[file tail $view_file], mode $mode, from [relative $mode_sdc] on the final layout"
+  puts $stream "One file serves every corner. Input -max and output -min delays take the latest reference arrival over\
+    the corners, input -min and output -max delays the earliest. The libraries in its header are only those\
+    of the session that wrote it."
   puts $stream ""
   puts $stream "arrivals at the reference pins, ns"
   dict for {clock rows} $arrivals {
