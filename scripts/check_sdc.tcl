@@ -24,8 +24,8 @@ proc fault {text} {
 }
 
 proc finish {summary} {
-  global mode faults
-  puts "check sdc $mode: [expr {$faults ? "FAIL" : "PASS"}] ($faults faults), $summary"
+  global mode corner faults
+  puts "check sdc $mode at $corner: [expr {$faults ? "FAIL" : "PASS"}] ($faults faults), $summary"
   exit [expr {$faults ? 1 : 0}]
 }
 

@@ -233,8 +233,8 @@ if {$view eq "sdc"} {
   }
 
   # The timer counts a reference pin's late arrival for input -max and output -min, its early arrival for
-  # input -min and output -max. Each bound takes the worst of these over the corners, so one file is safe at
-  # every corner. It gives up only the reconvergence credit between the output's register and the reference pin.
+  # input -min and output -max. Each file is written for one corner from that corner's arrivals, so it gives
+  # up only the reconvergence credit between an output's register and the reference pin.
   set rules {
     input {max {late max +} min {early min +}}
     output {max {early min -} min {late max -}}
@@ -308,10 +308,10 @@ if {$view eq "sdc"} {
   }
 
   set stream [open $view_file.notes.new w]
-  puts $stream "[file tail $view_file], mode $mode, from [relative $mode_sdc] on the final layout"
-  puts $stream "One file serves every corner. Input -max and output -min delays take the latest reference arrival over\
-    the corners, input -min and output -max delays the earliest. The libraries in its header are only those\
-    of the session that wrote it."
+  puts $stream "[file tail $view_file], mode $mode, corner $corner, from [relative $mode_sdc] on the final layout"
+  puts $stream "The port delays hold this corner's clock arrivals, so the file is for timing at this corner only.\
+    Input -max and output -min delays take the reference pin's late arrival, input -min and output -max\
+    delays its early arrival."
   puts $stream ""
   puts $stream "arrivals at the reference pins, ns"
   dict for {clock rows} $arrivals {
