@@ -44,12 +44,13 @@ reset-x-fault:
 	grep "^unknown beam_valid" $$log || { echo "reset-x-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
 
 # clock skew and insertion at each corner, and utilization
-clock-report:
+# each corner on the hand-off SPEF of that corner, whose wires are scaled as sign-off's
+clock-report: $(VIEW_SPEFS)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		log=$(CHECKS_DIR)/clock_report.$$corner.log; \
-		CORNER=$$corner SPEF_OUT=$(CHECKS_DIR)/clock_report.$$corner.spef $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+		CORNER=$$corner SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
 		grep -E "^(clock report|clk|ring_clk|utilization|FAIL)" $$log; \
 		grep -q "^clock report at $$corner: PASS" $$log || status=1; \
 	done; \
