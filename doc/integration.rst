@@ -20,13 +20,17 @@ The views are written by ``make views`` into build/pnr/views/, beside the final 
    * - LEF (``galangal_rfi.lef``)
      - abstract with the signal pins on Metal2 to Metal4, the ``VDD`` and ``VSS`` TopMetal1 straps as supply pins, and obstructions. On Metal5 the obstruction is a set of strips that leave 0.31 um free on each side of every reserved track centre, so that the chip can route on those tracks.
    * - Liberty (``galangal_rfi_slow.lib``, ``_typ.lib``, ``_fast.lib``)
-     - timing model of the ``func`` mode at one corner each (libraries ``galangal_rfi_slow_1p08V_125C``, ``galangal_rfi_typ_1p20V_25C`` and ``galangal_rfi_fast_1p32V_m40C``), with propagated clocks, so the clock insertion delay is in the arcs. Each is written in a session of its own, without driving cells and without derates, because the chip applies its own. The model leaves out the block's internal path exceptions with ``-through`` or ``-to`` (the reset and FIFO crossing bounds), which do not reach the ports. All three are timed on the one nominal extraction, so the slow model has about 12% less wire capacitance than sign-off's slow corner, and the fast model about 12% more than its fast corner.
+     - timing model of the ``func`` mode at one corner each (libraries ``galangal_rfi_slow_1p08V_125C``, ``galangal_rfi_typ_1p20V_25C`` and ``galangal_rfi_fast_1p32V_m40C``), with propagated clocks, so the clock insertion delay is in the arcs. Each is written in a session of its own, on the SPEF of its own corner, without driving cells and without derates, because the chip applies its own. The model leaves out the block's internal path exceptions with ``-through`` or ``-to`` (the reset and FIFO crossing bounds), which do not reach the ports.
    * - netlist (``final.v``)
      - Verilog of the routed block, scan chains stitched
-   * - SPEF (``galangal_rfi.spef``)
-     - parasitics of the routed block from one nominal extraction. The kit's extraction rules are nominal, so the corners (about 1.12 and 0.88 times the capacitance) are left to the chip's timing tool.
-   * - SDC
-     - the block's constraints for ``func`` and ``shift`` in constraints/
+   * - SPEF (``galangal_rfi_slow.spef``, ``_typ.spef``, ``_fast.spef``)
+     - parasitics of the routed block, one file a corner from one extraction with the kit's nominal rules and the technology LEF's via resistances. The capacitance is scaled to sign-off's RC corners (1.12, 1.0 and 0.88 times nominal), with a correlation factor of 0.9774 that brings the router's extraction to sign-off's total for this layout. The resistance is used as extracted. Each file names its corner in a comment line under ``*DESIGN``.
+   * - SDC (``galangal_rfi.MODE.CORNER.sdc``)
+     - the block's constraints for ``func`` and ``shift`` at each corner, as the timer writes them after reading the constraints on the final layout. They hold the clocks, case analysis, derates, uncertainty, loads, driving cells and every path exception, and source no file. The port budgets, which count from the clock arrival at the registers, are resolved to plain delays against each clock with that corner's arrivals, so a file is right at its own corner only. ``galangal_rfi.MODE.CORNER.sdc.notes`` beside each gives the reason of every exception by line, and the budget and arrival behind every port delay.
+   * - rule report (``galangal_rfi.rules.rpt``)
+     - the three manufacturability rules (clock layers, padding sites, reserved Metal5 tracks) counted on the final layout, written by ``make signoff``
+
+``make check-views`` holds the LEF's pins, size and Metal5 obstructions to the final DEF, each Liberty's pins and clocks to the netlist, each SPEF's corner to its name, and each model's worst input and output setup slack, under the block's port budgets, to sign-off's report of the same layout and corner within 0.06 ns. It also reads every written SDC into a fresh timer session on the final netlist and the corner's SPEF, and fails on a reader warning, a query that matches nothing, a ``source`` or ``-reference_pin``, or clocks, case values and exception counts that differ from the block's constraints. ``make check-views-fault`` damages each view in turn (16 cases) and requires each check to fail for its own reason.
 
 The block is one level, so the chip times it either from its Liberty model or flat from its netlist and SPEF.
 
@@ -89,7 +93,7 @@ The budgets count from the mean clock arrival at the block's port registers. The
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the final layout of run F1, one corner a session with the routed wires extracted. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (0.233 ns at the slow corner in sign-off's check).
+The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the final layout of run F3 (release 1.0), one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (0.233 ns at the slow corner in sign-off's check).
 
 .. list-table::
    :header-rows: 1
@@ -101,20 +105,20 @@ The chip balances against the measured insertion delay, not the 2.7 ns target. T
      - ``clk`` skew with macros (ns)
      - ``ring_clk`` insertion, skew (ns)
    * - slow
-     - 1.727
-     - 1.630
-     - 0.527
-     - 0.774, 0.231
+     - 1.777
+     - 1.675
+     - 0.540
+     - 0.794, 0.237
    * - typical
-     - 1.175
-     - 1.096
-     - 0.366
-     - 0.506, 0.150
+     - 1.166
+     - 1.088
+     - 0.363
+     - 0.503, 0.149
    * - fast
-     - 0.862
-     - 0.788
-     - 0.274
-     - 0.347, 0.101
+     - 0.819
+     - 0.753
+     - 0.260
+     - 0.335, 0.097
    * - specification
      - at most 2.7
      -
@@ -166,13 +170,13 @@ The block can be timed flat or from its model.
      - flat timing
      - model
    * - ``func``
-     - ``final.v``, the SPEF of the corner, and the written ``func`` constraints
+     - ``final.v``, ``galangal_rfi_CORNER.spef`` and ``galangal_rfi.func.CORNER.sdc``
      - ``galangal_rfi_CORNER.lib`` with the abstract LEF
    * - ``shift``
-     - ``final.v``, the SPEF of the corner, and the written ``shift`` constraints
+     - ``final.v``, ``galangal_rfi_CORNER.spef`` and ``galangal_rfi.shift.CORNER.sdc``
      - none. The models are of ``func`` only, so ``shift`` is timed flat.
 
-The models include the clock insertion delay in their arcs, because they are written with propagated clocks. The chip's own derates and uncertainty apply on top, since the models are written without them.
+In flat timing the chip's own constraints normally take the place of the block's, and the written files serve to time the block alone at the chip's corners or to compare with them. The models include the clock insertion delay in their arcs, because they are written with propagated clocks. The chip's own derates and uncertainty apply on top, since the models are written without them. At each corner a model's worst input and output setup slack under the block's budgets is within 0.04 ns of sign-off's flat figure (``make check-views``).
 
 Fill and density
 ================
