@@ -54,9 +54,31 @@ must remove.
      - 49,386
      - 876,248
      - `full sign-off <f1-signoff.rst>`_
+   * - F2
+     - ba1d30b
+     - sign-off, clean checkout, outline goals
+     - +0.273
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 49,386
+     - 876,248
+     - `sign-off with the outline goals <f2-outline-goals.rst>`_
+   * - F3
+     - 6508a99
+     - release 1.0, clean checkout
+     - +0.273
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 49,386
+     - 876,248
+     - `release 1.0 <f3-release-1.0.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F3 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze
