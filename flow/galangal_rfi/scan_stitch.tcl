@@ -80,8 +80,14 @@ proc remove_dead_drivers {net} {
 # scan flops by clock
 set domains {}
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+    continue
+  }
+  # spare flops have clock, reset and inputs tied low, so they stay out of the chains
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    incr spares
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -91,6 +97,7 @@ foreach inst [$block getInsts] {
   dict set domains [$inst getName] $root
   lappend flops $inst
 }
+puts "scan chains: $spares spare flops skipped"
 
 # synchronizer first stages, by name or by a register of the other clock at D
 set first_stages {}

@@ -122,3 +122,6 @@ set extraction_rules rcx_patterns.rules
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # wire of a clock trunk below the clock layers counts as a way into a pin within one row of it
 set clock_access_reach 3.78
+
+# spare cells
+set spare_prefix spare_
