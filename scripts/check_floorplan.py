@@ -693,8 +693,11 @@ class Checker:
                 instance, pin = name, "CLK" if "CLK" in pins else "A"
             return None
 
-        flops = {name for name, component in layout.components.items()
-                 if "SCD" in self.master(component["master"])["pins"]}
+        prefix = self.settings["spare_prefix"]
+        scan_cells = {name for name, component in layout.components.items()
+                      if "SCD" in self.master(component["master"])["pins"]}
+        flops = {name for name in scan_cells if not name.startswith(prefix)}
+        spares = len(scan_cells) - len(flops)
         clocks = {name: clock_of(name) for name in flops}
         pattern = re.compile(self.settings["sync_first_stage"])
         first_stages = set()
@@ -741,7 +744,8 @@ class Checker:
             self.fault("chains on clocks the floorplan does not name: %s" % sorted(set(counts) - set(wanted)))
         missing = [name for name in flops if seen[name] == 0]
         doubled = [name for name, count in seen.items() if count > 1]
-        text = "%d scan flops, %d in no chain, %d in two, %d broken links" % (len(flops), len(missing), len(doubled), broken)
+        text = "%d scan flops, %d in no chain, %d in two, %d broken links, %d spare flops skipped" % (
+            len(flops), len(missing), len(doubled), broken, spares)
         (self.ok if not missing and not doubled and broken == 0 else self.fault)(text)
 
         enable = self.settings["scan_enable"]
