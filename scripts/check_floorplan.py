@@ -107,7 +107,7 @@ class Lef:
                 while index < len(lines) and lines[index].split()[:2] != ["END", name]:
                     words = lines[index].split()
                     if words[:1] == ["CLASS"]:
-                        master["class"] = words[1]
+                        master["class"] = " ".join(word for word in words[1:] if word != ";")
                     elif words[:1] == ["SIZE"]:
                         master["size"] = (float(words[1]), float(words[3]))
                     elif words[:1] == ["PIN"]:
@@ -609,6 +609,9 @@ class Checker:
         for name, component in layout.components.items():
             master = self.master(component["master"])
             if master["class"] == "BLOCK" or component["place"] is None:
+                continue
+            # filler cells may stand in the empty sites, decap cells may not
+            if master["class"] == "CORE SPACER" and "decap" not in component["master"]:
                 continue
             box = self.box(layout, name)
             rows[box[1]].append((box[0], box[2], padded(component["master"]), name))
