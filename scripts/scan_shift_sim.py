@@ -10,6 +10,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTINGS = os.path.join(ROOT, "flow", "galangal_rfi", "settings.tcl")
 TOP = "galangal_rfi"
 BENCH = "scan_shift_tb"
 HALF_PERIOD_NS = 25
@@ -177,19 +178,28 @@ def bench(chains, cycles, seed):
     return "\n".join(lines) + "\n"
 
 
-def coverage(netlist_path, chains):
+def spare_prefix(settings_path):
+    with open(settings_path) as stream:
+        match = re.search(r"^set spare_prefix (\S+)\s*$", stream.read(), re.M)
+    return match.group(1) if match else None
+
+
+def coverage(netlist_path, chains, prefix):
     """Compare the scan flops of the netlist with the list, and count the faults, or None if the list is foreign."""
     with open(netlist_path) as stream:
         netlist = stream.read()
-    scan_flops = {name.strip().lstrip("\\") for name, body in
+    scan_cells = {name.strip().lstrip("\\") for name, body in
                   re.findall(r"^\s*\w+\s+(\\\S+ |\S+)\s*\(([^;]*)\);", netlist, re.M) if ".SCD(" in body}
+    scan_flops = {name for name in scan_cells if not name.startswith(prefix)}
+    spares = len(scan_cells) - len(scan_flops)
     listed = [name for chain in chains for name in chain["flops"]]
     unchained = sorted(scan_flops - set(listed))
     unknown = sorted(set(listed) - scan_flops)
     doubled = len(listed) - len(set(listed))
     good = not unchained and not unknown and not doubled
-    print("%s %d scan flops in the netlist, %d in no chain, %d listed flops missing from the netlist, %d listed twice" % (
-        "ok  " if good else "FAIL", len(scan_flops), len(unchained), len(unknown), doubled))
+    print("%s %d scan flops in the netlist, %d in no chain, %d listed flops missing from the netlist, %d listed twice, "
+          "%d spare flops skipped" % ("ok  " if good else "FAIL", len(scan_flops), len(unchained), len(unknown), doubled,
+                                      spares))
     for name in unchained[:5]:
         print("  in no chain: %s" % name)
     for name in unknown[:5]:
@@ -215,6 +225,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the bench, its file list and the log")
     parser.add_argument("--simulator", default=os.environ.get("SIM_NETLIST", ""),
                         help="command with @FILES@, @TOP@ and @SEED@ in it")
+    parser.add_argument("--settings", default=SETTINGS, help="the flow's settings, for the spare cells' name prefix")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--damage", choices=["swap"], help="swap two flops in a copy of the chain list")
     arguments = parser.parse_args()
@@ -222,12 +233,16 @@ def main():
     if "@FILES@" not in arguments.simulator or "@TOP@" not in arguments.simulator:
         print("FAIL no simulator command with @FILES@ and @TOP@")
         return 1
-    for path in (arguments.netlist, arguments.chains):
+    for path in (arguments.netlist, arguments.chains, arguments.settings):
         if not os.path.exists(path):
             print("FAIL no file %s" % path)
             return 1
+    prefix = spare_prefix(arguments.settings)
+    if not prefix:
+        print("FAIL no spare_prefix in %s" % arguments.settings)
+        return 1
     chains = read_chains(arguments.chains)
-    faults = coverage(arguments.netlist, chains)
+    faults = coverage(arguments.netlist, chains, prefix)
     if faults is None:
         print("scan shift: FAIL, the chain list names flops that the netlist lacks")
         return 1
