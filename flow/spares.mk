@@ -1,0 +1,39 @@
+SPARE_DIR ?= build/eco/spare_cells
+SPARE_DEF ?= $(SPARE_DIR)/final.def
+SPARE_LIST ?= $(SPARE_DIR)/spares.csv
+SPARE_WORK ?= $(SPARE_DIR)/checks
+SPARE_CHECK = python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) --work $(SPARE_WORK)
+
+.PHONY: check-spares check-spares-fault
+
+# spare groups of the ECO layout against their list, ties, open outputs and reach
+check-spares:
+	@mkdir -p $(SPARE_WORK)
+	@$(SPARE_CHECK) > $(SPARE_WORK)/check_spares.log 2>&1; status=$$?; \
+	cat $(SPARE_WORK)/check_spares.log; exit $$status
+
+# Each damaged copy must fail on its own fault, and the FAIL line must name what the damage changed.
+check-spares-fault:
+	@mkdir -p $(SPARE_WORK)
+	@for damage in missing-group short-kind far-cell untied-input driven-output unlisted; do \
+		log=$(SPARE_WORK)/check_spares.$$damage.log; \
+		if $(SPARE_CHECK) --damage $$damage > $$log 2>&1; then \
+			echo "check-spares-fault: the copy with $$damage passed"; exit 1; \
+		fi; \
+		case $$damage in \
+			missing-group) name=$$(sed -n 's/^damaged copy: the [0-9]* cells of group \([^ ]*\) .*/\1/p' $$log); \
+				symptom="of the list is missing from the layout";; \
+			short-kind) name=$$(sed -n 's/^damaged copy: [^ ]* (sg13g2_nand2_1) of group \([^ ]*\) .*/\1/p' $$log); \
+				symptom="is short of sg13g2_nand2_1";; \
+			far-cell) name=$$(sed -n 's/^damaged copy: .*, leaving \([^ ]*\) at .*/\1/p' $$log); \
+				symptom="um from every spare group; worst";; \
+			untied-input) name=$$(sed -n 's/^damaged copy: spare input \([^ ]* [^ ]*\) taken .*/\1/p' $$log); \
+				symptom="is not on a tie net of its group";; \
+			driven-output) name=$$(sed -n 's/^damaged copy: spare output \([^ ]* [^ ]*\) joined .*/\1/p' $$log); \
+				symptom="drives net";; \
+			unlisted) name=$$(sed -n 's/^damaged copy: the row of \([^ ]*\) dropped .*/\1/p' $$log); \
+				symptom="but is not in the list";; \
+		esac; \
+		{ test -n "$$name" && grep "^FAIL.*$$symptom" $$log | grep -F " $$name " | head -n 1 | grep .; } \
+			|| { echo "check-spares-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
+	done
