@@ -303,7 +303,9 @@ class Checker:
             ties += 1
             net = self.pin_net.get((name, TIE_OUTPUT))
             loads = [(instance, pin) for instance, pin in self.layout.nets.get(net, []) if (instance, pin) != (name, TIE_OUTPUT)]
-            foreign = [load for load in loads if group_of.get(load[0]) != group_of[name]]
+            # an antenna diode that the router added to a tie net is not counted as foreign
+            foreign = [load for load in loads if group_of.get(load[0]) != group_of[name] and not (
+                load[0] in self.layout.components and self.master(load[0])["class"] == "CORE ANTENNACELL")]
             if len(loads) > TIE_LOADS:
                 overloaded.append("tie %s drives %d inputs on net %s, at most %d wanted" % (name, len(loads), net, TIE_LOADS))
             if foreign:
