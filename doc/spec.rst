@@ -265,7 +265,7 @@ No port accepts a transfer while the logic behind it is in reset. The first acce
 Test
 ====
 
-Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
+Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops of release 1.1 are scan flops outside the chains, with ``SCE`` tied low (section Spare cells).
 
 In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` bypasses the reset synchronizers. Every port is held to 20% of the 50 ns period.
 
@@ -525,3 +525,244 @@ The layout adds about 9,700 cells to the synthesized netlist. Timing repair, the
      - 49,386
 
 Tie cells are added where a scan flop's reset or a constant input is tied, one for each pin (1,730 in the final layout). The tables are written by ``make size-report`` (``scripts/size_table.py``) from the synthesis reports and the final DEF.
+
+Spare cells
+===========
+
+Release 1.1 adds groups of spare cells to the routed layout of release 1.0, so that a later logic change can be made in metal alone. The spares are placed by an ECO on the final database of release 1.0. They take free sites only, and no cell of release 1.0 is moved, resized or removed. Release 1.0 has no spare cells.
+
+Group
+-----
+
+Every group holds the cells below. The flop is sg13g2_sdfrbpq_1, the scan flop with reset that the design's registers use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - master
+     - count
+     - tied inputs
+     - area (um^2)
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 10
+     - 127.01
+   * - sg13g2_nand2_1
+     - 4
+     - 8
+     - 29.03
+   * - sg13g2_nor2_1
+     - 4
+     - 8
+     - 29.03
+   * - sg13g2_inv_1
+     - 4
+     - 4
+     - 21.77
+   * - sg13g2_mux2_1
+     - 2
+     - 6
+     - 36.29
+   * - sg13g2_a21oi_1
+     - 2
+     - 6
+     - 18.14
+   * - sg13g2_o21ai_1
+     - 2
+     - 6
+     - 18.14
+   * - sg13g2_xor2_1
+     - 1
+     - 2
+     - 14.52
+   * - sg13g2_buf_4
+     - 2
+     - 2
+     - 29.03
+   * - sg13g2_antennanp
+     - 2
+     - none, pin ``A`` open
+     - 10.89
+   * - sg13g2_tielo
+     - 7
+     -
+     - 50.80
+   * - group
+     - 32
+     - 52
+     - 384.65
+
+Every logic input is tied low, including ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` of the flops. A spare flop is therefore held in reset with its clock low, and it adds no load to the clock tree. Outputs are left open. The diodes are kept for the antenna repair of later metal-only changes. The 52 tied inputs share seven sg13g2_tielo cells, each of which drives at most eight inputs (the fanout limit of 8) and stands next to them. One tie for each pin, as the design's own constants are tied (section Size), would make a group of 77 cells and 711 um^2. No spare carries ``dont_touch``, because on a spare flop it would stop the clock tree builder.
+
+Reach and placement of the groups
+---------------------------------
+
+Every standard cell of the design lies within 200 um, measured Manhattan, of the centre of a spare group. The centre of a group is the centre of the bounding box of its cells. The spare check holds the layout to this figure.
+
+The groups stand on a grid over the two logic bands. It has 14 columns at a pitch of 190.7 um over the 2,669.28 um core, the fewest columns that are at most 200 um apart, and three rows in each band at 1/6, 1/2 and 5/6 of the band height (536.8 um south, 537.3 um north). That gives 84 groups. No point of a band is more than 95.3 um across and 89.6 um up or down from a grid point, 184.9 um in all, which leaves about 15 um for the spread of a group around its point.
+
+The macro rows lie outside the bands, and the logic in their gaps is beyond the grid's reach. One group is placed in each gap of a macro row that holds standard cells, at the centre of those cells. Positions are in um from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - macro row
+     - gap, west to east (um)
+     - standard cells
+     - group
+   * - south
+     - 804.6 to 962.4
+     - 2
+     - g085
+   * - south
+     - 1,746.9 to 1,904.6
+     - 3
+     - g086
+   * - middle
+     - 20.2 to 157.9 (west gap)
+     - 199
+     - g087
+   * - middle
+     - 1,767.0 to 1,904.6 (centre gap)
+     - 443
+     - g088
+   * - north
+     - 436.8 to 982.6
+     - 3
+     - g089
+   * - north
+     - 1,767.0 to 1,904.6 (north pin gap)
+     - 483
+     - g090
+
+Cover groups are added last. While a standard cell lies more than 195 um (the reach less a 5 um margin) from every group centre, one more group is placed at the centre of the far cells near the farthest one. Twelve were needed. They serve the logic south of ``u_ref_mem``, which is shorter than the other north macros (118.78 um against 191.34 um), so that this logic stands within the north macro row but in no gap. They also serve places where a group in crowded logic spread beyond its point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - groups
+     - 102 (g001 to g084 on the grid, g085 to g090 in gaps, g091 to g102 cover)
+   * - spare cells, tie nets
+     - 3,264 cells, 714 tie nets
+   * - spare cell area
+     - 39,235 um^2, 4.29% of the 915,483 um^2 cell area after the ECO (4.48% of the 876,248 um^2 of release 1.0)
+   * - placed cells
+     - 49,386 in release 1.0, 52,650 after the ECO
+   * - utilization
+     - 48.34% in release 1.0, 49.23% after the ECO
+   * - fillers removed
+     - 4,818
+   * - worst distance of a standard cell to a group centre
+     - 194.6 um
+   * - largest group
+     - 126 x 272 um (g088, in the centre gap)
+
+The reach is measured to the centre of a group, not to a cell of a given kind, and a group in crowded logic spreads. Measured to the nearest real spare cell, 739 standard cells are more than 200 um from the nearest spare flop (worst 267.5 um), while every standard cell is within 180.4 um of a spare NAND2. A change that needs a register can therefore have a longer route than the reach suggests. This is a known weakness of the release 1.1 layout.
+
+Placement rules
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule
+     - reason
+   * - Spares take free sites only. Every cell of release 1.0 is locked while the spares are placed.
+     - The layout of release 1.0 stays as signed off.
+   * - Only the fillers under the spares are removed, and the free sites are filled again with fillers named ``ECO_FILLER_*``.
+     - Every row stays filled.
+   * - Every spare keeps one free site on each side.
+     - It meets the padding rule for the spare flops (section Manufacturability rules) and gives the router room at the spares' pins.
+   * - No spare stands within 0.6 um of a Metal1 wire or Via1 of the design.
+     - The spares' pin vias keep the Via1 cut spacing.
+   * - Spares keep off sites under the design's Metal2 wires wherever a clear place lies within 300 um. 2 of the 3,264 spares found none.
+     - The way into a pin under a Metal2 wire makes the router move wires of the design.
+   * - Every search for a free place is clipped to its row segment (rows end at the macros).
+     - A first trial that ignored the row segments overlapped cells, and the router then stalled on Via1 cut spacing.
+
+Names
+-----
+
+The spare prefix ``spare_`` is set in the flow settings, and only spare cells and their tie nets carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - name
+     - example
+   * - group
+     - ``gNNN``, numbered from 001
+     - ``g088``
+   * - spare cell
+     - ``spare_gNNN_KIND_K``, with KIND one of ``flop``, ``nand2``, ``nor2``, ``inv``, ``mux2``, ``aoi21``, ``oai21``, ``xor2``, ``buf4``, ``diode`` and ``tie``, and K from 0
+     - ``spare_g088_flop_1``
+   * - tie net
+     - ``spare_gNNN_low_K``
+     - ``spare_g088_low_3``
+
+The scan stitch, the floorplan and scan check and the scan shift simulation skip cells with the prefix and print their count (204 spare flops skipped on the release 1.1 layout, 0 on release 1.0).
+
+The spare check (``make check-spares``) reads the final DEF of the ECO and the spare list. It fails when a group is missing or short of a kind, a standard cell is more than 200 um from every group centre, a spare input is not tied to a tie cell of its group, a spare output drives anything, or a cell with the prefix is not in the spare list. ``make check-spares-fault`` damages a copy in six ways (missing-group, short-kind, far-cell, untied-input, driven-output and unlisted) and requires each copy to fail with its own line.
+
+Insertion
+---------
+
+The spares are inserted by the ECO stage (``make eco ECO=spare_cells``), which applies the patch ``eco/spare_cells.tcl``. ``eco/order`` lists the ECOs in the order they apply. The first starts from the final database of release 1.0, which make rebuilds, and each later one from the result of the one before. ``make signoff`` rebuilds the base and every ECO, and signs off the last one, which is the hand-off.
+
+The stage locks every cell of the start while the patch runs, so that legalization and repair can move only what the patch adds. It then routes only the nets that are new or whose pins changed (an incremental global route and a detailed route), repairs any antenna with diodes in free sites, fills the free sites again and gives every cell its placement status back. It fails when a cell of the start has moved, been resized or been removed, or when the placement, routing, wiring or antenna checks find a fault. It writes into build/eco/spare_cells/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``6_final.odb``, ``final.def``, ``final.v``
+     - the layout of release 1.1, and its netlist without fillers
+   * - ``final.gds``
+     - the merged GDS
+   * - ``views/galangal_rfi.spares.csv``
+     - the spare list, one row for each spare cell (Galangal-RFI integration notes, section Spare cells)
+   * - ``logs/eco.log``
+     - the gaps, groups, counts and checks of the run
+
+On the layout of release 1.0 the patch adds 3,264 cells and 714 tie nets. The stage routes those 714 nets in about 4 seconds of detailed routing, with 0 router violations, 0 antenna violations and 0 wiring faults, and reports 0 cells moved, 0 resized and 0 removed.
+
+To make way at the two spares that stand under Metal2 wires, the router moved wires of 6 nets of release 1.0 by short jogs. Their connections are unchanged. The requirement that only added or touched nets are routed is therefore not fully met, and it is an open item of release 1.1.
+
+The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps.
+
+The ECO is signed off with a configuration of its own, in which the final DEF of release 1.0 is frozen. Placement, the clock tree, ports, pins and the outline are kept. Fillers of release 1.0 (``FILLER_*``) are excepted, because those under the spares are removed. The ECO's targets stand as goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - goal
+   * - setup slack
+     - 0.263 to 0.283 ns (release 1.0: +0.273 ns)
+   * - hold slack
+     - 0.068 to 0.088 ns (release 1.0: +0.078 ns)
+   * - cells moved, cells resized
+     - 0
+
+Using the spares
+----------------
+
+A later change with the spares is made in metal alone. The base layers stay as they are, so no cell is added, moved, resized or removed, fillers included, and its sign-off keeps the base layers of release 1.1 frozen. The change is made as follows:
+
+1. Spares of the kinds needed are picked from the spare list, near the change.
+2. The inputs that the change needs are cut off their tie net and connected in metal. Inputs not needed stay tied, and outputs are connected in metal.
+3. Antennas are repaired by routing (a jump to a higher layer) or with the groups' diodes, never with new cells.
+4. A spare flop used as a register takes its clock from the nearest leaf net of the clock tree. Where that net already has eight sinks (the fanout limit of 8), the clock comes through a spare sg13g2_buf_4. ``RESET_B`` is connected to the design's reset net of the register's domain, or to a spare inverter, which holds it high while the inverter's input stays tied low. ``SCE`` stays tied low, so the flop is outside the scan chains.
+
+Note that the spare check requires every cell with the prefix to be unused, so the change that first uses spares must also tell the check which of them are in use.
