@@ -7,7 +7,7 @@ These notes are for placing ``galangal_rfi`` in the station beamformer chip, whi
 Hand-off views
 ==============
 
-The views are written by ``make views`` into build/pnr/views/, beside the final layout in build/pnr/.
+The hand-off of release 1.1 is the layout of the spare ECO. ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own layout (release 1.0) into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,15 @@ The views are written by ``make views`` into build/pnr/views/, beside the final 
    * - Liberty (``galangal_rfi_slow.lib``, ``_typ.lib``, ``_fast.lib``)
      - timing model of the ``func`` mode at one corner each (libraries ``galangal_rfi_slow_1p08V_125C``, ``galangal_rfi_typ_1p20V_25C`` and ``galangal_rfi_fast_1p32V_m40C``), with propagated clocks, so the clock insertion delay is in the arcs. Each is written in a session of its own, on the SPEF of its own corner, without driving cells and without derates, because the chip applies its own. The model leaves out the block's internal path exceptions with ``-through`` or ``-to`` (the reset and FIFO crossing bounds), which do not reach the ports.
    * - netlist (``final.v``)
-     - Verilog of the routed block, scan chains stitched
+     - Verilog of the routed block, scan chains stitched, spare cells included
    * - SPEF (``galangal_rfi_slow.spef``, ``_typ.spef``, ``_fast.spef``)
      - parasitics of the routed block, one file a corner from one extraction with the kit's nominal rules and the technology LEF's via resistances. The capacitance is scaled to sign-off's RC corners (1.12, 1.0 and 0.88 times nominal), with a correlation factor of 0.9774 that brings the router's extraction to sign-off's total for this layout. The resistance is used as extracted. Each file names its corner in a comment line under ``*DESIGN``.
    * - SDC (``galangal_rfi.MODE.CORNER.sdc``)
      - the block's constraints for ``func`` and ``shift`` at each corner, as the timer writes them after reading the constraints on the final layout. They hold the clocks, case analysis, derates, uncertainty, loads, driving cells and every path exception, and source no file. The port budgets, which count from the clock arrival at the registers, are resolved to plain delays against each clock with that corner's arrivals, so a file is right at its own corner only. ``galangal_rfi.MODE.CORNER.sdc.notes`` beside each gives the reason of every exception by line, and the budget and arrival behind every port delay.
    * - rule report (``galangal_rfi.rules.rpt``)
      - the three manufacturability rules (clock layers, padding sites, reserved Metal5 tracks) counted on the final layout, written by ``make signoff``
+   * - spare list (``galangal_rfi.spares.csv``)
+     - every spare cell with its group, master, place and orientation (section Spare cells)
 
 ``make check-views`` holds the LEF's pins, size and Metal5 obstructions to the final DEF, each Liberty's pins and clocks to the netlist, each SPEF's corner to its name, and each model's worst input and output setup slack, under the block's port budgets, to sign-off's report of the same layout and corner within 0.06 ns. It also reads every written SDC into a fresh timer session on the final netlist and the corner's SPEF, and fails on a reader warning, a query that matches nothing, a ``source`` or ``-reference_pin``, or clocks, case values and exception counts that differ from the block's constraints. ``make check-views-fault`` damages each view in turn (16 cases) and requires each check to fail for its own reason.
 
@@ -93,7 +95,7 @@ The budgets count from the mean clock arrival at the block's port registers. The
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the final layout of run F3 (release 1.0), one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (0.233 ns at the slow corner in sign-off's check).
+The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the final layout of run F3 (release 1.0), one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (0.233 ns at the slow corner in sign-off's check). The spare ECO of release 1.1 keeps the clock tree, and its spare flops have their clock pins tied low, so they add no load to it.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +130,7 @@ The chip balances against the measured insertion delay, not the 2.7 ns target. T
 Scan
 ====
 
-Every flip-flop is on one of eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
+Every flip-flop of the design is on one of eight scan chains. The 204 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,58 @@ SRAM macros
 ===========
 
 The nine SRAM macros are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (eight) and RM_IHPSG13_1P_256x32_c2_bm_bist (one). DRC and LVS in sign-off treat them as black boxes: their pins are compared and the spacing and shorts of the block's metal to theirs are checked, but their inner layout is taken as the kit's and is not checked. The IR drop analysis draws each macro's Liberty power at its supply pins, so the drop inside a macro is not analysed. The equivalence check compares the macros at their pins. Timing uses their Liberty views at each corner, and the gate-level simulations use the kit's behavioural models.
+
+Spare cells
+===========
+
+Release 1.1 carries 102 groups of spare cells, 3,264 cells in all, for logic changes made in metal alone. The groups, their placement and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group. A group holds two scan flops, simple gates, two sg13g2_buf_4 and two antenna diodes.
+
+The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - contents
+   * - ``group``
+     - the cell's group, ``g001`` to ``g102``
+   * - ``instance``
+     - the instance name, ``spare_gNNN_KIND_K`` (for example ``spare_g088_nand2_2``)
+   * - ``master``
+     - the kit's cell, for example ``sg13g2_nand2_1``
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the placed cell, in um from the block's origin
+   * - ``orient``
+     - ``R0`` or ``MX``, as the row
+
+Every logic input of a spare is tied low by a sg13g2_tielo of its group (``spare_gNNN_low_K``, at most eight inputs a tie), and every output and diode pin is open. The spare flops are held in reset with their clock low and are on no scan chain.
+
+A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - rule
+   * - cut a spare input off its tie net, connect spare inputs and outputs in metal
+     - allowed
+   * - add, move, resize or remove a cell, fillers included
+     - not allowed, because the base layers stay as they are
+   * - repair an antenna
+     - by routing (a jump to a higher layer) or with a group's diodes, never with a new cell
+   * - clock a spare flop
+     - from the nearest leaf net of the clock tree, or through a spare sg13g2_buf_4 where that net already has eight sinks
+   * - drive a spare flop's ``RESET_B``
+     - from the design's reset net of its domain, or from a spare inverter whose input stays tied low
+   * - untie a spare flop's ``SCE``
+     - not allowed, because the scan chains and their order in build/pnr/scan_chains.txt leave the spare flops out
+   * - route on a reserved Metal5 track
+     - not allowed (section Reserved Metal5 tracks)
+   * - route a clock net above the leaf buffers on a layer below Metal4
+     - not allowed (Galangal-RFI specification, section Manufacturability rules)
+
+Unused spares draw leakage only. Their inputs are held at a fixed level and nothing toggles in them, so they add no switching power.
+
+The rule report and the abstract LEF of release 1.1 are written from the ECO's layout, so both include the spares. The spare flops are scan flops and are counted in the padding rule like the design's. The abstract's obstructions are drawn from that layout, so they cover the spares and their tie routes. Its pins and outline are those of release 1.0, which the ECO's sign-off keeps frozen.
