@@ -2,9 +2,11 @@
 Galangal-RFI design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it. R1 to R8 are the findings of the first review. S1 to S5 come from a second review of the plan with those fixes, and each of them held against it. Every fix below is part of the Galangal-RFI specification and the Galangal-RFI interface.
+The plan was reviewed before design work by reviewers who had no part in it. R1 to R8 are the findings of the first review. S1 to S5 come from a second review of the plan with those fixes, and each of them held against it. The fixes of R1 to S5 are part of the Galangal-RFI specification and the Galangal-RFI interface.
 
-Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Sign-off checks named below were run in run F1.
+E1 to E5 come from a review of the release 1.1 plan, which adds spare cells, from the side of the sign-off checks, the rules and the budgets. The first plan for that release laid out the base again with the spares. It was replaced by a placement ECO on the routed layout of release 1.0. The fixes of E1 to E5 are part of the Galangal-RFI specification, section Spare cells, and the Galangal-RFI integration notes, section Spare cells.
+
+Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Sign-off checks named in R1 to S5 were run in run F1, and those named in E1 to E5 in the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +82,33 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
      - medium
      - ``weights_loaded`` is sampled at the dump's first nominal read and carried with the dump. If it is 0, nothing is written and no valid bit changes.
      - ``test=early_sync``, ``test_weights_loaded_sampled_at_dump``
+   * - E1
+     - Spare scan flops with clock, reset and inputs tied are added after the chains are stitched. The stitch takes every cell with ``SCD`` and ``SCE`` for a scan flop, traces its clock to a tie cell and stops, and the floorplan and scan check finds about 180 flops in no chain and off ``scan_en`` and fails.
+     - high
+     - The prefix ``spare_`` marks every spare cell. The stitch, the floorplan and scan check and the scan shift simulation skip it and print the count, and the spare check holds every cell with the prefix to the spare list with its inputs tied.
+     - the spare check and its six damaged copies, the floorplan and scan check and the scan shift simulation passing on the release 1.1 layout (204 spare flops skipped)
+   * - E2
+     - A metal-only ECO that reroutes a net to a spare 190 um away breaks the antenna rule. The flow's antenna repair adds diodes and legalizes their neighbours, so a ``[frozen]`` check of the base layers fails.
+     - high
+     - Two antenna diodes in every group. A metal-only ECO repairs antennas by routing or with those diodes, never with new cells. The spare ECO places cells in free sites only and moves no cell.
+     - sign-off of the spare ECO with placement frozen, no cell of release 1.0 moved
+   * - E3
+     - The work item asked for spares within 150 um, and the plan's grid reaches 189.5 um at its worst point, so a check at "the stated distance" would hold neither figure.
+     - medium
+     - One figure, 200 um Manhattan from every standard cell to the centre of a group, stated in the specification and used by the spare check.
+     - the spare check on the final layout (worst 194.6 um) and its far-cell damaged copy
+   * - E4
+     - One tie cell for each tied pin makes a group 75 cells and 700 um^2 (7.2% of the cell area). One tie for a group would drive about 50 pins, over the fanout limit of 8.
+     - medium
+     - Ties of at most eight pins, seven a group, so a group is 32 cells and 384.7 um^2, and the spares 4.29% of the cell area.
+     - the spare check's tie count, sign-off's fanout check (electrical)
+   * - E5
+     - The requirements have ``make signoff`` rebuild the ECOs too, but the plan kept a drill ECO out of it. An ECO signed off under the level's name would also empty the release's report folder and overwrite its rows in the run table.
+     - medium
+     - No drill. The spare insertion is the delivered ECO. ``make signoff`` rebuilds the base and every ECO, signs off the last one in an output folder of its own (build/signoff/galangal_rfi.spare_cells), and only that run is recorded.
+     - the release 1.1 run from a clean clone
+
+Three smaller points of the same review were taken. Spare flops carry no ``dont_touch``, because it would stop the clock tree builder on them. A spare flop used later takes its clock through a spare sg13g2_buf_4 where the nearest leaf net already has eight sinks. The ECO's own targets (setup and hold slack within 10 ps of release 1.0, no cell moved or resized) stand as goals in its sign-off configuration.
 
 Mutants that change no output
 =============================
