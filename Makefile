@@ -20,8 +20,14 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 include flow/flow.mk
+ifeq ($(LAYOUT_FINISHED),)
+include flow/eco.mk
+endif
 ifneq ($(wildcard flow/checks.mk),)
 include flow/checks.mk
+endif
+ifneq ($(wildcard flow/spares.mk),)
+include flow/spares.mk
 endif
 
 # layouts that the flow leaves
@@ -146,23 +152,51 @@ check: check-bench check-model check-placed check-equiv check-early check-floorp
 test: tools-check check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
 	check-floorplan-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
-# full sign-off from a clean build; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
+# in a make call on its folder alone.
+HANDOFF_DIR := $(if $(ECO_LAST),$(ECO_ROOT)/$(ECO_LAST),$(LAYOUT_DIR))
+HANDOFF_CONFIG := $(if $(ECO_LAST),signoff/$(TOP).$(ECO_LAST).toml,$(CONFIG))
+HANDOFF_SIGNOFF := build/signoff/$(if $(ECO_LAST),$(TOP).$(ECO_LAST),$(TOP))
+HANDOFF_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(HANDOFF_DIR) LAYOUT_FINISHED=1 \
+	CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt VIEW_SIGNOFF=$(HANDOFF_SIGNOFF)
+
+# the hand-off's picture, with the spare cells marked and the wires left out
+ifneq ($(ECO_LAST),)
+PICTURE_DEF := $(HANDOFF_DIR)/final.def
+PICTURE_MARK := $(if $(filter spare_cells,$(ECO_NAMES)),spare_*)
+endif
+
+.PHONY: handoff-views
+
+handoff-views: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(if $(ECO_LAST),ecos)
+	$(HANDOFF_MAKE) views
+
+# full sign-off from a clean build of the flow and every ECO, on the hand-off; SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) views
+signoff: handoff-views
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-views check-views-fault || status=1; \
-	$(MAKE) --no-print-directory scan-sim reset-x CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory clock-report rule-report || status=1; \
-	$(MAKE) --no-print-directory size-report size-report-fault || status=1; \
+	signoff run $(HANDOFF_CONFIG) --out $(HANDOFF_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(HANDOFF_MAKE) check-views check-views-fault || status=1; \
+	$(HANDOFF_MAKE) scan-sim reset-x CHECK_NETLIST=$(HANDOFF_DIR)/final.v || status=1; \
+	$(HANDOFF_MAKE) clock-report rule-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(if $(ECO_LAST),$(MAKE) --no-print-directory eco-timing eco-timing-fault || status=1;) \
+	$(if $(filter spare_cells,$(ECO_NAMES)),$(MAKE) --no-print-directory check-spares check-spares-fault || status=1;) \
+	$(MAKE) --no-print-directory size-report size-report-fault FINAL_DEF=$(HANDOFF_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 
+# floorplan and scan targets on the hand-off layout
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(HANDOFF_DIR)/final.def \
+		--chains $(LAYOUT_DIR)/scan_chains.txt
+
 # worst endpoints and port-group slacks of the last sign-off run, for its record
 worst-paths:
-	@mkdir -p build/pnr/checks
-	python3 scripts/worst_paths.py --report build/signoff/$(TOP) > build/pnr/checks/worst_paths.rst
-	@echo "worst-paths: build/pnr/checks/worst_paths.rst"
+	@mkdir -p $(HANDOFF_DIR)/checks
+	python3 scripts/worst_paths.py --report $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/checks/worst_paths.rst
+	@echo "worst-paths: $(HANDOFF_DIR)/checks/worst_paths.rst"
 
 # one bench run in the simulator, TEST=name
 TEST ?= workload

@@ -15,7 +15,7 @@ FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/
 	--placed $(PLACED_DEF) --chains $(LAYOUT_DIR)/scan_chains.txt
 
 PICTURE := doc/figures/placement.png
-PICTURE_TOOL ?= openroad -no_splash -exit
+PICTURE_TOOL ?= openroad -no_splash -gui -exit
 
 .PHONY: floorplan gplace place placement-picture check-floorplan-fault
 
@@ -33,6 +33,9 @@ define layout_run
 		|| { tail -n 40 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 
+# A make call with LAYOUT_FINISHED set works on a layout folder that holds the finished layout only, such
+# as an ECO's, so the stages that would build it are left out.
+ifeq ($(LAYOUT_FINISHED),)
 # floorplan with scan flops, macros, pins, power grid and reserved tracks
 $(LAYOUT_DIR)/1_floorplan.sha: FORCE $(LAYOUT_NETLIST)
 	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(addprefix $(LAYOUT_SCRIPTS)/,floorplan.tcl scan_replace.tcl pdn.tcl),$(PNR))
@@ -66,6 +69,7 @@ $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v &: $
 	@grep -hE "^timing" $(LAYOUT_DIR)/logs/3_place.func.log $(LAYOUT_DIR)/logs/3_place.shift.log
 
 place: $(LAYOUT_DIR)/3_place.odb
+endif
 
 # picture of the placed block
 $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
@@ -108,6 +112,7 @@ define layout_run_again
 		|| { tail -n 40 $(LAYOUT_DIR)/logs/$(1).log; rm -f $<; exit 1; }
 endef
 
+ifeq ($(LAYOUT_FINISHED),)
 # clock tree, macro clock lead and timing repair
 $(LAYOUT_DIR)/4_cts.sha: FORCE $(LAYOUT_DIR)/3_place.odb
 	$(call layout_stamp,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) $(LAYOUT_LATE) $(LAYOUT_SCRIPTS)/cts.tcl,$(PNR))
@@ -150,15 +155,19 @@ $(FINAL_GDS): $(LAYOUT_DIR)/final.gds.sha
 	@grep "^write_gds: wrote" $(LAYOUT_DIR)/logs/final_gds.log
 
 gds: $(FINAL_GDS)
+endif
 
-# picture of the routed block, from the final layout
+# picture of the routed block, from the final layout or the hand-off's, with the cells of PICTURE_MARK marked
 ROUTED_PICTURE := doc/figures/layout.png
+PICTURE_DEF ?= $(FINAL_DEF)
+PICTURE_MARK ?=
 
 .PHONY: layout-picture
 
-layout-picture: $(FINAL_DEF) scripts/layout_picture.tcl
+layout-picture: $(PICTURE_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $(ROUTED_PICTURE)) $(LAYOUT_DIR)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(ROUTED_PICTURE) PICTURE_WIDTH=1600 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(ROUTED_PICTURE) PICTURE_WIDTH=1600 \
+		PICTURE_MARK='$(PICTURE_MARK)' \
 		$(PICTURE_TOOL) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/layout_picture.log; exit 1; }
 
