@@ -1,0 +1,80 @@
+include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
+name = "galangal_rfi"
+design = "design.json"
+
+[files]
+synth = "build/synth/galangal_rfi.v"
+def = "build/eco/spare_cells/final.def"
+gds = "build/eco/spare_cells/final.gds"
+
+[frozen]
+start = "build/pnr/final.def"
+keep = ["placement", "clock_tree", "ports", "pins", "outline"]
+except = ["FILLER_*"]
+reason = "fillers of release 1.0 under the spare cells are taken out; the sites that the spares leave free are filled again with new fillers"
+
+# release 1.0 (run F3): setup +0.273 ns, hold +0.078 ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.263
+max = 0.283
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.068
+max = 0.088
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/galangal_rfi.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/galangal_rfi.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by placement, so the RTL has the scan ports but no chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_req_fifo.wr_gray", "u_cdc.u_req_fifo.rd_gray", "u_cdc.u_rsp_fifo.wr_gray", "u_cdc.u_rsp_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each into a sync_2ff of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.core_ready"]
+reason = "core side ready flag, set once the core end of the FIFOs leaves reset, into a sync_2ff on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_req_fifo.g_word*", "u_cdc.u_rsp_fifo.g_word*"]
+reason = "FIFO words are read only at slots that the synchronised write pointer shows as written, so they are stable when sampled"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset_sync so that scan controls each flop's reset, and the tester holds both resets high while it shifts"
