@@ -148,9 +148,21 @@ foreach clock {clk ring_clk} {
     dict set clocked [get_full_name $pin] 1
   }
 }
-set unclocked [lmap pin [all_registers -clock_pins -edge_triggered] {
-  expr {[dict exists $clocked [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
-}]
+# Spare flops have their clock tied low and are on no tree; they are counted apart.
+set spares 0
+set unclocked {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  if {[dict exists $clocked $name]} {
+    continue
+  }
+  if {[string match ${spare_prefix}* $name]} {
+    incr spares
+    continue
+  }
+  lappend unclocked $name
+}
+puts "spare flops with their clock tied, left out: $spares"
 if {[llength $unclocked] > 0} {
   fault "[llength $unclocked] register or macro clock pins reached by neither clock, such as [lindex $unclocked 0]"
 }
