@@ -740,7 +740,7 @@ To make way at the two spares that stand under Metal2 wires, the router moved wi
 
 The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps.
 
-The ECO is signed off with a configuration of its own, in which the final DEF of release 1.0 is frozen. Placement, the clock tree, ports, pins and the outline are kept. Fillers of release 1.0 (``FILLER_*``) are excepted, because those under the spares are removed. The ECO's targets stand as goals:
+The ECO is signed off with a configuration of its own, in which the final DEF of release 1.0 is frozen. Placement, the clock tree, ports, pins and the outline are kept. The spare flops (``spare_*``) are excepted, because they are registers that the clock tree check counts as added although their clock is tied low. Sign-off does not count the fillers that the spares replace as changes, so they need no entry. The ECO's targets stand as goals:
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,8 @@ gds = "build/eco/spare_cells/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "outline"]
-except = ["FILLER_*"]
-reason = "fillers of release 1.0 under the spare cells are taken out; the sites that the spares leave free are filled again with new fillers"
+except = ["spare_*"]
+reason = "the spare flops are new registers with clock and reset tied low, not on the clock tree; the fillers that the spares replace are not counted as changes, so they need no entry"
 
 # release 1.0 (run F3): setup +0.273 ns, hold +0.078 ns
 [[goal]]
