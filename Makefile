@@ -38,7 +38,7 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan signoff sim clean size-report size-report-fault worst-paths FORCE
+	check-early check-floorplan check-configs signoff sim clean size-report size-report-fault worst-paths FORCE
 
 all: synth
 
@@ -128,6 +128,12 @@ check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
 check-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
+# every sign-off configuration, the ECOs' too, reads without error
+check-configs:
+	@for config in $(CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(TOP).$(name).toml); do \
+		echo "$$config: $$(signoff validate $$config)" | grep -F "are valid" || { signoff validate $$config; exit 1; }; \
+	done
+
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
 
@@ -149,7 +155,7 @@ check-floorplan:
 check: check-bench check-model check-placed check-equiv check-early check-floorplan
 
 # what CI runs, in this order
-test: tools-check check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
+test: tools-check check-configs check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
 	check-floorplan-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
 # The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
