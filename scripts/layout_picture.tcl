@@ -25,8 +25,25 @@ set options {
   {Blockages/Placement false}
   {Blockages/Routing false}
 }
+# cells to mark, such as the spare groups, in the first highlight colour, which needs the viewer
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set marked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 0
+      incr marked
+    }
+  }
+  puts "picture: $marked cells marked"
+  # the wires would hide the marked cells
+  foreach option {Nets/Signal Nets/Clock} {
+    lappend options [list $option false]
+  }
+}
 set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$arguments $::env(PICTURE_FILE)
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -width $::env(PICTURE_WIDTH) {*}$arguments $::env(PICTURE_FILE)
