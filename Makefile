@@ -66,7 +66,8 @@ synth: $(SYNTH_NETLIST)
 
 # size by unit, from a synthesis that keeps each unit as a module, and the cells that the layout adds
 SIZE_DIR := build/synth_units
-SIZE_TABLE = python3 scripts/size_table.py --flat $(SYNTH_DIR)/cells.rpt --def $(FINAL_DEF)
+SIZE_DEF ?= $(FINAL_DEF)
+SIZE_TABLE = python3 scripts/size_table.py --flat $(SYNTH_DIR)/cells.rpt --def $(SIZE_DEF)
 
 build/stamps/synth_units.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_UNITS_SCRIPT),$(SYNTH_ENV) $(SYNTH) $(SYNTH_UNITS_SCRIPT))
@@ -76,7 +77,7 @@ $(SIZE_DIR)/units.rpt: build/stamps/synth_units.sha
 	$(SYNTH_ENV) SYNTH_DIR=$(SIZE_DIR) $(SYNTH) $(SYNTH_UNITS_SCRIPT) > $(SIZE_DIR)/synth.log 2>&1 \
 		|| { tail -n 40 $(SIZE_DIR)/synth.log; exit 1; }
 
-size-report: $(SIZE_DIR)/units.rpt $(SYNTH_NETLIST) $(FINAL_DEF)
+size-report: $(SIZE_DIR)/units.rpt $(SYNTH_NETLIST) $(SIZE_DEF)
 	$(SIZE_TABLE) --units $(SIZE_DIR)/units.rpt > $(SIZE_DIR)/size.rst
 	@cat $(SIZE_DIR)/size.rst
 
@@ -189,7 +190,7 @@ signoff: handoff-views
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(if $(ECO_LAST),$(MAKE) --no-print-directory eco-timing eco-timing-fault || status=1;) \
 	$(if $(filter spare_cells,$(ECO_NAMES)),$(MAKE) --no-print-directory check-spares check-spares-fault || status=1;) \
-	$(MAKE) --no-print-directory size-report size-report-fault FINAL_DEF=$(HANDOFF_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory size-report size-report-fault SIZE_DEF=$(HANDOFF_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 

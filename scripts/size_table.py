@@ -36,6 +36,7 @@ ADDED = [
     ("input", "port buffers"),
     ("output", "port buffers"),
     ("ANTENNA", "antenna diodes"),
+    ("spare_", "spare cells of the spare ECO"),
 ]
 
 
@@ -236,6 +237,9 @@ def main():
     for _, kind in ADDED:
         if kind not in seen:
             seen.append(kind)
+            # a layout without the spare ECO keeps the table of release 1.0
+            if kind.startswith("spare") and kinds[kind] == 0:
+                continue
             growth.append([kind, "{:+,}".format(kinds[kind])])
     growth.append(["placed cells, without fill and macros", number(placed)])
     print(table(["step", "cells"], [70, 20], growth))
