@@ -738,7 +738,7 @@ On the layout of release 1.0 the patch adds 3,264 cells and 714 tie nets. The st
 
 To make way at the two spares that stand under Metal2 wires, the router moved wires of 6 nets of release 1.0 by short jogs. Their connections are unchanged. The requirement that only added or touched nets are routed is therefore not fully met, and it is an open item of release 1.1.
 
-The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps.
+The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps. In run F4 the largest difference was 45 ps (setup, func, slow corner, where the stage reads +0.223 ns and sign-off +0.268 ns), and its table is in the F4 run record.
 
 The ECO is signed off with a configuration of its own, in which the final DEF of release 1.0 is frozen. Placement, the clock tree, ports, pins and the outline are kept. The spare flops (``spare_*``) are excepted, because they are registers that the clock tree check counts as added although their clock is tied low. Sign-off does not count the fillers that the spares replace as changes, so they need no entry. The ECO's targets stand as goals:
 

@@ -76,9 +76,20 @@ must remove.
      - 49,386
      - 876,248
      - `release 1.0 <f3-release-1.0.rst>`_
+   * - F4
+     - 7eeb6b2
+     - release 1.1, spare ECO on release 1.0, clean checkout
+     - +0.268
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 52,650
+     - 915,483
+     - `release 1.1 <f4-release-1.1.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F3 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F4 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze
