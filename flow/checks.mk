@@ -92,3 +92,27 @@ rule-report-fault:
 		esac; \
 		grep -F "$$symptom" $$log || { echo "rule-report-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
 	done
+
+# power of one sign-off run split by unit, kind and net, with the gain of each lever
+POWER_RUN ?= build/signoff/galangal_rfi.spare_cells
+POWER_DIR ?= build/power
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+
+.PHONY: power-breakdown power-breakdown-fault
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_BREAKDOWN) $(POWER_RUN) --out $(POWER_DIR)
+
+# The copy with the instance table cut short must fail on the total against power_mw.
+power-breakdown-fault:
+	@rm -rf $(POWER_DIR)/damaged && mkdir -p $(POWER_DIR)/damaged/power $(POWER_DIR)/damaged/timing/func
+	@run=$$(realpath $(POWER_RUN)); \
+	for part in activity layout report.json timing/func/slow_1p08V_125C; do ln -s $$run/$$part $(POWER_DIR)/damaged/$$part; done; \
+	ln -s $$run/power/macro0.lib $$run/power/macro1.lib $(POWER_DIR)/damaged/power/; \
+	head -n 200000 $$run/power/instances.tsv > $(POWER_DIR)/damaged/power/instances.tsv
+	@log=$(POWER_DIR)/damaged.log; \
+	if $(POWER_BREAKDOWN) $(POWER_DIR)/damaged --out $(POWER_DIR)/damaged/out > $$log 2>&1; then \
+		echo "power-breakdown-fault: the truncated table passed"; exit 1; \
+	fi; \
+	grep "does not reconcile with power_mw" $$log || { echo "power-breakdown-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
