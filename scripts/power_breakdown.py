@@ -410,31 +410,33 @@ def attribute(design):
             shares[name], rules[name] = {unit: 1.0}, "name"
 
     # clock cells by the sinks below them
-    below = {}
+    below, busy = {}, set()
 
-    def sinks(net, seen):
+    def below_of(name):
+        if name in below:
+            return below[name]
+        busy.add(name)
         counts = collections.Counter()
-        for name, pin in design.loads.get(net, []):
-            if name is None:
-                counts["top"] += 1
-            elif name in design.clock_cells and name not in shares:
-                if name not in below and name not in seen:
-                    seen.add(name)
-                    below[name] = sum((sinks(out, seen) for out in design.outputs[name]), collections.Counter())
-                counts.update(below.get(name, {}))
-            else:
-                counts.update(shares.get(name, {"top": 1.0}) if name in shares else {"top": 1})
+        for net in design.outputs[name]:
+            for load, _ in design.loads.get(net, []):
+                if load is None:
+                    counts["top"] += 1
+                elif load in shares:
+                    counts.update(shares[load])
+                elif load in design.clock_cells and load not in busy:
+                    counts.update(below_of(load))
+        busy.discard(name)
+        below[name] = counts
         return counts
     sys.setrecursionlimit(100000)
-    for name in design.clock_cells:
+    for name in sorted(design.clock_cells):
         if name in shares:
             continue
-        if name not in below:
-            below[name] = sum((sinks(out, {name}) for out in design.outputs[name]), collections.Counter())
-        total = sum(below[name].values())
+        counts = below_of(name)
+        total = sum(counts.values())
         if total:
-            shares[name] = {unit: count / total for unit, count in below[name].items()}
-            rules[name] = "clock sinks, one unit" if len(below[name]) == 1 else "clock sinks, split"
+            shares[name] = {unit: count / total for unit, count in sorted(counts.items())}
+            rules[name] = "clock sinks, one unit" if len(counts) == 1 else "clock sinks, split"
         else:
             shares[name], rules[name] = {"top": 1.0}, "no sink, top"
 
