@@ -725,6 +725,13 @@ def run(args):
 
     # levers
     levers = estimate(design, power, figures, gates, flagged, net_rows, slacks, clock_hz, clock_register_w, report)
+    beam_w = sum(entry["w"] for entry in group_rows if entry["family"].startswith("u_beam.") and not entry["flag"])
+    levers += [("Z1", f"through-bus pipeline, u_thru {unit_sum['u_thru'][3] * 1e3:.3f} mW", 0.0, 0.0, 0.0,
+                "random data every cycle through three stages, so every register loads and no gate can stop it"),
+               ("Z2", f"beamformer data pipeline, busy u_beam registers {beam_w * 1e3:.3f} mW", 0.0, 0.0, 0.0,
+                "a snapshot every cycle at full rate; only its quiet groups are in B"),
+               ("Z3", f"macro accesses {kind_sum['macro'][3] * 1e3:.3f} mW", 0.0, 0.0, 0.0,
+                "reads and writes are fixed by the function")]
     rows = [[key, text, f"{low * 1e3:.3f}", f"{mid * 1e3:.3f}", f"{high * 1e3:.3f}"] for key, text, low, mid, high, _ in levers]
     gain = [sum(lever[column] for lever in levers) for column in (2, 3, 4)]
     rows.append(["", "sum", *[f"{value * 1e3:.3f}" for value in gain]])
