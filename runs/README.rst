@@ -87,6 +87,17 @@ must remove.
      - 52,650
      - 915,483
      - `release 1.1 <f4-release-1.1.rst>`_
+   * - B1
+     - 7eeb6b2
+     - power breakdown of F4's sign-off data, no layout run
+     - +0.268
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 52,650
+     - 915,483
+     - `power breakdown <b1-power-breakdown.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
 nominal extraction, F1 to F4 the sign-off figures at the slow corner for setup and the fast corner for
