@@ -79,13 +79,11 @@ module beamformer (
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_data <= '0;
-      s2_channel <= '0;
       s2_sync <= 1'b0;
       s2_burst_start <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_data <= s1_data[63:0];
-      s2_channel <= s1_channel;
       s2_sync <= s1_sync;
       s2_burst_start <= s1_burst_start;
     end
@@ -96,29 +94,126 @@ module beamformer (
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s3_data <= '0;
-      s3_channel <= '0;
       s3_sync <= 1'b0;
       s4_valid <= 1'b0;
       s4_data <= '0;
-      s4_channel <= '0;
       s4_sync <= 1'b0;
       s5_valid <= 1'b0;
       s5_data <= '0;
-      s5_channel <= '0;
       s5_sync <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_data <= s2_data;
-      s3_channel <= s2_channel;
       s3_sync <= s2_sync;
       s4_valid <= s3_valid;
       s4_data <= s3_data;
-      s4_channel <= s3_channel;
       s4_sync <= s3_sync;
       s5_valid <= s4_valid;
       s5_data <= s4_data;
-      s5_channel <= s4_channel;
       s5_sync <= s4_sync;
+    end
+  end
+
+  // channel stages
+  // The channel changes at most once per burst, so each stage is loaded only when its input
+  // differs from it, which leaves every value as a plain shift would.
+  logic [7:0] beam_channel_next;
+  logic       s2_channel_clk;
+  logic       s3_channel_clk;
+  logic       s4_channel_clk;
+  logic       s5_channel_clk;
+  logic       s6_channel_clk;
+  logic       beam_channel_clk;
+
+  assign beam_channel_next = s6_valid ? s6_channel : 8'd0;
+
+  clock_gate u_s2_channel_gate (
+    .clk        (clk),
+    .enable     (s1_channel != s2_channel),
+    .test_enable(scan_en),
+    .gated_clk  (s2_channel_clk)
+  );
+
+  always_ff @(posedge s2_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_channel <= '0;
+    end else begin
+      s2_channel <= s1_channel;
+    end
+  end
+
+  clock_gate u_s3_channel_gate (
+    .clk        (clk),
+    .enable     (s2_channel != s3_channel),
+    .test_enable(scan_en),
+    .gated_clk  (s3_channel_clk)
+  );
+
+  always_ff @(posedge s3_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_channel <= '0;
+    end else begin
+      s3_channel <= s2_channel;
+    end
+  end
+
+  clock_gate u_s4_channel_gate (
+    .clk        (clk),
+    .enable     (s3_channel != s4_channel),
+    .test_enable(scan_en),
+    .gated_clk  (s4_channel_clk)
+  );
+
+  always_ff @(posedge s4_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_channel <= '0;
+    end else begin
+      s4_channel <= s3_channel;
+    end
+  end
+
+  clock_gate u_s5_channel_gate (
+    .clk        (clk),
+    .enable     (s4_channel != s5_channel),
+    .test_enable(scan_en),
+    .gated_clk  (s5_channel_clk)
+  );
+
+  always_ff @(posedge s5_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_channel <= '0;
+    end else begin
+      s5_channel <= s4_channel;
+    end
+  end
+
+  clock_gate u_s6_channel_gate (
+    .clk        (clk),
+    .enable     (s5_channel != s6_channel),
+    .test_enable(scan_en),
+    .gated_clk  (s6_channel_clk)
+  );
+
+  always_ff @(posedge s6_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_channel <= '0;
+    end else begin
+      s6_channel <= s5_channel;
+    end
+  end
+
+  clock_gate u_beam_channel_gate (
+    .clk        (clk),
+    .enable     (beam_channel_next != beam_channel),
+    .test_enable(scan_en),
+    .gated_clk  (beam_channel_clk)
+  );
+
+  always_ff @(posedge beam_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_channel <= '0;
+    end else begin
+      beam_channel <= beam_channel_next;
     end
   end
 
@@ -151,7 +246,6 @@ module beamformer (
       s6_valid <= 1'b0;
       s6_keep <= 1'b0;
       s6_shift <= '0;
-      s6_channel <= '0;
       s6_sync <= 1'b0;
     end else begin
       s6_sum_re[0] <= group_re[0];
@@ -161,7 +255,6 @@ module beamformer (
       s6_valid <= s5_valid;
       s6_keep <= s5_valid & w_valid;
       s6_shift <= w_shift;
-      s6_channel <= s5_channel;
       s6_sync <= s5_sync;
     end
   end
@@ -176,12 +269,10 @@ module beamformer (
     if (!rst_n) begin
       beam_valid <= 1'b0;
       beam_data <= '0;
-      beam_channel <= '0;
       beam_sync <= 1'b0;
     end else begin
       beam_valid <= s6_valid;
       beam_data <= s6_keep ? {beam_re, beam_im} : 32'd0;
-      beam_channel <= s6_valid ? s6_channel : 8'd0;
       beam_sync <= s6_valid & s6_sync;
     end
   end

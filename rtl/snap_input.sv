@@ -22,15 +22,31 @@ module snap_input (
   // input registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid   <= 1'b0;
-      s1_data    <= '0;
-      s1_channel <= '0;
-      s1_sync    <= 1'b0;
+      s1_valid <= 1'b0;
+      s1_data  <= '0;
+      s1_sync  <= 1'b0;
     end else begin
-      s1_valid   <= snap_valid;
-      s1_data    <= snap_data;
+      s1_valid <= snap_valid;
+      s1_data  <= snap_data;
+      s1_sync  <= snap_sync;
+    end
+  end
+
+  // the channel is loaded only when it changes, once per burst at most
+  logic channel_clk;
+
+  clock_gate u_channel_gate (
+    .clk        (clk),
+    .enable     (snap_channel != s1_channel),
+    .test_enable(scan_en),
+    .gated_clk  (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_channel <= '0;
+    end else begin
       s1_channel <= snap_channel;
-      s1_sync    <= snap_sync;
     end
   end
 
@@ -40,6 +56,7 @@ module snap_input (
   logic [3:0] position;
   logic       channel_change;
   logic       burst_full;
+  logic       last_channel_clk;
 
   assign channel_change = s1_channel != last_channel;
   assign burst_full = position == 4'd15;
@@ -48,13 +65,26 @@ module snap_input (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started      <= 1'b0;
-      last_channel <= '0;
-      position     <= '0;
+      started  <= 1'b0;
+      position <= '0;
     end else if (s1_valid) begin
-      started      <= 1'b1;
+      started  <= 1'b1;
+      position <= s1_burst_start ? 4'd0 : position + 4'd1;
+    end
+  end
+
+  clock_gate u_last_channel_gate (
+    .clk        (clk),
+    .enable     (s1_valid && channel_change),
+    .test_enable(scan_en),
+    .gated_clk  (last_channel_clk)
+  );
+
+  always_ff @(posedge last_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_channel <= '0;
+    end else begin
       last_channel <= s1_channel;
-      position     <= s1_burst_start ? 4'd0 : position + 4'd1;
     end
   end
 
