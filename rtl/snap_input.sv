@@ -95,16 +95,24 @@ module snap_input (
   logic        new_round;
   logic        block_start;
   logic [15:0] rounds_in_block;
+  logic        rounds_clk;
 
   assign new_round = s1_burst_start && started && s1_channel <= last_channel;
   assign block_start = s1_burst_start && (!started || s1_sync || (new_round && rounds_in_block >= block_length));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_rounds_gate (
+    .clk        (clk),
+    .enable     (block_start || (new_round && rounds_in_block != 16'hffff)),
+    .test_enable(scan_en),
+    .gated_clk  (rounds_clk)
+  );
+
+  always_ff @(posedge rounds_clk or negedge rst_n) begin
     if (!rst_n) begin
       rounds_in_block <= 16'd1;
     end else if (block_start) begin
       rounds_in_block <= 16'd1;
-    end else if (new_round && rounds_in_block != 16'hffff) begin
+    end else begin
       rounds_in_block <= rounds_in_block + 16'd1;
     end
   end
