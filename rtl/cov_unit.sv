@@ -118,20 +118,32 @@ module cov_unit (
   logic [7:0]  rmw_channel;
   logic        rmw_replace;
   logic        rmw_dump;
+  logic        rmw_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= '0;
+      step <= '0;
+    end else begin
+      step <= {step[10:0], burst_done};
+    end
+  end
+
+  clock_gate u_rmw_gate (
+    .clk        (clk),
+    .enable     (burst_done),
+    .test_enable(scan_en),
+    .gated_clk  (rmw_clk)
+  );
+
+  always_ff @(posedge rmw_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rmw_channel <= '0;
       rmw_replace <= 1'b0;
       rmw_dump    <= 1'b0;
     end else begin
-      step <= {step[10:0], burst_done};
-      if (burst_done) begin
-        rmw_channel <= burst_channel;
-        rmw_replace <= burst_replace;
-        rmw_dump    <= burst_dump;
-      end
+      rmw_channel <= burst_channel;
+      rmw_replace <= burst_replace;
+      rmw_dump    <= burst_dump;
     end
   end
 
@@ -171,6 +183,9 @@ module cov_unit (
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic               capture_clk;
     logic               wdata_clk;
+    logic               channel_clk;
+    logic        [7:0]  addr_channel;
+    logic               addr_odd;
     logic        [63:0] captured;
     logic        [63:0] wdata;
     logic               odd_element;
@@ -184,14 +199,32 @@ module cov_unit (
         mem_enable[k] <= 1'b0;
         mem_write[k]  <= 1'b0;
         mem_read[k]   <= 1'b0;
-        mem_addr[k]   <= '0;
+        addr_odd      <= 1'b0;
       end else begin
         mem_enable[k] <= step[2*k] || step[2*k+1] || step[2*k+3] || step[2*k+4];
         mem_write[k]  <= step[2*k+3] || step[2*k+4];
         mem_read[k]   <= step[2*k] || step[2*k+1];
-        mem_addr[k]   <= {rmw_channel, step[2*k+1] || step[2*k+4]};
+        addr_odd      <= step[2*k+1] || step[2*k+4];
       end
     end
+
+    // rmw_channel changes only with burst_done, so the channel bits follow it at step 0
+    clock_gate u_channel_gate (
+      .clk        (clk),
+      .enable     (step[0]),
+      .test_enable(scan_en),
+      .gated_clk  (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr_channel <= '0;
+      end else begin
+        addr_channel <= rmw_channel;
+      end
+    end
+
+    assign mem_addr[k] = {addr_channel, addr_odd};
 
     // read data straight from the macro pins
     clock_gate u_capture_gate (

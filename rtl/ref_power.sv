@@ -52,20 +52,32 @@ module ref_power (
   logic [7:0] rmw_channel;
   logic       rmw_replace;
   logic       rmw_dump;
+  logic       rmw_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= '0;
+      step <= '0;
+    end else begin
+      step <= {step[2:0], burst_done};
+    end
+  end
+
+  clock_gate u_rmw_gate (
+    .clk        (clk),
+    .enable     (burst_done),
+    .test_enable(scan_en),
+    .gated_clk  (rmw_clk)
+  );
+
+  always_ff @(posedge rmw_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rmw_channel <= '0;
       rmw_replace <= 1'b0;
       rmw_dump    <= 1'b0;
     end else begin
-      step <= {step[2:0], burst_done};
-      if (burst_done) begin
-        rmw_channel <= burst_channel;
-        rmw_replace <= burst_replace;
-        rmw_dump    <= burst_dump;
-      end
+      rmw_channel <= burst_channel;
+      rmw_replace <= burst_replace;
+      rmw_dump    <= burst_dump;
     end
   end
 
@@ -97,18 +109,33 @@ module ref_power (
   logic [31:0] mem_rdata;
   logic        capture_clk;
   logic        wdata_clk;
+  logic        addr_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
       mem_write  <= 1'b0;
       mem_read   <= 1'b0;
-      mem_addr   <= '0;
     end else begin
       mem_enable <= step[0] || step[3];
       mem_write  <= step[3];
       mem_read   <= step[0];
-      mem_addr   <= rmw_channel;
+    end
+  end
+
+  // rmw_channel changes only with burst_done, so the address follows it at step 0
+  clock_gate u_addr_gate (
+    .clk        (clk),
+    .enable     (step[0]),
+    .test_enable(scan_en),
+    .gated_clk  (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= '0;
+    end else begin
+      mem_addr <= rmw_channel;
     end
   end
 
