@@ -19,16 +19,13 @@ module beamformer (
 );
 
   logic        s2_valid;
-  logic [63:0] s2_data;
   logic        s2_sync;
 
   logic        s3_valid;
-  logic [63:0] s3_data;
   logic [7:0]  s3_channel;
   logic        s3_sync;
 
   logic        s4_valid;
-  logic [63:0] s4_data;
   logic [7:0]  s4_channel;
   logic        s4_sync;
 
@@ -78,12 +75,10 @@ module beamformer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-      s2_data <= '0;
       s2_sync <= 1'b0;
       s2_burst_start <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
-      s2_data <= s1_data[63:0];
       s2_sync <= s1_sync;
       s2_burst_start <= s1_burst_start;
     end
@@ -93,24 +88,71 @@ module beamformer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_data <= '0;
       s3_sync <= 1'b0;
       s4_valid <= 1'b0;
-      s4_data <= '0;
       s4_sync <= 1'b0;
       s5_valid <= 1'b0;
-      s5_data <= '0;
       s5_sync <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
-      s3_data <= s2_data;
       s3_sync <= s2_sync;
       s4_valid <= s3_valid;
-      s4_data <= s3_data;
       s4_sync <= s3_sync;
       s5_valid <= s4_valid;
-      s5_data <= s4_data;
       s5_sync <= s4_sync;
+    end
+  end
+
+  // sample delay
+  // The samples are written in turn into three slots, each on its own gated clock, instead of
+  // being shifted through s2 to s4. The slot that is written in a cycle still holds the sample
+  // of three cycles before, which goes on to s5_data.
+  logic [2:0]  slot_turn;
+  logic [63:0] slot_data [3];
+  logic [63:0] slot_oldest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_turn <= 3'b001;
+    end else begin
+      slot_turn <= {slot_turn[1:0], slot_turn[2]};
+    end
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] sample;
+
+    clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (slot_turn[slot]),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample <= '0;
+      end else begin
+        sample <= s1_data[63:0];
+      end
+    end
+
+    assign slot_data[slot] = sample;
+  end
+
+  always_comb begin
+    slot_oldest = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_oldest = slot_oldest | ({64{slot_turn[slot]}} & slot_data[slot]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_data <= '0;
+    end else begin
+      s5_data <= slot_oldest;
     end
   end
 
