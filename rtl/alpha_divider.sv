@@ -88,9 +88,10 @@ module alpha_divider (
   assign first_im = divide_step(remainder_im, divisor_held);
   assign second_im = divide_step(first_im[33:0], divisor_held);
 
+  // steps_left still counts for a forced zero, so alpha_load keeps its cycle
   clock_gate u_busy_gate (
     .clk        (clk),
-    .enable     (start | (steps_left != 4'd0)),
+    .enable     ((start && !force_zero) || (steps_left != 4'd0 && !zero_held)),
     .test_enable(scan_en),
     .gated_clk  (busy_clk)
   );

@@ -448,9 +448,11 @@ module update_engine #(
   logic signed [15:0] operand_second_re;
   logic signed [15:0] operand_second_im;
 
+  // A bypassed dump forces alpha to zero, so its N and D products are not formed. The
+  // counter and tag_valid still run, which keeps every later step on its cycle.
   clock_gate u_operand_gate (
     .clk        (clk),
-    .enable     (product_busy),
+    .enable     (product_busy && !product_bypass),
     .test_enable(scan_en),
     .gated_clk  (operand_clk)
   );
@@ -493,6 +495,7 @@ module update_engine #(
 
   // product tags, aligned with the lane stages
   logic tag_valid [3];
+  logic tag_work [3];
   logic tag_for_n [3];
   logic tag_for_d [3];
   logic tag_first [3];
@@ -502,6 +505,7 @@ module update_engine #(
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
         tag_valid[stage] <= 1'b0;
+        tag_work[stage] <= 1'b0;
         tag_for_n[stage] <= 1'b0;
         tag_for_d[stage] <= 1'b0;
         tag_first[stage] <= 1'b0;
@@ -509,12 +513,14 @@ module update_engine #(
       end
     end else begin
       tag_valid[0] <= product_busy;
+      tag_work[0] <= product_busy && !product_bypass;
       tag_for_n[0] <= product_for_n;
       tag_for_d[0] <= product_for_d;
       tag_first[0] <= (product_element == 3'd0);
       tag_last[0] <= (product_element == 3'd7);
       for (int stage = 1; stage < 3; stage++) begin
         tag_valid[stage] <= tag_valid[stage-1];
+        tag_work[stage] <= tag_work[stage-1];
         tag_for_n[stage] <= tag_for_n[stage-1];
         tag_for_d[stage] <= tag_for_d[stage-1];
         tag_first[stage] <= tag_first[stage-1];
@@ -524,7 +530,7 @@ module update_engine #(
   end
 
   for (genvar lane = 0; lane < PRODUCT_LANES; lane++) begin : g_product_valid
-    assign lane_valid[lane] = tag_valid[0];
+    assign lane_valid[lane] = tag_work[0];
   end
 
   // context of the sums, taken at the last issue
@@ -562,7 +568,7 @@ module update_engine #(
 
   clock_gate u_n_sum_gate (
     .clk        (clk),
-    .enable     (tag_valid[2] && tag_for_n[2]),
+    .enable     (tag_work[2] && tag_for_n[2]),
     .test_enable(scan_en),
     .gated_clk  (n_sum_clk)
   );
@@ -579,7 +585,7 @@ module update_engine #(
 
   clock_gate u_d_sum_gate (
     .clk        (clk),
-    .enable     (tag_valid[2] && tag_for_d[2]),
+    .enable     (tag_work[2] && tag_for_d[2]),
     .test_enable(scan_en),
     .gated_clk  (d_sum_clk)
   );
