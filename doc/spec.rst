@@ -127,7 +127,7 @@ For each dump the engine receives the eight sums C_e, the power P and, from the 
 
 The projection makes sum_e conj(c_e)·V_e zero, which nulls the beam y = sum conj(W_e)·x_e of the Galangal-RFI interface for any x along c. Normalizing in both directions keeps abs(alpha) at most 0.5, because the largest part of c is at least 2^14 and the norm of W is at most 8,192, and it keeps short blocks at full precision. V_e stays below 7,060 in magnitude (the norm of V is at most that of W, and V_e differs from W_e only by the projection), so s = 2 always suffices and the saturation in step 6 never acts for 12-bit nominal weights. It is kept as a guard, and its branch cannot be reached from the ports. s is needed because saturating each part alone would destroy the null. The case W_e = 2047 + 2047j with c_e = 16384 for e < 7 and c_7 = −16384 gives V_7 = 3582 + 3582j, and saturating it leaves an interferer response of 1,537 per part, where s = 1 leaves 2.
 
-A dump needs 24 complex products (8 for N, 8 for D, 8 for p). Each of the ``ENGINE_LANES`` lanes is an 18x16 complex multiplier in two pipeline stages, so two lanes give 32 products in 16 cycles and three give 48. The divider produces alpha_re and alpha_im to 18 bits and accepts one dump every 16 cycles. The engine accepts one dump every 16 cycles and raises ``upd_valid`` at most 64 cycles after the dump's word 0. No engine stage has more than about 6.5 ns of logic at the slow corner.
+A dump needs 24 complex products (8 for N, 8 for D, 8 for p). Each of the ``ENGINE_LANES`` lanes is an 18x16 complex multiplier in two pipeline stages, so two lanes give 32 products in 16 cycles and three give 48. The divider produces alpha_re and alpha_im to 18 bits and accepts one dump every 16 cycles. The engine accepts one dump every 16 cycles and raises ``upd_valid`` at most 64 cycles after the dump's word 0. For a bypassed dump the products for N and D are not formed and the divider does not step, because alpha is forced to zero. The counters and tags still run, so a bypassed dump's update comes in the same cycle as any other. No engine stage has more than about 6.5 ns of logic at the slow corner.
 
 Memories
 ========
@@ -198,17 +198,19 @@ The beamformer computes the beam sample defined in the Galangal-RFI interface, s
    * - 1
      - snapshot register at the west edge (``u_snap`` stage 1)
    * - 2
-     - beamformer input stage (s2), which requests the word-0 read at a burst start
+     - beamformer input stage (s2), which requests the word-0 read at a burst start, and the sample written into a slot
    * - 3
      - word-0 read in both applied macros
    * - 4
      - word 0 captured at the macro pins, word-1 read
    * - 5
-     - weight register loaded from the word-0 capture register and the word-1 macro output (burst start only), sample at s5
+     - weight register loaded from the word-0 capture register and the word-1 macro output (burst start only), sample loaded from its slot into s5
    * - 6
      - eight complex products and the first adder levels
    * - 7
      - final sum, shift by s, rounding, saturation, output register
+
+The element samples wait for their weights in three 64-bit slots rather than in a shift through s2 to s4. The slots are loaded in turn from ``s1_data``, each on its own gated clock, and the slot loaded in a cycle still holds the sample of three cycles before, which ``s5_data`` takes in the same edge. The valid, sync and channel bits still pass through s2 to s6.
 
 The latency is 7 cycles against the 8 allowed. The spare cycle is kept for a wire stage towards the east edge, if placement needs one. Word 0 is not multiplied straight from its capture register, because the next burst's word 0 arrives there while the last snapshot of the current burst still needs the old weights.
 
@@ -229,7 +231,36 @@ Clocks
 
 ``clk`` drives every macro and all logic except the ring stage, the ring-side FIFO ends and their synchronizers, which run on ``ring_clk``. Both clocks enter at the north pin gap on Metal4. The ``clk`` trunk runs down the spine formed by the north pin gap and the middle row's centre gap and branches into both bands. The tree targets an insertion delay of 2.7 ns and a skew of at most 0.6 ns. The macro clock pins are placed on branches that arrive 0.3 to 0.5 ns before the mean register arrival, which the macro read path and the hold into the macros both need (section Budgets).
 
-Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers and FIFO storage. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree.
+Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 125 gates. No gate is placed on a macro clock.
+
+Most enables are the load condition of their group. The groups below also close their gate in cycles in which a load would change nothing or its result is not used, so every register still holds the value that a load in every cycle would give wherever that value is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - registers
+     - gate enable
+   * - ``u_snap.s1_channel``
+     - ``snap_channel`` differs from ``s1_channel``
+   * - ``u_snap.last_channel``
+     - ``s1_valid`` and a channel change
+   * - ``u_snap.rounds_in_block``
+     - a block start, or a new round while the count is below 65,535
+   * - ``u_beam.s2_channel`` to ``s6_channel``, ``beam_channel``
+     - the stage's input differs from the stage
+   * - ``u_beam`` sample slots 0 to 2
+     - the slot's bit of ``slot_turn``, so each slot loads in every third cycle
+   * - ``rmw_channel``, ``rmw_replace`` and ``rmw_dump`` of ``u_cov`` and ``u_ref``
+     - ``burst_done``
+   * - channel bits of the ``u_cov`` and ``u_ref`` macro addresses
+     - step 0 of the read-modify-write, the cycle after ``rmw_channel`` changes
+   * - ``u_engine`` operand registers and the N and D lanes
+     - ``product_busy`` for a dump that is not bypassed
+   * - ``u_engine.n_sum``, ``d_sum``
+     - a product for N or D of a dump that is not bypassed, at the lane output
+   * - ``u_engine.u_divider`` remainder and quotient
+     - the start and the nine steps of a division whose alpha is not forced to zero
 
 Resets
 ======
