@@ -25,3 +25,5 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck signoff; do \
 		command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
+
+include tools/eqcheck/sequential.mk
