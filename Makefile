@@ -29,6 +29,7 @@ endif
 ifneq ($(wildcard flow/spares.mk),)
 include flow/spares.mk
 endif
+include proofs/proofs.mk
 
 # layouts that the flow leaves
 PLACED_DEF ?= build/pnr/3_place.def
