@@ -142,6 +142,8 @@ Mutants that change no output
 
 The mutation check keeps a mutant as a survivor when its proof does not finish in time. The survivors below were seen with seeds 0 to 3 or in the CI draw. All but the last cannot change any output in any mode, so no test can catch them. The last differs only under a reset that the Galangal-RFI interface excludes from functional operation.
 
+Two of them are also settled by a sequential equivalence proof of the mutant unit against the unit (``make prove-survivors``, run M1). The build makes the mutant from the current RTL and stops if the text that it changes is not found exactly once. Both designs start from ``rst_n`` at 0 for one ``clk`` edge, take the same inputs in every cycle after it with ``scan_en`` at 0, and must agree at every output and macro pin in every cycle. A register that the mutant leaves without reset may power up to any value. ``make prove-survivors-fault`` runs the same proofs on a control mutant of each unit that changes an output, and passes only if each of them ends with a difference at an output. An undecided proof fails both targets.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -149,7 +151,7 @@ The mutation check keeps a mutant as a survivor when its proof does not finish i
    * - mutant
      - reason
    * - ``u_engine.magnitude_or``, bit 0 stuck at 1
-     - The leading one moves only when every part is zero. Such a dump then misses the bypass, but c is zero, so the projection is zero whatever the divider gives for N = 0, and the engine writes W' = W with s = 0, which is the bypass result.
+     - The leading one moves only when every part is zero. Such a dump then misses the bypass, but c is zero, so the projection is zero whatever the divider gives for N = 0, and the engine writes W' = W with s = 0, which is the bypass result. This holds only for a dump of words 0 to 8 on consecutive cycles, as the covariance unit sends it. On the engine alone with a free dump bus the proof fails, and this is a listed miss (run M1): after reset the first word is word 8, so ``magnitude_or`` still holds 0 and the original bypasses while the mutant does not, and words of a later dump then reach the raw sums during the mutant's projection, so ``upd_data[76]`` differs 40 cycles after reset. With ``u_snap``, ``u_ref`` and ``u_cov`` in front of the engine (``proofs/update_engine_chain.sv``) the proof found no difference and no proof within its 900 s, so the argument above is not proved for the block.
    * - ``weight_round``, ``value[13:2] == 2047`` stuck at 0, or with ``value[6]`` stuck at 1
      - Both change the result only for values of 8,124 or more at s = 2, and V stays below 7,060 (the specification, section Update engine).
    * - ``u_ref.rmw_dump`` loaded in every cycle except that of ``burst_done``
@@ -157,6 +159,6 @@ The mutation check keeps a mutant as a survivor when its proof does not finish i
    * - ``u_nom.capture0``, ``u_engine.request_slot`` and ``u_snap.s1_sync`` without reset
      - Each is used only while a valid bit that is reset is 1, and is loaded before that bit rises.
    * - ``u_ref.old_power`` without reset
-     - It is loaded at step 2 of every read-modify-write and read only at step 3 of the same one (the sum written back) and by the covariance unit while ``old_power_valid``, which is reset and rises after that load. The step register is reset, so no step 3 comes without its step 2.
+     - It is loaded at step 2 of every read-modify-write and read only at step 3 of the same one (the sum written back) and by the covariance unit while ``old_power_valid``, which is reset and rises after that load. The step register is reset, so no step 3 comes without its step 2. Proved in run M1 on ``u_ref`` together with its only reader ``u_cov`` (``proofs/ref_power_reader.sv``), with the dump bus and the pins of all five macros compared. On ``u_ref`` alone the port ``old_power`` differs from the first cycle after reset until the first step 2, which the covariance unit never reads.
    * - ``u_engine.upd_valid`` without reset
      - With ``test_mode`` at 0 every core reset reaches the engine through ``reset_sync``, which holds it over at least the two ``clk`` edges of its release, and at those edges the register loads ``finish && update_loaded``, which the reset holds at 0. Only with ``test_mode`` at 1, where the reset bypasses the synchronizer, can a ``rst_n`` pulse that spans no ``clk`` edge leave it set, and the engine then writes one update after the reset. The interface holds ``test_mode`` at 0 in ``func`` (Galangal-RFI interface, section Ports), and in scan test the register's value is loaded by the shift, so no functional test can show the difference. It is a real difference under that excluded reset, not an equivalent mutant.

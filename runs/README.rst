@@ -98,6 +98,17 @@ must remove.
      - 52,650
      - 915,483
      - `power breakdown <b1-power-breakdown.rst>`_
+   * - M1
+     - 15d56fa
+     - mutant proofs of the two survivors, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `survivor proofs <m1-survivor-proofs.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
 nominal extraction, F1 to F4 the sign-off figures at the slow corner for setup and the fast corner for
