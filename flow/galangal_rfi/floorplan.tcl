@@ -158,5 +158,9 @@ place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layers -min_distan
 # power grid and the reserved tracks
 source [file join $flow_dir pdn.tcl]
 
+# Sites of the spare groups, reserved before placement so that the spare ECO moves no cell and no wire of
+# the base. They come after the grid, which draws no Metal1 rail under an obstruction.
+reserve_spare_sites
+
 report_cell_figures floorplan
 save_stage 1_floorplan

@@ -125,3 +125,29 @@ set clock_access_reach 3.78
 
 # spare cells
 set spare_prefix spare_
+
+# spare sites
+set spare_reach 200.0
+# The floorplan covers every row site to the reach less this margin, which the group centre may lose
+# to the packing inside its box and the cell centre to the row's ends.
+set spare_reach_margin 5.0
+set spare_columns_pitch 200.0
+set spare_rows_per_band 3
+set spare_kinds {
+  flop sg13g2_sdfrbpq_1 2
+  mux2 sg13g2_mux2_1 2
+  xor2 sg13g2_xor2_1 1
+  buf4 sg13g2_buf_4 2
+  aoi21 sg13g2_a21oi_1 2
+  oai21 sg13g2_o21ai_1 2
+  nand2 sg13g2_nand2_1 4
+  nor2 sg13g2_nor2_1 4
+  inv sg13g2_inv_1 4
+  diode sg13g2_antennanp 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_ties_fanout 8
+set spare_box_rows 5
+set spare_box_limit 40.0
+set spare_box_layers {Metal1 Metal2}
