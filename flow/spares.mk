@@ -4,7 +4,11 @@ SPARE_LIST ?= $(SPARE_DIR)/spares.csv
 SPARE_WORK ?= $(SPARE_DIR)/checks
 SPARE_CHECK = python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) --work $(SPARE_WORK)
 
-.PHONY: check-spares check-spares-fault
+SITES_DEF ?= $(LAYOUT_DIR)/3_place.def
+SITES_WORK ?= $(LAYOUT_DIR)/checks
+SITES_CHECK = python3 scripts/check_spares.py --sites --def $(SITES_DEF) --work $(SITES_WORK)
+
+.PHONY: check-spares check-spares-fault check-spare-sites check-spare-sites-fault
 
 # spare groups of the ECO layout against their list, ties, open outputs and reach
 check-spares:
@@ -15,7 +19,7 @@ check-spares:
 # Each damaged copy must fail on its own fault, and the FAIL line must name what the damage changed.
 check-spares-fault:
 	@mkdir -p $(SPARE_WORK)
-	@for damage in missing-group short-kind far-cell untied-input driven-output unlisted; do \
+	@for damage in missing-group short-kind far-cell untied-input driven-output unlisted wide-group; do \
 		log=$(SPARE_WORK)/check_spares.$$damage.log; \
 		if $(SPARE_CHECK) --damage $$damage > $$log 2>&1; then \
 			echo "check-spares-fault: the copy with $$damage passed"; exit 1; \
@@ -33,7 +37,45 @@ check-spares-fault:
 				symptom="drives net";; \
 			unlisted) name=$$(sed -n 's/^damaged copy: the row of \([^ ]*\) dropped .*/\1/p' $$log); \
 				symptom="but is not in the list";; \
+			wide-group) name=$$(sed -n 's/^damaged copy: [^ ]* of group \([^ ]*\) moved .*/\1/p' $$log); \
+				symptom="beyond the [0-9]* x [0-9]* um box";; \
 		esac; \
 		{ test -n "$$name" && grep "^FAIL.*$$symptom" $$log | grep -F " $$name " | head -n 1 | grep .; } \
 			|| { echo "check-spares-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
+	done
+
+# The sites that the floorplan reserved, on the placed base: obstructed, within the box, empty, and
+# within reach of every standard cell. The clock tree stage waits for this check, because the sites
+# were fixed before any cell was placed.
+check-spare-sites:
+	@mkdir -p $(SITES_WORK)
+	@$(SITES_CHECK) > $(SITES_WORK)/check_spare_sites.log 2>&1; status=$$?; \
+	cat $(SITES_WORK)/check_spare_sites.log; exit $$status
+
+ifeq ($(LAYOUT_FINISHED),)
+$(LAYOUT_DIR)/checks/spare_sites.log: $(LAYOUT_DIR)/3_place.def scripts/check_spares.py
+	@mkdir -p $(@D)
+	@python3 scripts/check_spares.py --sites --def $< --work $(@D) > $@.new 2>&1; status=$$?; \
+	grep -E "^(FAIL|spare site check)" $@.new; \
+	if [ $$status -ne 0 ]; then exit 1; fi; mv -f $@.new $@
+
+$(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/checks/spare_sites.log
+endif
+
+# each damaged copy of the placed base must fail, with a FAIL line naming the cell
+check-spare-sites-fault:
+	@mkdir -p $(SITES_WORK)
+	@for damage in dropped-site filled-site; do \
+		log=$(SITES_WORK)/check_spare_sites.$$damage.log; \
+		if $(SITES_CHECK) --damage $$damage > $$log 2>&1; then \
+			echo "check-spare-sites-fault: the copy with $$damage passed"; exit 1; \
+		fi; \
+		case $$damage in \
+			dropped-site) name=$$(sed -n 's/^damaged copy: .*, leaving \([^ ]*\) at .*/\1/p' $$log); \
+				symptom="um from every reserved site centre; worst";; \
+			filled-site) name=$$(sed -n 's/^damaged copy: \([^ ]*\) moved into .*/\1/p' $$log); \
+				symptom="stands in the reserved site";; \
+		esac; \
+		{ test -n "$$name" && grep "^FAIL.*$$symptom" $$log | grep -F "$$name " | head -n 1 | grep .; } \
+			|| { echo "check-spare-sites-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
 	done

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the spare cells of the ECO layout to their list, their ties and their reach."""
+"""Hold the spare cells of the ECO layout to their list, their ties, their reach and their box, and the
+spare sites of a placed base to their blockages, their box and their reach."""
 
 import argparse
 import csv
@@ -35,19 +36,24 @@ DIODE = "sg13g2_antennanp"
 DIODE_PIN = "A"
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
 EXAMPLES = 10
-DAMAGES = ["missing-group", "short-kind", "far-cell", "untied-input", "driven-output", "unlisted"]
+DAMAGES = ["missing-group", "short-kind", "far-cell", "untied-input", "driven-output", "unlisted", "wide-group"]
+SITE_DAMAGES = ["dropped-site", "filled-site"]
 
 
-def spare_prefix(path):
+def setting(path, name, default):
     try:
         with open(path) as stream:
             for line in stream:
-                match = re.match(r"\s*set\s+spare_prefix\s+[{\"]?([^\s}\"]+)", line)
+                match = re.match(r"\s*set\s+%s\s+(\{[^}]*\}|\S+)" % name, line)
                 if match:
-                    return match.group(1)
+                    return match.group(1).strip("{}\"")
     except OSError:
         pass
-    return "spare_"
+    return default
+
+
+def spare_prefix(path):
+    return setting(path, "spare_prefix", "spare_")
 
 
 def group_number(text):
@@ -56,12 +62,13 @@ def group_number(text):
 
 
 class Layout:
-    """Components, placements and net connections of a DEF; wires are skipped."""
+    """Components, placements, net connections and blockages of a DEF; wires are skipped."""
 
     def __init__(self, path):
         self.units = None
         self.components = {}
         self.nets = {}
+        self.blockages = []
         self.read(path)
 
     def read(self, path):
@@ -77,17 +84,21 @@ class Layout:
                     words = text.split()
                     if words[:1] == ["UNITS"]:
                         self.units = int(words[3])
-                    elif words[:1] in (["COMPONENTS"], ["NETS"]):
+                    elif words[:1] in (["COMPONENTS"], ["NETS"], ["BLOCKAGES"]):
                         section = words[0]
                         sections.append(section)
                     continue
                 if text.startswith("END " + section):
                     section = None
                     continue
-                if section == "COMPONENTS":
+                if section in ("COMPONENTS", "BLOCKAGES"):
                     statement.append(text)
                     if text.endswith(";"):
-                        self.component(tokens_of(" ".join(statement)))
+                        words = tokens_of(" ".join(statement))
+                        if section == "COMPONENTS":
+                            self.component(words)
+                        else:
+                            self.blockage(words)
                         statement = []
                     continue
                 # connections come before the first '+' of a net, routing after it
@@ -113,8 +124,16 @@ class Layout:
                     in_connections = False
         if section is not None:
             raise ValueError("the file ends inside %s" % section)
-        if self.units is None or sorted(sections) != ["COMPONENTS", "NETS"]:
+        if self.units is None or "COMPONENTS" not in sections or "NETS" not in sections:
             raise ValueError("no UNITS line, COMPONENTS or NETS")
+
+    def blockage(self, words):
+        if words[:1] != ["-"] or "RECT" not in words:
+            return
+        index = words.index("RECT")
+        rect = tuple(int(words[index + offset]) for offset in (2, 3, 6, 7))
+        layer = words[2] if words[1] == "LAYER" else None
+        self.blockages.append((words[1], layer, rect))
 
     def component(self, words):
         if words[:1] != ["-"]:
@@ -127,11 +146,12 @@ class Layout:
 
 
 class Checker:
-    def __init__(self, layout, lef, rows, prefix, reach):
+    def __init__(self, layout, lef, rows, prefix, reach, box_limit=40.0):
         self.layout = layout
         self.lef = lef
         self.prefix = prefix
         self.reach = reach
+        self.box_limit = box_limit
         self.faults = 0
         self.listed = {row["instance"]: row for row in rows}
         self.spares = {name for name in layout.components if name.startswith(prefix)}
@@ -378,6 +398,31 @@ class Checker:
         else:
             self.ok("0 of %d %s" % (len(cells), text))
 
+    def extent(self, members):
+        boxes = [self.box(name) for name in members]
+        return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+    # every group within a box of the limit
+    def box_rule(self):
+        sizes = []
+        for group, members in sorted(self.groups.items()):
+            if members:
+                x0, y0, x1, y1 = self.extent(members)
+                sizes.append((group, x1 - x0, y1 - y0))
+        if not sizes:
+            return
+        limit = self.box_limit + 1e-6
+        wide = [size for size in sizes if size[1] > limit or size[2] > limit]
+        self.fail_all(["group %s spans %.2f x %.2f um, beyond the %.0f x %.0f um box" % (
+            group, width, height, self.box_limit, self.box_limit) for group, width, height in wide],
+            "groups beyond the box")
+        if not wide:
+            widest = max(sizes, key=lambda size: size[1])
+            tallest = max(sizes, key=lambda size: size[2])
+            self.ok("%d groups, each within a %.0f x %.0f um box; widest %.2f um (%s), tallest %.2f um (%s)" % (
+                len(sizes), self.box_limit, self.box_limit, widest[1], widest[0], tallest[2], tallest[0]))
+
     def figures(self):
         area = defaultdict(float)
         for name, component in self.layout.components.items():
@@ -400,7 +445,80 @@ class Checker:
         self.group_contents()
         self.connections()
         self.reach_rule()
+        self.box_rule()
         self.figures()
+
+
+class Sites(Checker):
+    """The spare sites that a placed base reserves: blockages, box size, empty boxes and reach."""
+
+    def __init__(self, layout, lef, prefix, reach, box_limit, layers):
+        super().__init__(layout, lef, [], prefix, reach, box_limit)
+        self.layers = layers
+        self.sites = [rect for kind, layer, rect in layout.blockages if kind == "PLACEMENT"]
+
+    def centres(self):
+        return {"(%.1f, %.1f)" % (self.um(rect[0] + rect[2]) / 2, self.um(rect[1] + rect[3]) / 2):
+                (self.um(rect[0] + rect[2]) / 2, self.um(rect[1] + rect[3]) / 2) for rect in self.sites}
+
+    def reservations(self):
+        if not self.sites:
+            self.fail("the layout reserves no spare site (no placement blockage)")
+            return False
+        obstructed = defaultdict(set)
+        for kind, layer, rect in self.layout.blockages:
+            if kind == "LAYER":
+                obstructed[layer].add(rect)
+        bare = ["the site at (%.2f, %.2f) um has no %s obstruction over its box" % (
+            self.um(rect[0]), self.um(rect[1]), layer) for rect in self.sites for layer in self.layers
+            if rect not in obstructed[layer]]
+        self.fail_all(bare, "sites without an obstruction")
+        if not bare:
+            self.ok("%d reserved sites, each a placement blockage with obstructions on %s over the same box" % (
+                len(self.sites), ", ".join(self.layers)))
+        limit = self.box_limit + 1e-6
+        large = ["the site at (%.2f, %.2f) um is %.2f x %.2f um, beyond the %.0f x %.0f um box" % (
+            self.um(rect[0]), self.um(rect[1]), self.um(rect[2] - rect[0]), self.um(rect[3] - rect[1]),
+            self.box_limit, self.box_limit) for rect in self.sites
+            if self.um(rect[2] - rect[0]) > limit or self.um(rect[3] - rect[1]) > limit]
+        self.fail_all(large, "sites beyond the box")
+        if not large:
+            sizes = sorted({(self.um(rect[2] - rect[0]), self.um(rect[3] - rect[1])) for rect in self.sites})
+            self.ok("every site within a %.0f x %.0f um box: %s um" % (
+                self.box_limit, self.box_limit, ", ".join("%.2f x %.2f" % size for size in sizes)))
+        return True
+
+    def empty(self):
+        inside = []
+        cells = 0
+        for name, component in self.layout.components.items():
+            if component["place"] is None or not self.is_standard(component["master"]):
+                continue
+            cells += 1
+            x0, y0, x1, y1 = self.box(name)
+            for rect in self.sites:
+                if (x0 < self.um(rect[2]) - 1e-6 and x1 > self.um(rect[0]) + 1e-6 and y0 < self.um(rect[3]) - 1e-6
+                        and y1 > self.um(rect[1]) + 1e-6):
+                    inside.append("%s (%s) stands in the reserved site at (%.2f, %.2f) um" % (
+                        name, component["master"], self.um(rect[0]), self.um(rect[1])))
+                    break
+        self.fail_all(inside, "cells in reserved sites")
+        if not inside:
+            self.ok("none of %d standard cells in a reserved site" % cells)
+
+    def reach_rule(self):
+        cells = self.distances(self.centres())
+        far = [cell for cell in cells if cell[1][0] > self.reach]
+        worst = max(cells, key=lambda cell: cell[1][0])
+        text = "standard cells more than %.0f um from every reserved site centre; worst %s (%s) at %.1f um from %s" % (
+            self.reach, worst[0], self.layout.components[worst[0]]["master"], worst[1][0], worst[1][1])
+        (self.fail if far else self.ok)("%d of %d %s" % (len(far), len(cells), text))
+
+    def run(self):
+        if not self.masters_known() or not self.reservations():
+            return
+        self.empty()
+        self.reach_rule()
 
 
 def read_list(path):
@@ -450,10 +568,12 @@ def write_list(rows, path):
                              row["orient"]])
 
 
-def write_def(source, target, removed, unhooked=(), joined=None):
-    """Copy a DEF without the removed components, their connections and the unhooked pins; joined is
-    (net, instance, pin), a connection added to that net."""
+def write_def(source, target, removed, unhooked=(), joined=None, moved=None, dropped=()):
+    """Copy a DEF without the removed components, their connections, the unhooked pins and the dropped
+    blockage rects; joined is (net, instance, pin), a connection added to that net, and moved gives
+    components new places."""
     unhooked = set(unhooked)
+    moved = moved or {}
 
     def keep(match):
         instance, pin = def_name(match.group(1)), match.group(2)
@@ -466,7 +586,7 @@ def write_def(source, target, removed, unhooked=(), joined=None):
             text = line.strip()
             if section is None:
                 words = text.split()
-                if words[:1] in (["COMPONENTS"], ["NETS"]):
+                if words[:1] in (["COMPONENTS"], ["NETS"], ["BLOCKAGES"]):
                     section = words[0]
                     statement = []
                     out.write(line)
@@ -483,9 +603,20 @@ def write_def(source, target, removed, unhooked=(), joined=None):
             body = "".join(statement)
             statement = []
             words = tokens_of(body)
+            if section == "BLOCKAGES":
+                if "RECT" in words:
+                    index = words.index("RECT")
+                    if tuple(int(words[index + offset]) for offset in (2, 3, 6, 7)) in dropped:
+                        continue
+                out.write(body)
+                continue
             if section == "COMPONENTS":
                 if words[:1] == ["-"] and def_name(words[1]) in removed:
                     continue
+                if words[:1] == ["-"] and def_name(words[1]) in moved:
+                    place = moved[def_name(words[1])]
+                    body = re.sub(r"(PLACED|FIXED)\s*\(\s*-?\d+\s+-?\d+\s*\)",
+                                  lambda match: "%s ( %d %d )" % (match.group(1), *place), body)
                 out.write(body)
                 continue
             match = re.search(r"\s[+;](\s|$)", body)
@@ -507,7 +638,7 @@ def fix_counts(path):
     with open(path) as stream:
         for line in stream:
             words = line.split()
-            if section is None and words[:1] in (["COMPONENTS"], ["NETS"]):
+            if section is None and words[:1] in (["COMPONENTS"], ["NETS"], ["BLOCKAGES"]):
                 section = words[0]
                 counts[section] = 0
             elif section and words[:2] == ["END", section]:
@@ -524,9 +655,9 @@ def fix_counts(path):
             stream.write(line)
 
 
-def damage(kind, layout, lef, rows, prefix, reach, work, def_path, list_path):
+def damage(kind, layout, lef, rows, prefix, reach, box_limit, work, def_path, list_path):
     """Write a copy of the layout and list with one fault; return their paths."""
-    checker = Checker(layout, lef, rows, prefix, reach)
+    checker = Checker(layout, lef, rows, prefix, reach, box_limit)
     groups = sorted(group for group, members in checker.groups.items() if members)
     if not groups:
         raise SystemExit("the damage %s found no spare group" % kind)
@@ -583,6 +714,13 @@ def damage(kind, layout, lef, rows, prefix, reach, work, def_path, list_path):
                 nearest = (distance, checker.pin_net[outputs[0]])
         write_def(def_path, def_copy, set(), unhooked={(name, pin)}, joined=(nearest[1], name, pin))
         text = "spare output %s %s joined to net %s of the design" % (name, pin, nearest[1])
+    elif kind == "wide-group":
+        name = sorted(members)[0]
+        x, y, orient = layout.components[name]["place"]
+        shift = round((box_limit + 10.0) * layout.units)
+        write_def(def_path, def_copy, set(), moved={name: (x + shift, y)})
+        kept = [dict(row, x_um=row["x_um"] + shift / layout.units) if row["instance"] == name else row for row in rows]
+        text = "%s of group %s moved %.0f um east" % (name, group, shift / layout.units)
     elif kind == "unlisted":
         name = members[0]
         kept = [row for row in rows if row["instance"] != name]
@@ -593,6 +731,39 @@ def damage(kind, layout, lef, rows, prefix, reach, work, def_path, list_path):
     return def_copy, list_copy
 
 
+def damage_sites(kind, layout, lef, prefix, reach, box_limit, layers, work, def_path):
+    """Write a copy of a placed base with one fault in its spare sites; return its path."""
+    sites = Sites(layout, lef, prefix, reach, box_limit, layers)
+    if not sites.sites:
+        raise SystemExit("the damage %s found no reserved site" % kind)
+    def_copy = os.path.join(work, "sites.%s.def" % kind)
+    by_centre = {}
+    for rect in sites.sites:
+        by_centre["(%.1f, %.1f)" % (sites.um(rect[0] + rect[2]) / 2, sites.um(rect[1] + rect[3]) / 2)] = rect
+
+    if kind == "dropped-site":
+        worst = {}
+        for name, best, second in sites.distances(sites.centres()):
+            if best[1] not in worst or second[0] > worst[best[1]][1]:
+                worst[best[1]] = (name, second[0])
+        centre, (cell, distance) = max(worst.items(), key=lambda item: item[1][1])
+        if distance <= reach:
+            raise SystemExit("the damage dropped-site found no site whose removal leaves a cell beyond %.0f um" % reach)
+        rect = by_centre[centre]
+        write_def(def_path, def_copy, set(), dropped={rect})
+        text = "the reserved site at %s um taken out, leaving %s at %.1f um from the next" % (centre, cell, distance)
+    elif kind == "filled-site":
+        rect = sorted(sites.sites)[len(sites.sites) // 2]
+        cells = [(abs(sites.box(name)[0] - sites.um(rect[0])) + abs(sites.box(name)[1] - sites.um(rect[1])), name)
+                 for name, component in layout.components.items()
+                 if component["place"] is not None and sites.is_standard(component["master"])]
+        name = min(cells)[1]
+        write_def(def_path, def_copy, set(), moved={name: (rect[0] + round(lef.site_width * layout.units), rect[1])})
+        text = "%s moved into the reserved site at (%.2f, %.2f) um" % (name, sites.um(rect[0]), sites.um(rect[1]))
+    print("damaged copy: %s, in %s" % (text, def_copy))
+    return def_copy
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", default=os.path.join(SPARE_DIR, "final.def"))
@@ -600,7 +771,13 @@ def main():
     parser.add_argument("--lef", action="append", help="technology, cell and macro LEF (default: the platform's)")
     parser.add_argument("--prefix", default=spare_prefix(SETTINGS))
     parser.add_argument("--reach", type=float, default=200.0, help="um, Manhattan")
-    parser.add_argument("--damage", choices=DAMAGES, help="check a copy with this fault, which must fail")
+    parser.add_argument("--box", type=float, default=float(setting(SETTINGS, "spare_box_limit", "40.0")),
+                        help="um, the side of the box that holds a group")
+    parser.add_argument("--sites", action="store_true",
+                        help="check the spare sites that a placed base reserves, with no spare list")
+    parser.add_argument("--layers", default=setting(SETTINGS, "spare_box_layers", "Metal1 Metal2"),
+                        help="layers obstructed over each site")
+    parser.add_argument("--damage", choices=DAMAGES + SITE_DAMAGES, help="check a copy with this fault, which must fail")
     parser.add_argument("--work", default=os.path.join(SPARE_DIR, "checks"), help="folder for damaged copies")
     arguments = parser.parse_args()
 
@@ -617,6 +794,10 @@ def main():
         layout = Layout(arguments.layout)
     except (OSError, ValueError, IndexError) as error:
         return give_up("cannot read the layout %s: %s" % (arguments.layout, error))
+    if arguments.sites:
+        return check_sites(arguments, lef, layout)
+    if arguments.damage in SITE_DAMAGES:
+        raise SystemExit("the damage %s is for --sites" % arguments.damage)
     try:
         rows, list_faults = read_list(arguments.list)
     except (OSError, csv.Error, UnicodeDecodeError) as error:
@@ -628,15 +809,15 @@ def main():
         if work in inputs:
             raise SystemExit("the damaged copies must not go to the input's folder %s" % work)
         os.makedirs(work, exist_ok=True)
-        def_path, list_path = damage(arguments.damage, layout, lef, rows, arguments.prefix, arguments.reach, work,
-                                     arguments.layout, arguments.list)
+        def_path, list_path = damage(arguments.damage, layout, lef, rows, arguments.prefix, arguments.reach,
+                                     arguments.box, work, arguments.layout, arguments.list)
         layout = Layout(def_path)
         rows, list_faults = read_list(list_path)
         arguments.layout, arguments.list = def_path, list_path
 
     print("spare check on %s with %s: prefix %s, reach %.0f um" % (
         arguments.layout, arguments.list, arguments.prefix, arguments.reach))
-    checker = Checker(layout, lef, rows, arguments.prefix, arguments.reach)
+    checker = Checker(layout, lef, rows, arguments.prefix, arguments.reach, arguments.box)
     for text in list_faults:
         checker.fail(text)
     checker.run()
@@ -644,6 +825,29 @@ def main():
         print("spare check: FAIL (%d faults)" % checker.faults)
         return 1
     print("spare check: PASS")
+    return 0
+
+
+def check_sites(arguments, lef, layout):
+    layers = arguments.layers.split()
+    if arguments.damage:
+        if arguments.damage not in SITE_DAMAGES:
+            raise SystemExit("the damage %s is not for --sites" % arguments.damage)
+        work = os.path.realpath(arguments.work)
+        if work == os.path.dirname(os.path.realpath(arguments.layout)):
+            raise SystemExit("the damaged copies must not go to the input's folder %s" % work)
+        os.makedirs(work, exist_ok=True)
+        arguments.layout = damage_sites(arguments.damage, layout, lef, arguments.prefix, arguments.reach, arguments.box,
+                                        layers, work, arguments.layout)
+        layout = Layout(arguments.layout)
+    print("spare site check on %s: reach %.0f um, box %.0f x %.0f um, obstructions on %s" % (
+        arguments.layout, arguments.reach, arguments.box, arguments.box, ", ".join(layers)))
+    sites = Sites(layout, lef, arguments.prefix, arguments.reach, arguments.box, layers)
+    sites.run()
+    if sites.faults:
+        print("spare site check: FAIL (%d faults)" % sites.faults)
+        return 1
+    print("spare site check: PASS")
     return 0
 
 
