@@ -158,7 +158,7 @@ check: check-bench check-model check-placed check-equiv check-early check-floorp
 
 # what CI runs, in this order
 test: tools-check check-configs check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
-	check-floorplan-fault scan-sim scan-sim-fault reset-x reset-x-fault
+	check-floorplan-fault check-spare-sites check-spare-sites-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
 # The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
 # in a make call on its folder alone.
@@ -190,7 +190,8 @@ signoff: handoff-views
 	$(HANDOFF_MAKE) clock-report rule-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(if $(ECO_LAST),$(MAKE) --no-print-directory eco-timing eco-timing-fault || status=1;) \
-	$(if $(filter spare_cells,$(ECO_NAMES)),$(MAKE) --no-print-directory check-spares check-spares-fault || status=1;) \
+	$(if $(filter spare_cells,$(ECO_NAMES)),$(MAKE) --no-print-directory check-spares check-spares-fault \
+		check-spare-sites check-spare-sites-fault || status=1;) \
 	$(MAKE) --no-print-directory size-report size-report-fault SIZE_DEF=$(HANDOFF_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
