@@ -193,7 +193,7 @@ The nine SRAM macros are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (eight) and R
 Spare cells
 ===========
 
-Release 1.1 carries 102 groups of spare cells, 3,264 cells in all, for logic changes made in metal alone. The groups, their placement and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group. A group holds two scan flops, simple gates, two sg13g2_buf_4 and two antenna diodes.
+The block carries groups of spare cells for logic changes made in metal alone. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group and of a spare flop. A group holds two scan flops, simple gates, two sg13g2_buf_4 and two antenna diodes. Trial S1 on the RTL of release 1.1 has 97 groups, 3,104 cells in all (runs/s1-spare-sites.rst), and release 1.1 itself has 102 groups of 3,264 cells placed in free sites.
 
 The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
 
@@ -204,7 +204,7 @@ The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a com
    * - column
      - contents
    * - ``group``
-     - the cell's group, ``g001`` to ``g102``
+     - the cell's group, ``g001`` upwards (``g097`` is the last in trial S1)
    * - ``instance``
      - the instance name, ``spare_gNNN_KIND_K`` (for example ``spare_g088_nand2_2``)
    * - ``master``
@@ -243,4 +243,4 @@ A metal-only change in the block starts from the spare list. Spares of the kinds
 
 Unused spares draw leakage only. Their inputs are held at a fixed level and nothing toggles in them, so they add no switching power.
 
-The rule report and the abstract LEF of release 1.1 are written from the ECO's layout, so both include the spares. The spare flops are scan flops and are counted in the padding rule like the design's. The abstract's obstructions are drawn from that layout, so they cover the spares and their tie routes. Its pins and outline are those of release 1.0, which the ECO's sign-off keeps frozen.
+The rule report and the abstract LEF are written from the ECO's layout, so both include the spares. The spare flops are scan flops and are counted in the padding rule like the design's. The abstract's obstructions are drawn from that layout, so they cover the spares and their tie routes. The site reservations (placement blockages and Metal1 and Metal2 obstructions) exist only in the base layout, and the ECO removes them, so neither the abstract nor the hand-off DEF carries them. Pins and outline are those of the base, which the ECO's sign-off keeps frozen.

@@ -560,7 +560,7 @@ Tie cells are added where a scan flop's reset or a constant input is tied, one f
 Spare cells
 ===========
 
-Release 1.1 adds groups of spare cells to the routed layout of release 1.0, so that a later logic change can be made in metal alone. The spares are placed by an ECO on the final database of release 1.0. They take free sites only, and no cell of release 1.0 is moved, resized or removed. Release 1.0 has no spare cells.
+The layout carries groups of spare cells, so that a later logic change can be made in metal alone. The floorplan reserves a site for every group at a point fixed by the outline, the rows and the macros, before any cell is placed. The base layout is built around these sites, and the spare ECO then puts each group into its own site on the final database. No cell of the base is moved, resized or removed, and no wire of the base is rerouted. Release 1.1 placed its groups by an ECO into free sites of the routed layout of release 1.0. Release 1.2 reserves the sites in its floorplan.
 
 Group
 -----
@@ -626,14 +626,41 @@ Every group holds the cells below. The flop is sg13g2_sdfrbpq_1, the scan flop w
 
 Every logic input is tied low, including ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` of the flops. A spare flop is therefore held in reset with its clock low, and it adds no load to the clock tree. Outputs are left open. The diodes are kept for the antenna repair of later metal-only changes. The 52 tied inputs share seven sg13g2_tielo cells, each of which drives at most eight inputs (the fanout limit of 8) and stands next to them. One tie for each pin, as the design's own constants are tied (section Size), would make a group of 77 cells and 711 um^2. No spare carries ``dont_touch``, because on a spare flop it would stop the clock tree builder.
 
-Reach and placement of the groups
----------------------------------
+Reach
+-----
 
-Every standard cell of the design lies within 200 um, measured Manhattan, of the centre of a spare group. The centre of a group is the centre of the bounding box of its cells. The spare check holds the layout to this figure.
+Every standard cell of the design lies within 200 um, measured Manhattan, of the centre of a spare group. The centre of a group is the centre of the bounding box of its cells. The spare check holds the ECO's layout to this figure, and the spare site check holds the placed base to it, measured to the centres of the reserved sites.
 
-The groups stand on a grid over the two logic bands. It has 14 columns at a pitch of 190.7 um over the 2,669.28 um core, the fewest columns that are at most 200 um apart, and three rows in each band at 1/6, 1/2 and 5/6 of the band height (536.8 um south, 537.3 um north). That gives 84 groups. No point of a band is more than 95.3 um across and 89.6 um up or down from a grid point, 184.9 um in all, which leaves about 15 um for the spread of a group around its point.
+Sites
+-----
 
-The macro rows lie outside the bands, and the logic in their gaps is beyond the grid's reach. One group is placed in each gap of a macro row that holds standard cells, at the centre of those cells. Positions are in um from the block's origin.
+A site is a box of whole rows and sites that holds one group. Its cells are shared out over five rows, the widest first and each into the row that holds least, with one free site before and after every cell, and each row is centred in the box. The 32 cells take 101.76 um of row and the free sites 17.76 um more, so the widest row and the box are 24.48 um wide (51 sites). The box is 5 rows or 18.90 um high. The group's centre is therefore the centre of its site. Every group must fit a 40 x 40 um box.
+
+Each site is reserved with three items of the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - effect
+   * - placement blockage over the box
+     - no cell of the base is placed in it, the repair buffers of the later stages included
+   * - Metal1 obstruction over the box, except the supply nets (EXCEPTPGNET)
+     - no signal wire of the base runs on Metal1 in it
+   * - Metal2 obstruction over the box, except the supply nets (EXCEPTPGNET)
+     - no signal wire of the base runs on Metal2 in it, so the ways into the spares' pins are clear
+
+The obstructions are made after the power grid, because the grid draws no Metal1 rail under an obstruction. They except the supply nets, because the rails and the grid's via stacks cross every box and the router's rule check would count each crossing as a short (912 in the first trial). Higher layers stay open to the base's wiring. The sites are made in group order, and the ECO names the groups in the same order.
+
+Points of the sites
+-------------------
+
+The points are computed from the rows after the macro keep-outs are cut, the core and the macro boxes, and never from placed cells. Each site is put at the nearest place to its point where five rows have free sites for the whole box, on the site grid and clear of the sites before it.
+
+The grid covers the two logic bands. It has 14 columns at a pitch of 190.7 um over the 2,669.28 um core, the fewest columns that are at most 200 um apart, and three rows in each band at 1/6, 1/2 and 5/6 of the band height (536.8 um south, 537.3 um north). That gives 84 groups (g001 to g084). No point of a band is more than 95.3 um across and 89.6 um up or down from a grid point, 184.9 um in all.
+
+The macro rows lie outside the bands. One group is placed in each gap of a macro row that holds rows, at the centre of the gap's row sites. Positions are site centres in um from the block's origin, from trial S1.
 
 .. list-table::
    :header-rows: 1
@@ -641,59 +668,92 @@ The macro rows lie outside the bands, and the logic in their gaps is beyond the 
 
    * - macro row
      - gap, west to east (um)
-     - standard cells
      - group
+     - site centre (um)
    * - south
      - 804.6 to 962.4
-     - 2
      - g085
+     - 883.9, 119.1
    * - south
      - 1,746.9 to 1,904.6
-     - 3
      - g086
+     - 1,826.2, 119.1
    * - middle
      - 20.2 to 157.9 (west gap)
-     - 199
      - g087
+     - 84.2, 844.8
    * - middle
      - 1,767.0 to 1,904.6 (centre gap)
-     - 443
      - g088
+     - 1,836.2, 844.8
    * - north
      - 436.8 to 982.6
-     - 3
      - g089
+     - 708.2, 1,574.4
    * - north
      - 1,767.0 to 1,904.6 (north pin gap)
-     - 483
      - g090
+     - 1,836.2, 1,574.4
 
-Cover groups are added last. While a standard cell lies more than 195 um (the reach less a 5 um margin) from every group centre, one more group is placed at the centre of the far cells near the farthest one. Twelve were needed. They serve the logic south of ``u_ref_mem``, which is shorter than the other north macros (118.78 um against 191.34 um), so that this logic stands within the north macro row but in no gap. They also serve places where a group in crowded logic spread beyond its point.
+Cover groups come last. While a row site lies more than 195 um (the reach less a 5 um margin) from every site centre, one more site is placed at the centre of the far row spans round the farthest one. Cell centres are taken on the rows' middle lines over the whole row, so the margin is left for nothing but rounding. Seven cover groups are needed, all in the north-west corner. Three serve the rows south of ``u_ref_mem``, which is shorter than the other north macros (118.78 um against 191.34 um), so that these rows lie within the north macro row but in no gap. The other four serve the corners of the north gap west of ``u_nom_mem0``, which at 545.8 um is too wide for one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - group
+     - serves
+     - site centre (um)
+   * - g091
+     - north gap, north-east corner
+     - 897.8, 1,653.8
+   * - g092
+     - north gap, north-west corner
+     - 519.1, 1,653.8
+   * - g093
+     - rows south of ``u_ref_mem``, west end
+     - 36.7, 1,521.5
+   * - g094
+     - rows south of ``u_ref_mem``, east end
+     - 401.0, 1,521.5
+   * - g095
+     - north gap, south-east corner
+     - 960.2, 1,510.1
+   * - g096
+     - rows south of ``u_ref_mem``, middle
+     - 215.3, 1,502.5
+   * - g097
+     - north gap, south-west of g089
+     - 586.8, 1,498.8
+
+The figures below are from trial S1, the base layout and the spare ECO built on the RTL of release 1.1 with the sites reserved (runs/s1-spare-sites.rst). The release run restates them.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - quantity
-     - value
+     - value (trial S1)
    * - groups
-     - 102 (g001 to g084 on the grid, g085 to g090 in gaps, g091 to g102 cover)
+     - 97 (g001 to g084 on the grid, g085 to g090 in gaps, g091 to g097 cover)
+   * - site
+     - 24.48 x 18.90 um (5 rows, 51 sites), 462.7 um^2
    * - spare cells, tie nets
-     - 3,264 cells, 714 tie nets
+     - 3,104 cells, 679 tie nets
    * - spare cell area
-     - 39,235 um^2, 4.29% of the 915,483 um^2 cell area after the ECO (4.48% of the 876,248 um^2 of release 1.0)
+     - 37,311 um^2, 4.10% of the 910,546 um^2 cell area after the ECO
    * - placed cells
-     - 49,386 in release 1.0, 52,650 after the ECO
+     - 48,809 in the base, 51,913 after the ECO
    * - utilization
-     - 48.34% in release 1.0, 49.23% after the ECO
-   * - fillers removed
-     - 4,818
+     - 48.27% in the base, 49.12% after the ECO
    * - worst distance of a standard cell to a group centre
-     - 194.6 um
+     - 186.0 um, on the placed base and after the ECO
+   * - worst distance of a standard cell to a spare flop
+     - 182.2 um
    * - largest group
-     - 126 x 272 um (g088, in the centre gap)
+     - 23.52 x 18.90 um
 
-The reach is measured to the centre of a group, not to a cell of a given kind, and a group in crowded logic spreads. Measured to the nearest real spare cell, 739 standard cells are more than 200 um from the nearest spare flop (worst 267.5 um), while every standard cell is within 180.4 um of a spare NAND2. A change that needs a register can therefore have a longer route than the reach suggests. This is a known weakness of the release 1.1 layout.
+Because a group no longer spreads, the reach holds for every kind in the group, the flops included (release 1.1 had 739 standard cells more than 200 um from the nearest spare flop, worst 267.5 um).
 
 Placement rules
 ---------------
@@ -704,23 +764,19 @@ Placement rules
 
    * - rule
      - reason
-   * - Spares take free sites only. Every cell of release 1.0 is locked while the spares are placed.
-     - The layout of release 1.0 stays as signed off.
-   * - Only the fillers under the spares are removed, and the free sites are filled again with fillers named ``ECO_FILLER_*``.
-     - Every row stays filled.
+   * - The sites are fixed by the floorplan alone.
+     - Placement never depends on them, and the reach is known before any cell is placed.
+   * - No cell of the base stands in a site, and no signal wire of the base runs on Metal1 or Metal2 in it.
+     - The ECO takes the site whole and routes its tie nets without moving a wire of the base.
    * - Every spare keeps one free site on each side.
      - It meets the padding rule for the spare flops (section Manufacturability rules) and gives the router room at the spares' pins.
-   * - No spare stands within 0.6 um of a Metal1 wire or Via1 of the design.
-     - The spares' pin vias keep the Via1 cut spacing.
-   * - Spares keep off sites under the design's Metal2 wires wherever a clear place lies within 300 um. 2 of the 3,264 spares found none.
-     - The way into a pin under a Metal2 wire makes the router move wires of the design.
-   * - Every search for a free place is clipped to its row segment (rows end at the macros).
-     - A first trial that ignored the row segments overlapped cells, and the router then stalled on Via1 cut spacing.
+   * - The free sites of a site are filled after the ECO with fillers named ``ECO_FILLER_*``.
+     - Every row stays filled. The base leaves its sites empty, so the ECO removes no filler.
 
 Names
 -----
 
-The spare prefix ``spare_`` is set in the flow settings, and only spare cells and their tie nets carry it.
+The spare prefix ``spare_`` is set in the flow settings, and only spare cells and their tie nets carry it. The settings of the sites (reach, margin, grid, kinds, ties, box rows, box limit and obstructed layers) are in their own section of the flow settings.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +786,7 @@ The spare prefix ``spare_`` is set in the flow settings, and only spare cells an
      - name
      - example
    * - group
-     - ``gNNN``, numbered from 001
+     - ``gNNN``, numbered from 001 in the order of the sites
      - ``g088``
    * - spare cell
      - ``spare_gNNN_KIND_K``, with KIND one of ``flop``, ``nand2``, ``nor2``, ``inv``, ``mux2``, ``aoi21``, ``oai21``, ``xor2``, ``buf4``, ``diode`` and ``tie``, and K from 0
@@ -739,14 +795,21 @@ The spare prefix ``spare_`` is set in the flow settings, and only spare cells an
      - ``spare_gNNN_low_K``
      - ``spare_g088_low_3``
 
-The scan stitch, the floorplan and scan check and the scan shift simulation skip cells with the prefix and print their count (204 spare flops skipped on the release 1.1 layout, 0 on release 1.0).
+The scan stitch, the floorplan and scan check and the scan shift simulation skip cells with the prefix and print their count.
 
-The spare check (``make check-spares``) reads the final DEF of the ECO and the spare list. It fails when a group is missing or short of a kind, a standard cell is more than 200 um from every group centre, a spare input is not tied to a tie cell of its group, a spare output drives anything, or a cell with the prefix is not in the spare list. ``make check-spares-fault`` damages a copy in six ways (missing-group, short-kind, far-cell, untied-input, driven-output and unlisted) and requires each copy to fail with its own line.
+Checks
+------
+
+The spare site check (``make check-spare-sites``) reads the placed base (``3_place.def``). It fails when the layout reserves no site, a placement blockage lacks its Metal1 or Metal2 obstruction over the same box, a site is larger than 40 x 40 um, a standard cell stands in a site, or a standard cell is more than 200 um from every site centre. The clock tree stage waits for this check, so a base whose placement breaks it stops at placement. ``make check-spare-sites-fault`` damages a copy in two ways (dropped-site and filled-site) and requires each copy to fail with its own line.
+
+The spare check (``make check-spares``) reads the final DEF of the ECO and the spare list. It fails when a group is missing or short of a kind, a standard cell is more than 200 um from every group centre, a spare input is not tied to a tie cell of its group, a spare output drives anything, a cell with the prefix is not in the spare list, or a group is not within a 40 x 40 um box. ``make check-spares-fault`` damages a copy in seven ways (missing-group, short-kind, far-cell, untied-input, driven-output, unlisted and wide-group) and requires each copy to fail with its own line.
 
 Insertion
 ---------
 
-The spares are inserted by the ECO stage (``make eco ECO=spare_cells``), which applies the patch ``eco/spare_cells.tcl``. ``eco/order`` lists the ECOs in the order they apply. The first starts from the final database of release 1.0, which make rebuilds, and each later one from the result of the one before. ``make signoff`` rebuilds the base and every ECO, and signs off the last one, which is the hand-off.
+The spares are inserted by the ECO stage (``make eco ECO=spare_cells``), which applies the patch ``eco/spare_cells.tcl``. ``eco/order`` lists the ECOs in the order they apply. The first starts from the final database of the base, which make rebuilds, and each later one from the result of the one before. ``make signoff`` rebuilds the base and every ECO, and signs off the last one, which is the hand-off.
+
+The patch takes the sites in the order the floorplan made them. It requires each placement blockage to have its two obstructions and the size of a group, and no cell but fillers inside it. For each site it removes the blockage and the obstructions, places the group as the site's rows were shared out, and ties the inputs, in row order, to the ties of the group, eight to a tie.
 
 The stage locks every cell of the start while the patch runs, so that legalization and repair can move only what the patch adds. It then routes only the nets that are new or whose pins changed (an incremental global route and a detailed route), repairs any antenna with diodes in free sites, fills the free sites again and gives every cell its placement status back. It fails when a cell of the start has moved, been resized or been removed, or when the placement, routing, wiring or antenna checks find a fault. It writes into build/eco/spare_cells/:
 
@@ -757,34 +820,19 @@ The stage locks every cell of the start while the patch runs, so that legalizati
    * - file
      - contents
    * - ``6_final.odb``, ``final.def``, ``final.v``
-     - the layout of release 1.1, and its netlist without fillers
+     - the hand-off layout, and its netlist without fillers
    * - ``final.gds``
      - the merged GDS
    * - ``views/galangal_rfi.spares.csv``
      - the spare list, one row for each spare cell (Galangal-RFI integration notes, section Spare cells)
    * - ``logs/eco.log``
-     - the gaps, groups, counts and checks of the run
+     - the groups, counts and checks of the run
 
-On the layout of release 1.0 the patch adds 3,264 cells and 714 tie nets. The stage routes those 714 nets in about 4 seconds of detailed routing, with 0 router violations, 0 antenna violations and 0 wiring faults, and reports 0 cells moved, 0 resized and 0 removed.
+In trial S1 the patch added 3,104 cells and 679 tie nets. The stage routed those nets in 6.7 seconds of detailed routing, with 0 router violations, 0 antenna violations and 0 wiring faults, and reported 0 cells moved, 0 resized and 0 removed. Sign-off's frozen check counted 679 nets routed, which are exactly the new tie nets, so no net of the base was rerouted (release 1.1 jogged 6).
 
-To make way at the two spares that stand under Metal2 wires, the router moved wires of 6 nets of release 1.0 by short jogs. Their connections are unchanged. The requirement that only added or touched nets are routed is therefore not fully met, and it is an open item of release 1.1.
+The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps.
 
-The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps. In run F4 the largest difference was 45 ps (setup, func, slow corner, where the stage reads +0.223 ns and sign-off +0.268 ns), and its table is in the F4 run record.
-
-The ECO is signed off with a configuration of its own, in which the final DEF of release 1.0 is frozen. Placement, the clock tree, ports, pins and the outline are kept. The spare flops (``spare_*``) are excepted, because they are registers that the clock tree check counts as added although their clock is tied low. Sign-off does not count the fillers that the spares replace as changes, so they need no entry. The ECO's targets stand as goals:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - figure
-     - goal
-   * - setup slack
-     - 0.263 to 0.283 ns (release 1.0: +0.273 ns)
-   * - hold slack
-     - 0.068 to 0.088 ns (release 1.0: +0.078 ns)
-   * - cells moved, cells resized
-     - 0
+The ECO is signed off with a configuration of its own, in which the final DEF of the base is frozen. Placement, the clock tree, ports, pins and the outline are kept. The spare flops (``spare_*``) are excepted, because they are registers that the clock tree check counts as added although their clock is tied low. The ECO's targets stand as goals: no cell moved or resized, and setup and hold slack within 10 ps of the base's sign-off figures.
 
 Using the spares
 ----------------
