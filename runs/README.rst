@@ -109,9 +109,20 @@ must remove.
      - not run
      - not run
      - `survivor proofs <m1-survivor-proofs.rst>`_
+   * - S1
+     - 0d17864
+     - trial, base with spare sites and the spare ECO, frozen and slack
+     - +0.430
+     - 0.000
+     - +0.062
+     - 0
+     - 0
+     - 51,913
+     - 910,546
+     - `spare sites in the floorplan <s1-spare-sites.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F4 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F4 and S1 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze
