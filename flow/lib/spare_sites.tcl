@@ -200,7 +200,7 @@ proc spare_reach_gaps {rows centres reach} {
 # would be out of reach. The points come from the rows and macros alone, never from placed cells.
 proc reserve_spare_sites {} {
   global spare_reach spare_reach_margin spare_columns_pitch spare_rows_per_band spare_box_rows \
-    spare_box_limit spare_box_layers row_height site_width
+    spare_box_limit spare_box_layers row_height
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set core [$block getCoreArea]
