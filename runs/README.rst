@@ -110,7 +110,7 @@ must remove.
      - not run
      - `survivor proofs <m1-survivor-proofs.rst>`_
    * - S1
-     - 0d17864
+     - 47e85ae
      - trial, base with spare sites and the spare ECO, frozen and slack
      - +0.430
      - 0.000

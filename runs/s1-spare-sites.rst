@@ -5,7 +5,9 @@ Trial S1 builds the base layout on the RTL of release 1.1 with the spare sites r
 floorplan, applies the spare ECO to it, and runs sign-off's frozen and slack checks on the ECO's
 layout. It is a trial of the flow for release 1.2, not a release run. It ran with ``THREADS=4`` in a
 build folder seeded with release 1.1's synthesis, which the thread count then rebuilt, from the
-commits 5e7812a to 0d17864 (one comment of the floorplan script was reworded after the run).
+commits 5e7812a to 0d17864. The flow and the ECO were run again at commit 47e85ae, after a comment
+and an unused variable were changed, and gave the same final DEF of the base and of the ECO, byte
+for byte.
 
 Cause and fix
 -------------
@@ -62,7 +64,8 @@ Checks
 The frozen check counted 679 nets rerouted, exactly the 679 new tie nets, 2,910 cells added beside
 the 194 spare flops under its exception, and 0 moved, resized or removed. The spare check's seven
 fault cases and the site check's two each failed on their own line, and the floorplan check and its
-two fault cases passed on the placed base. The goals of the ECO's sign-off configuration still hold
+two fault cases passed on the placed base, as did the placed checks in both modes, the scan shift
+and reset simulations and their fault cases. The goals of the ECO's sign-off configuration still hold
 setup and hold to 10 ps of release 1.0's figures, which a new base does not keep, so they failed
 here and must be set from the release 1.2 base. The other goals measure figures of groups that were
 not run. Sign-off's slack check on the trial's base alone (build/signoff/h-base-slack) passed with
