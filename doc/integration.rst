@@ -193,7 +193,7 @@ The nine SRAM macros are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (eight) and R
 Spare cells
 ===========
 
-The block carries groups of spare cells for logic changes made in metal alone. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group and of a spare flop. A group holds two scan flops, simple gates, two sg13g2_buf_4 and two antenna diodes. Trial S1 on the RTL of release 1.1 has 97 groups, 3,104 cells in all (runs/s1-spare-sites.rst), and release 1.1 itself has 102 groups of 3,264 cells placed in free sites.
+The block carries groups of spare cells for logic changes made in metal alone. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group, and because a group no longer spreads, its spare flops are about as near (182.2 um at worst in trial S1). A group holds two scan flops, simple gates, two sg13g2_buf_4 and two antenna diodes. Trial S1 on the RTL of release 1.1 has 97 groups, 3,104 cells in all (run record S1, spare sites in the floorplan), and release 1.1 itself has 102 groups of 3,264 cells placed in free sites.
 
 The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
 

@@ -726,7 +726,7 @@ Cover groups come last. While a row site lies more than 195 um (the reach less a
      - north gap, south-west of g089
      - 586.8, 1,498.8
 
-The figures below are from trial S1, the base layout and the spare ECO built on the RTL of release 1.1 with the sites reserved (runs/s1-spare-sites.rst). The release run restates them.
+The figures below are from trial S1, the base layout and the spare ECO built on the RTL of release 1.1 with the sites reserved (run record S1, spare sites in the floorplan). The release run restates them.
 
 .. list-table::
    :header-rows: 1
