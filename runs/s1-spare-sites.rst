@@ -64,8 +64,26 @@ Checks
 The frozen check counted 679 nets rerouted, exactly the 679 new tie nets, 2,910 cells added beside
 the 194 spare flops under its exception, and 0 moved, resized or removed. The spare check's seven
 fault cases and the site check's two each failed on their own line, and the floorplan check and its
-two fault cases passed on the placed base, as did the placed checks in both modes, the scan shift
-and reset simulations and their fault cases. The goals of the ECO's sign-off configuration still hold
+two fault cases passed on the placed base, as did the placed checks in both modes, the equivalence
+check of the placed netlist, sign-off's early run, the scan shift and reset simulations and their
+fault cases. On the ECO's layout the hand-off views were built, and the view checks with their 16
+fault cases, the clock report at three corners (skew with the macros 0.503 ns at slow, macros leading
+by 0.320 to 0.377 ns) and the scan shift and reset simulations passed. Two checks failed, both on
+the base as much as on the ECO:
+
+.. code-block:: text
+
+   rule 1: 1695 clock nets, 1170 leaf nets, 525 tree nets; 4 shapes of 2 tree nets off Metal4 and Metal5, 13468 pin access shapes within 0.625 um of their cells
+   rule report: FAIL, violations rule 1 4, rule 2 0, rule 3 0 (16 s)
+   FAIL setup func at fast: flow 2.897 ns, sign-off 2.966 ns, apart by more than 0.050 ns
+   eco timing: FAIL (1 faults)
+
+The rule report finds Metal3 wires of the tree nets ``clknet_3_0__f_clk`` and ``clknet_6_24_0_clk``
+in the base's final DEF, 36 and 69 um from the nearest site, which the final stage's own count
+(shapes farther than 3.78 um from a pin) does not see. The ECO timing check compares its fast-corner
+setup, a recovery check from ``u_core_reset.stage2`` at +2.897 ns, with sign-off's +2.966 ns. Both
+come with the new placement and not with the spares, and are left to the release 1.2 base. The
+eco-timing check ran against this trial's slack run (build/signoff/h-slack). The goals of the ECO's sign-off configuration still hold
 setup and hold to 10 ps of release 1.0's figures, which a new base does not keep, so they failed
 here and must be set from the release 1.2 base. The other goals measure figures of groups that were
 not run. Sign-off's slack check on the trial's base alone (build/signoff/h-base-slack) passed with
@@ -140,6 +158,6 @@ Not checked
 - Sign-off beyond frozen and slack (DRC, LVS, routing, power, IR drop and the rest) was not run on
   the trial's layout.
 - The goals of the ECO's sign-off configuration fail on any new base until they are restated.
-- The hand-off views, the ECO stage's timing check, the clock report, the rule report, the scan
-  shift and reset simulations and the size report were not run on the trial.
+- The rule report (rule 1) and the ECO timing check fail on the trial, as above.
+- The size report was not run on the trial.
 - The picture of the groups over the layout was made for the trial and not committed.
