@@ -79,7 +79,7 @@ the base as much as on the ECO:
    eco timing: FAIL (1 faults)
 
 The rule report finds Metal3 wires of the tree nets ``clknet_3_0__f_clk`` and ``clknet_6_24_0_clk``
-in the base's final DEF, 36 and 69 um from the nearest site, which the final stage's own count
+in the base's final DEF, 69 and 36 um from the nearest site, which the final stage's own count
 (shapes farther than 3.78 um from a pin) does not see. The ECO timing check compares its fast-corner
 setup, a recovery check from ``u_core_reset.stage2`` at +2.897 ns, with sign-off's +2.966 ns. Both
 come with the new placement and not with the spares, and are left to the release 1.2 base. The
