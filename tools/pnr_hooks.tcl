@@ -1,7 +1,8 @@
 # The tree builder takes a skew limit, which would otherwise be spent on timing.
 proc build_clock_tree {} {
-  global clock_buffers clock_leaf_fanout clock_tree_skew
-  clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew
+  global clock_buffers clock_leaf_fanout clock_tree_skew clock_leaf_buffer
+  clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew \
+    -sink_clustering_buffer $clock_leaf_buffer
 }
 
 # each chosen clock net gets the clock layers, whatever its loads
@@ -63,4 +64,10 @@ proc count_wiring_faults {} {
   set rings [wiring_faults Loop]
   puts "wiring: [llength $rings] rings of wire[expr {[llength $rings] ? ", on [join [lsort -unique $rings] {, }]" : ""}]"
   return [expr {$faults - [llength $rings]}]
+}
+
+# the tree evened out again on the global routes, where gated branches come out late
+proc balance_clock_tree {} {
+  global clock_tree_skew
+  repair_clock_tree -max_skew $clock_tree_skew -judge_by skew
 }
