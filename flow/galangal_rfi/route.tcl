@@ -2,13 +2,19 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir closing.tcl]
 
 proc repair_global_route_timing {} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin recovery_margin
   repair_timing -setup -setup_margin $setup_margin
+  report_scene_timing before_recovery
+  repair_timing -recover_power 100 -setup_margin $recovery_margin
+  report_scene_timing recovered
   repair_timing -hold -hold_margin $hold_margin
 }
 
 proc repair_routed_design {} {
   extract_for_timing
+}
+
+proc balance_clock_tree {} {
 }
 
 source_hooks
@@ -24,10 +30,15 @@ assign_clock_layers
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file [stage_path 5_route congestion.rpt]
 estimate_parasitics -global_routing
+report_clock_arrivals
+balance_clock_tree
+estimate_parasitics -global_routing
+report_clock_arrivals
 report_scene_timing global_route
 
 # timing and antennas on the global routes
 global_route -start_incremental
+tune_macro_leads -global_routing $macro_clock_lead_routed {*}$macro_clock_lead_band
 repair_global_route_timing
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 pad_dense_cells $padding_sites $padding_min_signal_pins

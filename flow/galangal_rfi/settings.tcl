@@ -98,7 +98,8 @@ set place_density 0.55
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_branch_buffer sg13g2_buf_8
 set clock_leaf_fanout 8
-set clock_tree_skew 0.15
+set clock_leaf_buffer sg13g2_buf_4
+set clock_tree_skew 0.1
 set clock_skew_limit 0.6
 set clock_insertion_limit 2.7
 set clock_layers Metal4-Metal5
@@ -106,6 +107,9 @@ set macro_clock_pin A_CLK
 # The lead is aimed low in its range, because routing adds about 0.06 ns to it.
 set macro_clock_lead 0.33
 set macro_clock_lead_range {0.3 0.5}
+# on the global routes, where the lead still moves by up to 0.06 ns with the detailed routes
+set macro_clock_lead_routed 0.37
+set macro_clock_lead_band {0.33 0.40}
 set setup_margin 0.1
 set hold_margin 0.1
 # The macros' Liberty gives this output load limit in the wrong unit, so the repairs see none.
@@ -113,6 +117,7 @@ set macro_output_limit 0.064
 set macro_output_buffer sg13g2_buf_4
 
 # routing
+set recovery_margin 0.35
 set congestion_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
