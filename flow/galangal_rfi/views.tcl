@@ -169,77 +169,18 @@ if {$view eq "spef"} {
   read_corner_libraries $corner
   read_db [stage_path 6_final odb]
 
-  # The platform's setRC.tcl left a tenth of the technology LEF's cut resistances in the database (2 ohms a
-  # Via1 cut for 20), which took the extracted resistance to a quarter of sign-off's. The LEF's values in ohms
-  # are put back before extraction.
-  set via_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-  foreach {layer ohms} $via_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set rules [file join $platform_dir $extraction_rules]
+  restore_via_resistances
   set nominal [file rootname $view_file].nominal.spef
-  extract_parasitics -ext_model_file $rules
+  extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
   write_spef $nominal
-
-  # The rules are nominal, and sign-off takes its slow and fast corners from them at 1.12 and 0.88 times the
-  # capacitance, with the resistance unchanged. Against sign-off's extraction of this layout with the same rules,
-  # the router's extraction reads 1.0231 times the total capacitance of all nets (528.5 pF for 516.6 pF) and
-  # 0.995 times the resistance, so its capacitance is taken down by that ratio at every corner.
-  set capacitance_correlation 0.9774
-  set wire_corners {
-    slow {capacitance 1.12 resistance 1.0}
-    typ {capacitance 1.0 resistance 1.0}
-    fast {capacitance 0.88 resistance 1.0}
-  }
 
   # corner copies of the one extraction
   set outputs {}
-  dict for {wire_corner factors} $wire_corners {
-    set capacitance [expr {[dict get $factors capacitance] * $capacitance_correlation}]
-    set resistance [dict get $factors resistance]
-    set file_name [file rootname $view_file]_$wire_corner.spef
-    set header [format "// corner %s: extracted with %s, capacitance x%.4f, resistance x%.4f" \
-      $wire_corner [file tail $rules] $capacitance $resistance]
-    lappend outputs [list [open $file_name.new w] $file_name $header capacitance $capacitance resistance $resistance]
+  foreach wire_corner {slow typ fast} {
+    lappend outputs $wire_corner [file rootname $view_file]_$wire_corner.spef
   }
-  set input [open $nominal]
-  set section ""
-  while {[gets $input line] >= 0} {
-    set first [string index $line 0]
-    set kind ""
-    if {$first eq "*"} {
-      set words [regexp -inline -all {\S+} $line]
-      set section [lindex $words 0]
-      if {$section eq "*D_NET"} {
-        set kind capacitance
-      }
-    } elseif {[string is digit -strict $first]} {
-      set words [regexp -inline -all {\S+} $line]
-      if {$section eq "*CAP" && [llength $words] in {3 4}} {
-        set kind capacitance
-      } elseif {$section eq "*RES" && [llength $words] == 4} {
-        set kind resistance
-      }
-    }
-    foreach output $outputs {
-      lassign $output stream file_name header
-      if {$kind eq ""} {
-        puts $stream $line
-        if {[string match {\*DESIGN *} $line]} {
-          puts $stream $header
-        }
-      } else {
-        set value [expr {[lindex $words end] * [dict get [lrange $output 3 end] $kind]}]
-        puts $stream [join [lreplace $words end end [format %.6g $value]]]
-      }
-    }
-  }
-  close $input
-  foreach output $outputs {
-    lassign $output stream file_name header
-    close $stream
-    file rename -force $file_name.new $file_name
-    puts "views: [string range $header 3 end], wrote $file_name"
+  foreach line [write_corner_spefs $nominal $outputs] file_name [dict values $outputs] {
+    puts "views: $line, wrote $file_name"
   }
   file delete $nominal
   exit 0

@@ -33,6 +33,7 @@ proc load_libraries {} {
 proc load_wire_model {} {
   global platform_dir layer_adjustments
   source [file join $platform_dir setRC.tcl]
+  restore_via_resistances
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
