@@ -146,11 +146,8 @@ proc assign_clock_layers {} {
 }
 
 proc extract_for_timing {} {
-  global platform_dir extraction_rules layout_dir
-  set spef [file join $layout_dir extracted.spef]
-  extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
-  write_spef $spef
-  read_spef $spef
+  global layout_dir
+  read_corner_parasitics $layout_dir
 }
 
 # Steps that the layout tool does in its own way come from the file that LAYOUT_HOOKS names, which
