@@ -33,10 +33,11 @@ proc repair_routed_design {} {
   extract_for_timing
 }
 
-# extraction straight into the timer
+# Extraction goes to the timer through a SPEF file for each corner, because -for_timing hands it one set of
+# wires for every scene.
 proc extract_for_timing {} {
-  global platform_dir extraction_rules
-  extract_parasitics -for_timing -ext_model_file [file join $platform_dir $extraction_rules]
+  global layout_dir
+  read_corner_parasitics $layout_dir
 }
 
 # nets with wiring faults of one kind, by check_wiring's listing
