@@ -213,6 +213,9 @@ file copy -force [stage_path 6_final v] [file join $layout_dir final.v]
 
 # timing on extracted wires
 extract_for_timing
+# The port delays are read again, so that their reference register is the one nearest the mean clock
+# arrival on the extracted wires, as in sign-off, and not on the route's estimate.
+load_modes_after_tree
 set clock_figures [report_clock_arrivals]
 report_scene_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -54,6 +54,7 @@ report_scene_timing repaired_global_route
 assign_clock_layers
 detailed_route -output_drc [stage_path 5_route drc.rpt] -verbose 1
 repair_routed_design
+load_modes_after_tree
 report_cell_figures route
 report_clock_arrivals
 report_scene_timing route
