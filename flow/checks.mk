@@ -116,3 +116,31 @@ power-breakdown-fault:
 		echo "power-breakdown-fault: the truncated table passed"; exit 1; \
 	fi; \
 	grep "does not reconcile with power_mw" $$log || { echo "power-breakdown-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
+
+# the flow's post-route timing against a sign-off run on the same layout
+FLOW_SIGNOFF ?= build/signoff/$(TOP).base
+FLOW_TIMING_LOG ?= $(LAYOUT_DIR)/logs/6_final.log
+FLOW_TIMING = python3 scripts/flow_signoff_timing.py --signoff $(FLOW_SIGNOFF)/report.json
+
+.PHONY: flow-timing flow-timing-fault
+
+flow-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@$(FLOW_TIMING) --flow-log $(FLOW_TIMING_LOG) > $(CHECKS_DIR)/flow_timing.rst; status=$$?; \
+	cat $(CHECKS_DIR)/flow_timing.rst; exit $$status
+
+# A copy of the log with func setup at slow raised by 0.1 ns, and one without the shift lines, must each fail
+# on what was changed.
+flow-timing-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@awk '/^timing final func at slow: / { $$8 = sprintf("%.3f", $$8 + 0.1) } 1' $(FLOW_TIMING_LOG) \
+		> $(CHECKS_DIR)/flow_timing.raised.log
+	@grep -v "^timing final shift " $(FLOW_TIMING_LOG) > $(CHECKS_DIR)/flow_timing.dropped.log
+	@for fault in "raised:FAIL setup func at slow" "dropped:FAIL no flow timing final shift at slow"; do \
+		damage=$${fault%%:*}; symptom=$${fault#*:}; log=$(CHECKS_DIR)/flow_timing.$$damage.rst; \
+		if $(FLOW_TIMING) --flow-log $(CHECKS_DIR)/flow_timing.$$damage.log > $$log 2>&1; then \
+			echo "flow-timing-fault: the $$damage copy passed"; exit 1; \
+		fi; \
+		grep -F "$$symptom" $$log || { echo "flow-timing-fault: the $$damage copy failed otherwise"; tail -n 5 $$log; exit 1; }; \
+	done
+
