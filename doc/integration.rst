@@ -24,7 +24,7 @@ The hand-off of release 1.1 is the layout of the spare ECO. ``make signoff`` reb
    * - netlist (``final.v``)
      - Verilog of the routed block, scan chains stitched, spare cells included
    * - SPEF (``galangal_rfi_slow.spef``, ``_typ.spef``, ``_fast.spef``)
-     - parasitics of the routed block, one file a corner from one extraction with the kit's nominal rules and the technology LEF's via resistances. The capacitance is scaled to sign-off's RC corners (1.12, 1.0 and 0.88 times nominal), with a correlation factor of 0.9774 that brings the router's extraction to sign-off's total for this layout. The resistance is used as extracted. Each file names its corner in a comment line under ``*DESIGN``.
+     - parasitics of the routed block, one file a corner from one extraction with the kit's nominal rules and the technology LEF's via resistances. Each net's capacitance is first brought to sign-off's extraction of the same layout, at 0.9906 times the extracted value less 0.056 fF for each pin of the net (never below half the value), and then scaled to sign-off's RC corners (1.12, 1.0 and 0.88 times nominal). The resistance is used as extracted. Each file names its corner in a comment line under ``*DESIGN``.
    * - SDC (``galangal_rfi.MODE.CORNER.sdc``)
      - the block's constraints for ``func`` and ``shift`` at each corner, as the timer writes them after reading the constraints on the final layout. They hold the clocks, case analysis, derates, uncertainty, loads, driving cells and every path exception, and source no file. The port budgets, which count from the clock arrival at the registers, are resolved to plain delays against each clock with that corner's arrivals, so a file is right at its own corner only. ``galangal_rfi.MODE.CORNER.sdc.notes`` beside each gives the reason of every exception by line, and the budget and arrival behind every port delay.
    * - rule report (``galangal_rfi.rules.rpt``)
