@@ -117,12 +117,14 @@ power-breakdown-fault:
 	fi; \
 	grep "does not reconcile with power_mw" $$log || { echo "power-breakdown-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
 
-# the flow's post-route timing against a sign-off run on the same layout
+# the flow's post-route timing and power against a sign-off run on the same layout
 FLOW_SIGNOFF ?= build/signoff/$(TOP).base
 FLOW_TIMING_LOG ?= $(LAYOUT_DIR)/logs/6_final.log
 FLOW_TIMING = python3 scripts/flow_signoff_timing.py --signoff $(FLOW_SIGNOFF)/report.json
+POWER_STAGES := 3_place 4_cts 6_final
+FLOW_POWER = python3 scripts/flow_signoff_power.py --signoff $(FLOW_SIGNOFF)/report.json
 
-.PHONY: flow-timing flow-timing-fault
+.PHONY: flow-timing flow-timing-fault flow-power flow-power-signoff flow-power-fault
 
 flow-timing:
 	@mkdir -p $(CHECKS_DIR)
@@ -144,3 +146,25 @@ flow-timing-fault:
 		grep -F "$$symptom" $$log || { echo "flow-timing-fault: the $$damage copy failed otherwise"; tail -n 5 $$log; exit 1; }; \
 	done
 
+# power at typical with the workload's activity after placement, after the tree and on the final layout
+flow-power: $(ACTIVITY_SAIF)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@for stage in $(POWER_STAGES); do \
+		log=$(LAYOUT_DIR)/logs/power.$$stage.log; \
+		$(LAYOUT_ENV) POWER_STAGE=$$stage POWER_ACTIVITY=$(ACTIVITY_SAIF) POWER_SCOPE=$(ACTIVITY_SCOPE) \
+			$(PNR) $(LAYOUT_SCRIPTS)/power.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		grep -E "^power" $$log; \
+	done
+
+flow-power-signoff:
+	@mkdir -p $(CHECKS_DIR)
+	@$(FLOW_POWER) --flow-log $(LAYOUT_DIR)/logs/power.6_final.log > $(CHECKS_DIR)/flow_power.rst; status=$$?; \
+	cat $(CHECKS_DIR)/flow_power.rst; exit $$status
+
+# a log without the final power line must fail
+flow-power-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@grep -v "^power 6_final " $(LAYOUT_DIR)/logs/power.6_final.log > $(CHECKS_DIR)/flow_power.dropped.log
+	@if $(FLOW_POWER) --flow-log $(CHECKS_DIR)/flow_power.dropped.log > $(CHECKS_DIR)/flow_power.dropped.rst 2>&1; then \
+		echo "flow-power-fault: the log without its power line passed"; exit 1; fi
+	@grep -F "FAIL no power line" $(CHECKS_DIR)/flow_power.dropped.rst
