@@ -160,5 +160,7 @@ Two of them are also settled by a sequential equivalence proof of the mutant uni
      - Each is used only while a valid bit that is reset is 1, and is loaded before that bit rises.
    * - ``u_ref.old_power`` without reset
      - It is loaded at step 2 of every read-modify-write and read only at step 3 of the same one (the sum written back) and by the covariance unit while ``old_power_valid``, which is reset and rises after that load. The step register is reset, so no step 3 comes without its step 2. Proved in run M1 on ``u_ref`` together with its only reader ``u_cov`` (``proofs/ref_power_reader.sv``), with the dump bus and the pins of all five macros compared. On ``u_ref`` alone the port ``old_power`` differs from the first cycle after reset until the first step 2, which the covariance unit never reads.
+   * - ``u_engine.tag_for_d`` without reset (a survivor of the release 1.2 RTL, in the draw on its engine)
+     - The three stages carry the D flag of each product down the lane, next to ``tag_valid`` and ``tag_work``, which are reset. Every read of ``tag_for_d[2]`` is gated by one of them (the sums' enable by ``tag_work[2]``, ``sums_done`` by ``tag_valid[2]``), and each stage is loaded in every cycle, so three cycles after reset the mutant holds the original's values. The equivalence checker left the proof on the engine undecided (``make proof-tag_for_d_unreset``, exit 2: the unreset stage has no partner of its own in the original), so this is argued, not proved, and stays a listed miss.
    * - ``u_engine.upd_valid`` without reset
      - With ``test_mode`` at 0 every core reset reaches the engine through ``reset_sync``, which holds it over at least the two ``clk`` edges of its release, and at those edges the register loads ``finish && update_loaded``, which the reset holds at 0. Only with ``test_mode`` at 1, where the reset bypasses the synchronizer, can a ``rst_n`` pulse that spans no ``clk`` edge leave it set, and the engine then writes one update after the reset. The interface holds ``test_mode`` at 0 in ``func`` (Galangal-RFI interface, section Ports), and in scan test the register's value is loaded by the shift, so no functional test can show the difference. It is a real difference under that excluded reset, not an equivalent mutant.

@@ -20,7 +20,11 @@ old_power_alone.mutant := old_power_unreset
 magnitude_or_chain.unit := update_engine_chain
 magnitude_or_chain.mutant := magnitude_or_stuck
 
-ALL_PROOFS := $(SURVIVOR_PROOFS) $(CONTROL_PROOFS) old_power_alone magnitude_or_chain
+# The survivor of the power changes, u_engine.tag_for_d without its reset, on the engine alone. The
+# checker leaves it undecided, as the unreset stage has no partner of its own in the original.
+tag_for_d_unreset.unit := update_engine
+
+ALL_PROOFS := $(SURVIVOR_PROOFS) $(CONTROL_PROOFS) old_power_alone magnitude_or_chain tag_for_d_unreset
 
 .PHONY: prove-survivors prove-survivors-fault $(addprefix proof-,$(ALL_PROOFS))
 
