@@ -294,7 +294,7 @@ proc try_tap {inst net master} {
 
 # the nets above each macro pin, each with the branch buffers below it, all found before any change
 proc tune_macro_leads {parasitics aim lead_low lead_high} {
-  global lead_parasitics macro_clock_lead timing_corner macro_clock_pin clock_buffers clock_branch_buffer mean
+  global lead_parasitics macro_clock_lead timing_corner macro_clock_pin macro_clock_buffers clock_branch_buffer mean
   set lead_parasitics $parasitics
   set macro_clock_lead $aim
   set block [ord::get_db_block]
@@ -348,7 +348,7 @@ proc tune_macro_leads {parasitics aim lead_low lead_high} {
     }
     foreach step [lrange $tried end-1 end] {
       lassign $step net below
-      foreach master $clock_buffers {
+      foreach master $macro_clock_buffers {
         set lead [try_tap $inst $net $master]
         if {abs($lead - $macro_clock_lead) < abs([lindex $best 3] - $macro_clock_lead)} {
           set best [list $net $below $master $lead]

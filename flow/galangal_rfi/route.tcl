@@ -2,11 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir closing.tcl]
 
 proc repair_global_route_timing {} {
-  global setup_margin hold_margin recovery_margin
+  global setup_margin hold_margin
   repair_timing -setup -setup_margin $setup_margin
-  report_scene_timing before_recovery
-  repair_timing -recover_power 100 -setup_margin $recovery_margin
-  report_scene_timing recovered
   repair_timing -hold -hold_margin $hold_margin
 }
 

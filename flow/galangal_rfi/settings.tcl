@@ -104,20 +104,22 @@ set clock_skew_limit 0.6
 set clock_insertion_limit 2.7
 set clock_layers Metal4-Metal5
 set macro_clock_pin A_CLK
+# A buf_2 on the long wire to a macro pin moved the lead by up to 0.09 ns between the global and the
+# detailed routes.
+set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The lead is aimed low in its range, because routing adds about 0.06 ns to it.
 set macro_clock_lead 0.33
 set macro_clock_lead_range {0.3 0.5}
-# on the global routes, where the lead still moves by up to 0.06 ns with the detailed routes
-set macro_clock_lead_routed 0.37
-set macro_clock_lead_band {0.33 0.40}
-set setup_margin 0.1
+# on the global routes, from which the detailed routes and the repair on them add 0.02 to 0.07 ns
+set macro_clock_lead_routed 0.33
+set macro_clock_lead_band {0.31 0.36}
+set setup_margin 0.2
 set hold_margin 0.1
 # The macros' Liberty gives this output load limit in the wrong unit, so the repairs see none.
 set macro_output_limit 0.064
 set macro_output_buffer sg13g2_buf_4
 
 # routing
-set recovery_margin 0.35
 set congestion_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
