@@ -182,9 +182,17 @@ handoff-views: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(if $(ECO_LAST),ecos)
 # full sign-off from a clean build of the flow and every ECO, on the hand-off; SIGNOFF_ARGS=--record writes
 # the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+# The base layout's own timing and power run beside the hand-off's, in a folder of its own, for the flow's
+# figures against sign-off's and for the ECO's goals.
+BASE_CHECKS := slack,power,clocks
+BASE_SIGNOFF_ARGS ?= -j 4
 signoff: handoff-views
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
+	signoff run $(CONFIG) --only $(BASE_CHECKS) --out $(FLOW_SIGNOFF) $(BASE_SIGNOFF_ARGS) > $(FLOW_SIGNOFF).log 2>&1 & base=$$!; \
 	signoff run $(HANDOFF_CONFIG) --out $(HANDOFF_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	wait $$base || status=1; tail -n 8 $(FLOW_SIGNOFF).log; \
+	$(MAKE) --no-print-directory flow-timing flow-timing-fault flow-power flow-power-signoff flow-power-fault || status=1; \
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-fault POWER_RUN=$(HANDOFF_SIGNOFF) || status=1; \
 	$(HANDOFF_MAKE) check-views check-views-fault || status=1; \
 	$(HANDOFF_MAKE) scan-sim reset-x CHECK_NETLIST=$(HANDOFF_DIR)/final.v || status=1; \
 	$(HANDOFF_MAKE) clock-report rule-report || status=1; \
