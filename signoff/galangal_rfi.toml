@@ -26,6 +26,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by placement, so the RTL has the scan ports but no chains"
 
+[[retimed]]
+registers = ["u_app.buffer_word", "u_cov.sum_re", "u_cov.sum_im", "u_cov.acc_re", "u_cov.acc_im", "u_cov.product_re", "u_cov.product_im", "u_beam.s6_sum_re", "u_beam.s6_sum_im", "u_engine.update_tag_element"]
+reason = "unpacked arrays that the RTL check read as flat buses in run F5 (u_cov.sum_im[14] for the netlist's u_cov.sum_im[1][1]), so that their 845 bits found no partner by name although synthesis keeps them; the equivalence checker proves the netlist equal to the RTL (check-equiv) and sign-off's own equiv check proves the final netlist equal to the synthesised one"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.u_req_fifo.wr_gray", "u_cdc.u_req_fifo.rd_gray", "u_cdc.u_rsp_fifo.wr_gray", "u_cdc.u_rsp_fifo.rd_gray"]
