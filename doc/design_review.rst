@@ -122,7 +122,7 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
    * - P3
      - Sign-off needs a setup slack of at least +0.10 ns at the slow corner. The flow can read up to 50 ps above sign-off, and the spare ECO moves setup by about 5 ps, so recovery that stops at the flow's own setup margin of 0.1 ns can leave sign-off at +0.07 ns.
      - medium
-     - Power recovery in the flow stops at a margin that covers the difference between the flow and sign-off and the ECO's shift, about +0.16 ns in the flow's view.
+     - The flow repairs setup to a margin of 0.2 ns at every stage and runs no power recovery, so that its final setup covers the difference between the flow and sign-off and the ECO's shift (about +0.16 ns in the flow's view). Recovery was tried: with a margin of 0.35 ns on the global routes it took the path from ``u_cov.step`` to ``u_cov.g_bank[1].wdata`` to -0.007 ns after detailed routing (trial T8 in the release 1.2 record), for about 0.2 mW.
      - the goal ``setup_slack_ns`` of at least +0.10 ns in the hand-off's sign-off configuration, and the table of flow against sign-off timing in the record of the release 1.2 sign-off run
    * - P4
      - Skew at the slow corner is 0.541 ns against 0.6 ns, counted from the earliest macro clock pin, and most of it is the macro clock lead. A clock tree change that makes the latest register 60 ps later breaks the limit, and cutting the lead instead adds delay cells on about 780 macro inputs.

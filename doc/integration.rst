@@ -7,7 +7,7 @@ These notes are for placing ``galangal_rfi`` in the station beamformer chip, whi
 Hand-off views
 ==============
 
-The hand-off of release 1.1 is the layout of the spare ECO. ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own layout (release 1.0) into build/pnr/views/.
+The hand-off of release 1.2 is the layout of the spare ECO. ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own layout (release 1.0) into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ The budgets count from the mean clock arrival at the block's port registers. The
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the final layout of run F3 (release 1.0), one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (0.233 ns at the slow corner in sign-off's check). The spare ECO of release 1.1 keeps the clock tree, and its spare flops have their clock pins tied low, so they add no load to it.
+The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F5 (release 1.2), one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (sign-off's check gives it in the record of run F5). The spare ECO keeps the clock tree, and its spare flops have their clock pins tied low, so they add no load to it.
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +107,20 @@ The chip balances against the measured insertion delay, not the 2.7 ns target. T
      - ``clk`` skew with macros (ns)
      - ``ring_clk`` insertion, skew (ns)
    * - slow
-     - 1.777
-     - 1.675
-     - 0.540
-     - 0.794, 0.237
+     - 1.860
+     - 1.760
+     - 0.495
+     - 0.860, 0.069
    * - typical
-     - 1.166
-     - 1.088
-     - 0.363
-     - 0.503, 0.149
+     - 1.172
+     - 1.111
+     - 0.314
+     - 0.541, 0.048
    * - fast
-     - 0.819
-     - 0.753
-     - 0.260
-     - 0.335, 0.097
+     - 0.800
+     - 0.748
+     - 0.223
+     - 0.362, 0.037
    * - specification
      - at most 2.7
      -
@@ -130,7 +130,7 @@ The chip balances against the measured insertion delay, not the 2.7 ns target. T
 Scan
 ====
 
-Every flip-flop of the design is on one of eight scan chains. The 204 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
+Every flip-flop of the design is on one of eight scan chains. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
 
 .. list-table::
    :header-rows: 1
@@ -141,23 +141,23 @@ Every flip-flop of the design is on one of eight scan chains. The 204 spare flop
      - input
      - output
      - flops
-   * - 0 to 2, 4 to 6
+   * - 0, 2, 3, 4 and 6
+     - ``clk``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 983 each
+   * - 1 and 5
      - ``clk``
      - ``scan_in[n]``
      - ``scan_out[n]``
      - 982 each
-   * - 3
-     - ``clk``
-     - ``scan_in[3]``
-     - ``scan_out[3]``
-     - 981
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 484
 
-To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at 20 MHz (50 ns), with ``rst_n`` and ``ring_rst_n`` held at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` routes both resets past their synchronizers, so a reset pin at 0 would clear the chains. A full load takes 982 ``clk`` cycles, and chain 7 needs 484 ``ring_clk`` cycles. Every scan port has 20% of the 50 ns period outside the block. The flow through all eight chains is simulated on the final netlist (``make scan-sim``).
+To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at 20 MHz (50 ns), with ``rst_n`` and ``ring_rst_n`` held at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` routes both resets past their synchronizers, so a reset pin at 0 would clear the chains. A full load takes 983 ``clk`` cycles, and chain 7 needs 484 ``ring_clk`` cycles. Every scan port has 20% of the 50 ns period outside the block. The flow through all eight chains is simulated on the final netlist (``make scan-sim``).
 
 Timing the block at the chip
 ============================

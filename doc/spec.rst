@@ -231,6 +231,8 @@ Clocks
 
 ``clk`` drives every macro and all logic except the ring stage, the ring-side FIFO ends and their synchronizers, which run on ``ring_clk``. Both clocks enter at the north pin gap on Metal4. The ``clk`` trunk runs down the spine formed by the north pin gap and the middle row's centre gap and branches into both bands. The tree targets an insertion delay of 2.7 ns and a skew of at most 0.6 ns. The macro clock pins are placed on branches that arrive 0.3 to 0.5 ns before the mean register arrival, which the macro read path and the hold into the macros both need (section Budgets).
 
+The tree drives its register clusters of up to eight sinks with sg13g2_buf_4 and is built with a skew bound of 0.1 ns. On the global routes it is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.31 to 0.36 ns is hung again on the branch that brings it nearest 0.33 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. The skew with the macros is the largest lead plus the spread of the registers above their mean. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
+
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 125 gates. No gate is placed on a macro clock.
 
 Most enables are the load condition of their group. The groups below also close their gate in cycles in which a load would change nothing or its result is not used, so every register still holds the value that a load in every cycle would give wherever that value is read.
