@@ -741,7 +741,7 @@ def run(args):
     base = figures["power_mw"]
     target = 40.0 if gain[1] * 1e3 >= base - 40.0 else min(base - gain[1] * 1e3, 42.3)
     report.append(table("table 8: target", ["row", "figure", "mW"],
-                        [["T1", "release 1.1 (power_mw)", f"{base:.3f}"],
+                        [["T1", "this run (power_mw)", f"{base:.3f}"],
                          ["T2", "sum of estimated gains", f"{gain[1] * 1e3:.3f}"],
                          ["T3", "estimate for release 1.2", f"{base - gain[1] * 1e3:.3f}"],
                          ["T4", "target (40.0 if T2 >= 4.55, else T3, never above 42.3)", f"{target:.2f}"]]))

@@ -24,6 +24,7 @@ ENGINE_PARTS = [("complex_lane", "lanes (complex_lane)"), ("alpha_divider", "div
 # instance name prefixes that the layout gives to the cells it adds
 ADDED = [
     ("rebuffer", "setup repair buffers"),
+    ("remap", "logic rebuilt by setup repair"),
     ("hold", "hold repair delay cells and buffers"),
     ("clkbuf", "clock tree buffers"),
     ("macro_clock_buffer", "clock tree buffers"),
@@ -33,6 +34,7 @@ ADDED = [
     ("fanout", "fanout and slew repair buffers"),
     ("load_slew", "fanout and slew repair buffers"),
     ("macro_output", "fanout and slew repair buffers"),
+    ("max_cap", "fanout and slew repair buffers"),
     ("input", "port buffers"),
     ("output", "port buffers"),
     ("ANTENNA", "antenna diodes"),
