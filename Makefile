@@ -191,7 +191,9 @@ signoff: handoff-views
 	signoff run $(CONFIG) --only $(BASE_CHECKS) --out $(FLOW_SIGNOFF) $(BASE_SIGNOFF_ARGS) > $(FLOW_SIGNOFF).log 2>&1 & base=$$!; \
 	signoff run $(HANDOFF_CONFIG) --out $(HANDOFF_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	wait $$base || status=1; tail -n 8 $(FLOW_SIGNOFF).log; \
-	$(MAKE) --no-print-directory flow-timing flow-timing-fault flow-power flow-power-signoff flow-power-fault || status=1; \
+	for target in flow-timing flow-timing-fault flow-power flow-power-signoff flow-power-fault; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-fault POWER_RUN=$(HANDOFF_SIGNOFF) || status=1; \
 	$(HANDOFF_MAKE) check-views check-views-fault || status=1; \
 	$(HANDOFF_MAKE) scan-sim reset-x CHECK_NETLIST=$(HANDOFF_DIR)/final.v || status=1; \
