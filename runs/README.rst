@@ -120,9 +120,64 @@ must remove.
      - 51,913
      - 910,546
      - `spare sites in the floorplan <s1-spare-sites.rst>`_
+   * - T1
+     - working copy
+     - trial, base on the release 1.1 RTL with buf_4 sink drivers, recovery and the LEF's via resistances; sign-off slack, power, clocks
+     - +0.615
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 49,162
+     - 873,632
+     - `release 1.2 <f5-release-1.2.rst>`_
+   * - T2
+     - working copy
+     - trial, T1's flow on the release 1.2 RTL; sign-off power only (40.31 mW)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 49,629
+     - not kept
+     - `release 1.2 <f5-release-1.2.rst>`_
+   * - T11
+     - f1d676c
+     - trial, the release 1.2 base; sign-off slack, power, clocks (40.21 mW)
+     - +0.371
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 49,761
+     - 877,589
+     - `release 1.2 <f5-release-1.2.rst>`_
+   * - F5
+     - 8b3125d
+     - release 1.2 attempt, clean checkout; SIGNOFF FAIL on the RTL check only
+     - +0.371
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 52,865
+     - 914,900
+     - `release 1.2 <f5-release-1.2.rst>`_
+   * - F6
+     - 5ee98c2
+     - release 1.2, spare ECO on the release 1.2 base, clean checkout
+     - +0.371
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 52,865
+     - 914,900
+     - `release 1.2 <f5-release-1.2.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F4 and S1 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F6, S1, T1 and T11 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze
