@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it. R1 
 
 E1 to E5 come from a review of the release 1.1 plan, which adds spare cells, from the side of the sign-off checks, the rules and the budgets. The first plan for that release laid out the base again with the spares. It was replaced by a placement ECO on the routed layout of release 1.0. The fixes of E1 to E5 are part of the Galangal-RFI specification, section Spare cells, and the Galangal-RFI integration notes, section Spare cells.
 
-P1 to P5 come from a review of the release 1.2 plan, which lowers the block's power on the workload with the function, the port cycle timing, the outline, the macros and all targets of release 1.1 unchanged. Release 1.2 has a new base layout from changed RTL and flow, and the spare ECO on top of it. Where a P row names the release 1.2 sign-off run, that run has not been made yet and no result is claimed for it.
+P1 to P5 come from a review of the release 1.2 plan, which lowers the block's power on the workload with the function, the port cycle timing, the outline, the macros and all targets of release 1.1 unchanged. Release 1.2 has a new base layout from changed RTL and flow, and the spare ECO on top of it. The release 1.2 sign-off run is run F6 (the release 1.2 record).
 
 Bench runs are named by their plusargs (``test=...``). Model tests are in ``model/test_model.py``. Sign-off checks named in R1 to S5 were run in run F1, and those named in E1 to E5 in the release 1.1 run.
 
@@ -118,22 +118,22 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
      - Spare sites were planned for the grid and gap groups only. The 12 cover groups of release 1.1 exist because the logic strip under the reference memory lies 257 um from the nearest grid point, and without reserved sites they would again fall between the base layout's wires and make the router jog its nets. Gap groups sit at the centre of their cells, which is not known before placement, so their sites cannot be reserved as planned.
      - medium
      - Sites for every group, the cover groups included, are reserved at fixed points in the base floorplan, with Metal1 and Metal2 kept clear over them.
-     - the spare check (40 x 40 um box, 200 um reach, with its fault case), and the ``[frozen]`` table of the release 1.2 sign-off run, where the routed nets must equal the ECO's new nets
+     - the spare check (40 x 40 um box, 200 um reach, with its fault case) and the spare site check on the placed base, and the ``[frozen]`` table of run F6: 679 nets routed, exactly the ECO's 679 new tie nets, every group within 24 x 19 um, worst reach 185.0 um
    * - P3
      - Sign-off needs a setup slack of at least +0.10 ns at the slow corner. The flow can read up to 50 ps above sign-off, and the spare ECO moves setup by about 5 ps, so recovery that stops at the flow's own setup margin of 0.1 ns can leave sign-off at +0.07 ns.
      - medium
      - The flow repairs setup to a margin of 0.2 ns at every stage and runs no power recovery, so that its final setup covers the difference between the flow and sign-off and the ECO's shift (about +0.16 ns in the flow's view). Recovery was tried: with a margin of 0.35 ns on the global routes it took the path from ``u_cov.step`` to ``u_cov.g_bank[1].wdata`` to -0.007 ns after detailed routing (trial T8 in the release 1.2 record), for about 0.2 mW.
-     - the goal ``setup_slack_ns`` of at least +0.10 ns in the hand-off's sign-off configuration, and the table of flow against sign-off timing in the record of the release 1.2 sign-off run
+     - the goal ``setup_slack_ns`` of at least +0.10 ns in the hand-off's sign-off configuration (+0.371 ns in run F6), and the table of flow against sign-off timing in the release 1.2 record (func slow setup +0.349 ns in the flow against +0.371 ns)
    * - P4
      - Skew at the slow corner is 0.541 ns against 0.6 ns, counted from the earliest macro clock pin, and most of it is the macro clock lead. A clock tree change that makes the latest register 60 ps later breaks the limit, and cutting the lead instead adds delay cells on about 780 macro inputs.
      - medium
      - The skew budget is stated as the macro clock lead plus the register spread. The lead of 0.3 to 0.5 ns is kept, and every clock tree change reports skew with the macros and the insertion delay at the slow corner.
-     - the clock report at three corners in every run of release 1.2, the release 1.2 sign-off run included
+     - the clock report at three corners in every run of release 1.2 (run F6: skew 0.495 ns at slow, 0.395 ns of it lead, leads 0.319 to 0.395 ns, insertion 1.860 ns)
    * - P5
      - The target of 10% less power was set before the breakdown was known. Several levers cannot act on the locked workload (block length 1, the engine at full rate, random through-bus data, no glitch power counted). The via resistance fix was counted as a gain, though it costs power, and a breakdown taken from sign-off's own table of instances agrees with its total by construction, so it checks nothing.
      - medium
      - The breakdown is taken from sign-off's power report, with an estimated gain on the locked workload for each row. The target is 40.0 mW, or the sum of the estimates where that is less, and never looser than 42.3 mW. The via resistance fix is counted as a cost, and the flow's own power estimate is compared with sign-off's on the same layout.
-     - the power breakdown record, and the goal on ``power_mw`` in the release 1.2 sign-off run
+     - the power breakdown record (run B1), and the goal on ``power_mw`` of at most 40.81 mW in run F6 (40.21 mW)
 
 Three smaller points of the same review were taken. Spare flops carry no ``dont_touch``, because it would stop the clock tree builder on them. A spare flop used later takes its clock through a spare sg13g2_buf_4 where the nearest leaf net already has eight sinks. The ECO's own targets (setup and hold slack within 10 ps of release 1.0, no cell moved or resized) stand as goals in its sign-off configuration.
 

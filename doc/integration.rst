@@ -7,7 +7,7 @@ These notes are for placing ``galangal_rfi`` in the station beamformer chip, whi
 Hand-off views
 ==============
 
-The hand-off of release 1.2 is the layout of the spare ECO. ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own layout (release 1.0) into build/pnr/views/.
+The hand-off of release 1.2 is the layout of the spare ECO. ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,8 @@ Supply and IR drop
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps over the full height of the block, and they are its supply pins. The block draws nothing on TopMetal2. The chip feeds the block where its horizontal TopMetal2 straps cross those pins. The block's analysis places feed points at every such crossing, assuming a ``VDD`` and a ``VSS`` TopMetal2 strap in every 100 um of the block's height. A chip grid coarser than that needs the block's ir check to be run again with the chip's pitch.
 
 The block holds its own static drop to 3% of each rail, measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
+
+On the workload of the block's testbench, its worst case, release 1.2 draws 40.21 mW at the typical corner (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with no glitch power counted. Its static drop on that power is 0.23% (2.72 mV). Four blocks draw about 161 mW.
 
 Reserved Metal5 tracks
 ======================

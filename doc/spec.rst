@@ -298,7 +298,7 @@ No port accepts a transfer while the logic behind it is in reset. The first acce
 Test
 ====
 
-Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops of release 1.1 are scan flops outside the chains, with ``SCE`` tied low (section Spare cells).
+Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops are scan flops outside the chains, with ``SCE`` tied low (section Spare cells).
 
 In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` bypasses the reset synchronizers. Every port is held to 20% of the 50 ns period.
 
@@ -410,14 +410,16 @@ Hold into the macros. The macros need about 1.0 ns of hold on ``A_DIN`` and ``A_
 
 Ports. The budgets count from the mean clock arrival at the port registers. An input port with 3.3 ns outside leaves 8.333 − 3.3 − 0.25 ≈ 4.8 ns inside, and an output port with 4.2 ns outside leaves 8.333 − 4.2 − 0.25 ≈ 3.9 ns, clock-to-output included. Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period.
 
+Power. On the workload of the testbench, which is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data), release 1.2 draws 40.21 mW at the typical corner in sign-off (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. The bound is 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. The four blocks of the chip draw about 161 mW.
+
 Latency. Snapshot to beam sample is 7 cycles (8 allowed), and the through-bus is exactly 3 cycles. Neither can grow to absorb wire, which is why the port registers and the through-bus stages are placed as above.
 
 Size
 ====
 
-The requirements estimate the block at about 31,000 placed cells. That estimate is corrected to the measured size of the frozen RTL: 39,671 cells and 7,357 registers after synthesis, and 49,386 placed cells (fill and macros not counted) in the routed layout of run F1. ``ENGINE_LANES`` is 2, the lowest value that meets the engine's 16-cycle dump rate, and the update engine alone takes about 18,500 cells, so nothing below the full design reaches the estimate. Nothing is padded or cut to meet a count.
+The requirements estimate the block at about 31,000 placed cells. That estimate is corrected to the measured size of the RTL: 39,717 cells and 7,363 registers after synthesis, and 49,761 placed cells (fill and macros not counted) in the routed base layout of release 1.2 (run F6), 52,865 with the spare cells. Release 1.0 had 39,671 cells, 7,357 registers and 49,386 placed cells (run F1). ``ENGINE_LANES`` is 2, the lowest value that meets the engine's 16-cycle dump rate, and the update engine alone takes about 18,900 cells, so nothing below the full design reaches the estimate. Nothing is padded or cut to meet a count.
 
-The table by unit comes from a synthesis of the frozen RTL that keeps every module, with the same libraries, constraints and register policy as the flat build and logic still optimised over the unit borders. It counts 39,902 cells, 0.6% more than the flat netlist, and the same 7,357 registers. Cell area is that of the standard cells. Each unit's figures include its clock gates, synchronizers and macro wrappers. Rounding and clamping are small combinational modules that synthesis merges into the engine's own logic.
+The table by unit comes from a synthesis of the RTL that keeps every module, with the same libraries, constraints and register policy as the flat build and logic still optimised over the unit borders. It counts 40,654 cells, 2.4% more than the flat netlist, and the same 7,363 registers. Cell area is that of the standard cells. Each unit's figures include its clock gates, synchronizers and macro wrappers. Rounding and clamping are small combinational modules that synthesis merges into the engine's own logic.
 
 .. list-table::
    :header-rows: 1
@@ -430,64 +432,64 @@ The table by unit comes from a synthesis of the frozen RTL that keeps every modu
      - cell area (um2)
      - SRAM macros
    * - snap_input (u_snap)
-     - 2,388
+     - 2,355
      - 644
-     - 3
-     - 46,867
+     - 6
+     - 46,475
      - 0
    * - cov_unit (u_cov)
-     - 6,285
+     - 6,343
      - 1,245
-     - 13
-     - 112,227
+     - 18
+     - 113,019
      - 4
    * - ref_power (u_ref)
-     - 381
+     - 373
      - 114
-     - 4
-     - 8,226
+     - 6
+     - 8,270
      - 1
    * - update_engine (u_engine)
-     - 18,475
-     - 2,633
+     - 18,862
+     - 2,636
      - 60
-     - 283,149
+     - 286,753
      - 0
    * -    lanes (complex_lane)
-     - 8,987
+     - 9,257
      - 314
      - 4
-     - 99,152
+     - 101,466
      - 0
    * -    divider (alpha_divider)
-     - 1,834
+     - 1,861
      - 183
      - 3
-     - 24,560
+     - 24,831
      - 0
    * -    control, normalization, rounding and clamping
-     - 7,654
-     - 2,136
+     - 7,744
+     - 2,139
      - 53
-     - 159,436
+     - 160,456
      - 0
    * - nominal_store (u_nom)
      - 200
      - 103
      - 1
-     - 5,795
+     - 5,802
      - 2
    * - applied_store (u_app)
-     - 1,974
+     - 1,972
      - 788
      - 5
-     - 48,927
+     - 48,965
      - 2
    * - beamformer (u_beam)
-     - 7,418
-     - 428
-     - 0
-     - 89,096
+     - 7,730
+     - 431
+     - 9
+     - 92,539
      - 0
    * - thru_pipe (u_thru)
      - 435
@@ -496,37 +498,37 @@ The table by unit comes from a synthesis of the frozen RTL that keeps every modu
      - 21,310
      - 0
    * - ring_node (u_ring)
-     - 508
+     - 497
      - 94
      - 1
-     - 8,817
+     - 8,588
      - 0
    * - ring_cdc (u_cdc)
-     - 1,044
+     - 1,050
      - 767
      - 16
-     - 40,646
+     - 40,632
      - 0
    * - config_regs (u_regs)
      - 474
      - 102
      - 3
-     - 8,985
+     - 8,840
      - 0
    * - reset synchronizers and top-level buffers
-     - 320
+     - 363
      - 4
      - 0
-     - 2,689
+     - 2,897
      - 0
    * - total
-     - 39,902
-     - 7,357
-     - 106
-     - 676,733
+     - 40,654
+     - 7,363
+     - 125
+     - 684,091
      - 9
 
-The layout adds about 9,700 cells to the synthesized netlist. Timing repair, the clock tree and the buffer trees of ``scan_en`` and the resets account for most of them. The counts below are taken from the final layout of run F1 by the names that each step gives its cells.
+The layout adds about 13,100 cells to the synthesized netlist, 3,104 of them spare cells. Timing repair, the clock tree and the buffer trees of ``scan_en`` and the resets account for most of the others. The counts below are taken from the hand-off layout of run F6 by the names that each step gives its cells.
 
 .. list-table::
    :header-rows: 1
@@ -535,27 +537,31 @@ The layout adds about 9,700 cells to the synthesized netlist. Timing repair, the
    * - step
      - cells
    * - synthesized netlist
-     - 39,671
+     - 39,717
    * - change within the synthesized cells (tie cells added, synthesis buffers and inverters removed)
-     - +259
+     - -135
    * - setup repair buffers
-     - +3,944
+     - +4,048
+   * - logic rebuilt by setup repair
+     - +263
    * - hold repair delay cells and buffers
-     - +1,071
+     - +942
    * - clock tree buffers
-     - +1,446
+     - +2,030
    * - scan enable tree
-     - +1,055
+     - +1,054
    * - reset tree
-     - +1,050
+     - +1,051
    * - fanout and slew repair buffers
-     - +359
+     - +257
    * - port buffers
-     - +528
+     - +527
    * - antenna diodes
-     - +3
+     - +7
+   * - spare cells of the spare ECO
+     - +3,104
    * - placed cells, without fill and macros
-     - 49,386
+     - 52,865
 
 Tie cells are added where a scan flop's reset or a constant input is tied, one for each pin (1,730 in the final layout). The tables are written by ``make size-report`` (``scripts/size_table.py``) from the synthesis reports and the final DEF.
 
@@ -728,14 +734,14 @@ Cover groups come last. While a row site lies more than 195 um (the reach less a
      - north gap, south-west of g089
      - 586.8, 1,498.8
 
-The figures below are from trial S1, the base layout and the spare ECO built on the RTL of release 1.1 with the sites reserved (run record S1, spare sites in the floorplan). The release run restates them.
+The figures below are from run F6 (release 1.2). Trial S1, on the RTL of release 1.1, gave the same sites and groups (run record S1, spare sites in the floorplan).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - quantity
-     - value (trial S1)
+     - value (run F6)
    * - groups
      - 97 (g001 to g084 on the grid, g085 to g090 in gaps, g091 to g097 cover)
    * - site
@@ -743,15 +749,13 @@ The figures below are from trial S1, the base layout and the spare ECO built on 
    * - spare cells, tie nets
      - 3,104 cells, 679 tie nets
    * - spare cell area
-     - 37,311 um^2, 4.10% of the 910,546 um^2 cell area after the ECO
+     - 37,311 um^2, 4.08% of the 914,900 um^2 cell area after the ECO
    * - placed cells
-     - 48,809 in the base, 51,913 after the ECO
+     - 49,761 in the base, 52,865 after the ECO
    * - utilization
-     - 48.27% in the base, 49.12% after the ECO
+     - 48.37% in the base, 49.22% after the ECO
    * - worst distance of a standard cell to a group centre
-     - 186.0 um, on the placed base and after the ECO
-   * - worst distance of a standard cell to a spare flop
-     - 182.2 um
+     - 185.0 um after the ECO
    * - largest group
      - 23.52 x 18.90 um
 
@@ -830,7 +834,7 @@ The stage locks every cell of the start while the patch runs, so that legalizati
    * - ``logs/eco.log``
      - the groups, counts and checks of the run
 
-In trial S1 the patch added 3,104 cells and 679 tie nets. The stage routed those nets in 6.7 seconds of detailed routing, with 0 router violations, 0 antenna violations and 0 wiring faults, and reported 0 cells moved, 0 resized and 0 removed. Sign-off's frozen check counted 679 nets routed, which are exactly the new tie nets, so no net of the base was rerouted (release 1.1 jogged 6).
+In run F6 the patch added 3,104 cells and 679 tie nets, as in trial S1. The stage routed those nets in 4.4 seconds of detailed routing, with 0 router violations, 0 antenna violations and 0 wiring faults, and reported 0 cells moved, 0 resized and 0 removed. Sign-off's frozen check counted 679 nets routed, which are exactly the new tie nets, so no net of the base was rerouted (release 1.1 jogged 6).
 
 The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps.
 
@@ -839,7 +843,7 @@ The ECO is signed off with a configuration of its own, in which the final DEF of
 Using the spares
 ----------------
 
-A later change with the spares is made in metal alone. The base layers stay as they are, so no cell is added, moved, resized or removed, fillers included, and its sign-off keeps the base layers of release 1.1 frozen. The change is made as follows:
+A later change with the spares is made in metal alone. The base layers stay as they are, so no cell is added, moved, resized or removed, fillers included, and its sign-off keeps the base layers of the release frozen. The change is made as follows:
 
 1. Spares of the kinds needed are picked from the spare list, near the change.
 2. The inputs that the change needs are cut off their tie net and connected in metal. Inputs not needed stay tied, and outputs are connected in metal.
