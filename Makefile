@@ -7,9 +7,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+# DESIGN may name a patched copy's design file (flow/patched.mk)
+DESIGN ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
 
 SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
@@ -30,6 +32,7 @@ ifneq ($(wildcard flow/spares.mk),)
 include flow/spares.mk
 endif
 include proofs/proofs.mk
+include flow/patched.mk
 
 # layouts that the flow leaves
 PLACED_DEF ?= build/pnr/3_place.def

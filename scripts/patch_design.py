@@ -1,0 +1,38 @@
+#!/usr/bin/env python3
+"""Write the design file of a patched copy: the RTL and bench paths moved into the copy, and the bench runs
+of the patch added to the base's."""
+import argparse
+import json
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True)
+parser.add_argument("--copy", required=True, help="folder that holds the patched rtl/ and tb/")
+parser.add_argument("--tests", help="file with one bench test name a line")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+with open(args.design) as handle:
+    design = json.load(handle)
+
+
+def moved(path):
+    if path.startswith(("rtl/", "tb/")):
+        return f"{args.copy}/{path}"
+    return path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+if args.tests:
+    with open(args.tests) as handle:
+        names = [line.split("#")[0].strip() for line in handle]
+    for name in filter(None, names):
+        plusarg = f"+test={name}"
+        if plusarg in design["bench"]["plusargs"]:
+            sys.exit(f"patch_design: {name} is a test of the base already")
+        design["bench"]["plusargs"].append(plusarg)
+
+with open(args.out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
