@@ -31,6 +31,7 @@ endif
 ifneq ($(wildcard flow/spares.mk),)
 include flow/spares.mk
 endif
+include flow/digest.mk
 include proofs/proofs.mk
 include flow/patched.mk
 
