@@ -6,6 +6,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_REF = gatesyn ref --threads $(THREADS)
 # the same synthesis with each unit kept as a module, for the size table only
 SYNTH_UNITS_SCRIPT = tools/synth_units.tcl
+# the difference of a metal-only change, on the spare kinds alone
+SYNTH_DELTA_SCRIPT = tools/synth_delta.tcl
 
 # place and route, timing checks on a layout
 PNR = laypnr -no_splash -exit -threads $(THREADS)
