@@ -1,1 +1,2 @@
 spare_cells
+status_counters

@@ -10,12 +10,34 @@ endif
 
 .PHONY: eco ecos eco-timing
 
-define eco_rules
-$(ECO_ROOT)/$(1)/eco.sha: FORCE $(2)
-	$$(call layout_stamp,$(2) eco/$(1).tcl $(ECO_SCRIPT) $(LAYOUT_COMMON) $(LAYOUT_LATE),$(PNR) eco $(1))
+# A change that eco/NAME/delta.sv describes is synthesized onto the spare kinds for its stage, and the
+# stage also reads the rest of eco/NAME/.
+define delta_rules
+$(ECO_ROOT)/$(1)/delta.sha: FORCE
+	$$(call layout_stamp,eco/$(1)/delta.sv $(SYNTH_DELTA_SCRIPT) $(LAYOUT_SCRIPTS)/settings.tcl,$(SYNTH) $(SYNTH_DELTA_SCRIPT))
 
-$(ECO_ROOT)/$(1)/6_final.odb $(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v &: $(ECO_ROOT)/$(1)/eco.sha
+$(ECO_ROOT)/$(1)/delta/delta.v: $(ECO_ROOT)/$(1)/delta.sha
+	@mkdir -p $$(@D)
+	rm -rf $$(@D)/stages
+	DELTA_DIR=$$(@D) DELTA_FILE=eco/$(1)/delta.sv DELTA_TOP=$$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' eco/$(1)/delta.sv) \
+		DELTA_SETTINGS=$(LAYOUT_SCRIPTS)/settings.tcl $(SYNTH) $(SYNTH_DELTA_SCRIPT) > $$(@D)/synth.log 2>&1 \
+		|| { tail -n 20 $$(@D)/synth.log; rm -f $$<; exit 1; }
+	@grep "FLOW-040" $$(@D)/synth.log
+endef
+
+ECO_INPUTS = $(filter-out %/delta.sv,$(wildcard eco/$(1)/*)) $(if $(wildcard eco/$(1)/delta.sv),$(ECO_ROOT)/$(1)/delta/delta.v)
+
+define eco_rules
+$(if $(wildcard eco/$(1)/delta.sv),$(call delta_rules,$(1)))
+$(ECO_ROOT)/$(1)/eco.sha: FORCE $(2) $(call ECO_INPUTS,$(1))
+	$$(call layout_stamp,$(2) eco/$(1).tcl $(ECO_SCRIPT) $(LAYOUT_COMMON) $(LAYOUT_LATE) $(call ECO_INPUTS,$(1)),$(PNR) eco $(1))
+
+$(ECO_ROOT)/$(1)/6_final.odb $(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v &: $(ECO_ROOT)/$(1)/eco.sha \
+		$(if $(wildcard eco/$(1)/base.digest),$(dir $(2))final.gds)
 	@mkdir -p $(ECO_ROOT)/$(1)/logs
+	$(if $(wildcard eco/$(1)/base.digest),@$$(MAKE) --no-print-directory base-digest-check \
+		BASE_DIGEST=eco/$(1)/base.digest BASE_DIGEST_DIR=$(patsubst %/,%,$(dir $(2))) \
+		|| { echo "eco: the start of $(1) is not the base that eco/$(1)/base.digest fixes"; rm -f $$<; exit 1; })
 	$(LAYOUT_ENV) ECO_NAME=$(1) ECO_START=$(2) ECO_DIR=$(ECO_ROOT)/$(1) $(PNR) $(ECO_SCRIPT) \
 		> $(ECO_ROOT)/$(1)/logs/eco.log 2>&1 || { tail -n 40 $(ECO_ROOT)/$(1)/logs/eco.log; rm -f $$<; exit 1; }
 	@grep -E "^(spares|eco|antennas|routing|wiring|placement):" $(ECO_ROOT)/$(1)/logs/eco.log

@@ -52,6 +52,14 @@ set eco_dir [setting_from_env ECO_DIR [file join $root_dir build eco $eco_name]]
 set eco_filler_prefix ECO_FILLER_
 file mkdir $eco_dir
 
+# A metal-only change adds no cell and routes below the held layers.
+set eco_metal_only 0
+set eco_held_layers {}
+set eco_settings [file join $root_dir eco $eco_name settings.tcl]
+if {[file exists $eco_settings]} {
+  source $eco_settings
+}
+
 read_db $eco_start
 load_wire_model
 load_modes_after_tree
@@ -68,12 +76,38 @@ foreach inst [$block getInsts] {
     [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
+proc net_on_layers {net layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [llength $layers] == 0} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in $layers} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
 set start_nets {}
 foreach net [$block getNets] {
-  dict set start_nets [$net getName] [llength [$net getITerms]]
+  dict set start_nets [$net getName] [net_pins $net]
 }
 
 # patch
+if {$eco_metal_only} {
+  foreach layer $eco_held_layers {
+    if {[[[$block getDb] getTech] findLayer $layer] ne "NULL" && [[[[$block getDb] getTech] findLayer $layer] getRoutingLevel] > 0} {
+      set_global_routing_layer_adjustment $layer 1.0
+    }
+  }
+}
 global_route -start_incremental
 source $eco_patch
 puts "eco: $eco_name adds [llength $eco_cells] cells and [llength $eco_nets] nets"
@@ -85,20 +119,138 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] != [llength [$net getITerms]]} {
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
     lappend touched $name
   }
 }
 puts "eco: [llength $touched] nets to route"
 
+# wires of the base nets whose pins changed are routed again, and none may lie on a held layer
+set rewired 0
+set held_nets {}
+foreach name $touched {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[net_on_layers $net $eco_held_layers]} {
+    dict set held_nets $name 1
+  }
+  odb::dbWire_destroy $wire
+  incr rewired
+}
+puts "eco: $rewired base nets rerouted"
+# The router moves other wires to make way unless they are under dont_touch, so in a metal-only change
+# every net that the change does not touch is held so until the route is done.
+set held_untouched {}
+if {$eco_metal_only} {
+  set_net_routing -layers $eco_route_layers [lmap name $touched {get_nets $name}]
+  set touched_names [dict create {*}[concat {*}[lmap name $touched {list $name 1}]]]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_untouched $net
+    }
+  }
+  puts "eco: [llength $held_untouched] untouched nets held under dont_touch while routing"
+}
+if {[dict size $held_nets] > 0} {
+  foreach name [dict keys $held_nets] {
+    puts "eco: $name runs on a held layer ([join $eco_held_layers {, }])"
+  }
+  error "eco: [dict size $held_nets] nets to reroute run on held layers"
+}
+
 # route the touched nets only
 global_route -end_incremental
+# The router keeps the wires it is not asked to route only while its layer range stays as it is, so a
+# metal-only change keeps the held layers off its nets by their global routing capacity alone.
 detailed_route -skip_antennas -verbose 1
 
 # antennas, with diodes in free sites while every other cell stays locked
 set antennas [check_antennas]
 puts "antennas after routing: $antennas violations"
-if {$antennas > 0} {
+# a metal-only change repairs antennas with the free spare diodes, each wired to a violating gate's net
+# next to that gate, since it may add no cell
+set spare_diodes {}
+if {$eco_metal_only} {
+  foreach inst [$block getInsts] {
+    if {[regexp "^${spare_prefix}g\\d+_diode_\\d+$" [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+      lappend spare_diodes $inst
+    }
+  }
+}
+set diode_round 0
+set diodes_used {}
+while {$antennas > 0 && $eco_metal_only && [incr diode_round] <= 3} {
+  set report [file join $eco_dir antenna.$diode_round.rpt]
+  check_antennas -verbose -report_file $report
+  set handle [open $report]
+  set net_name ""
+  set pin ""
+  set victims {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*Net:\s*(\S+)} $line match name]} {
+      set net_name $name
+    } elseif {[regexp {^\s*Pin:\s*(\S+)} $line match name]} {
+      set pin $name
+    } elseif {[string match "*(VIOLATED)*" $line] && ![dict exists $victims $net_name]} {
+      dict set victims $net_name $pin
+    }
+  }
+  close $handle
+  if {[dict size $victims] == 0} {
+    error "eco: $antennas antenna violations that $report does not name"
+  }
+  global_route -start_incremental
+  dict for {net_name pin} $victims {
+    set net [$block findNet $net_name]
+    set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$net eq "NULL" || $gate eq "NULL"} {
+      error "eco: antenna report names $net_name at $pin, which the layout lacks"
+    }
+    set best NULL
+    foreach diode $spare_diodes {
+      if {[[$diode findITerm A] getNet] ne "NULL"} {
+        continue
+      }
+      set span [expr {abs([lindex [$diode getLocation] 0] - [lindex [$gate getLocation] 0]) \
+        + abs([lindex [$diode getLocation] 1] - [lindex [$gate getLocation] 1])}]
+      if {$best eq "NULL" || $span < $best_span} {
+        set best $diode
+        set best_span $span
+      }
+    }
+    if {$best eq "NULL"} {
+      error "eco: no free spare diode left for $net_name"
+    }
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$best findITerm A] connect $net
+    $net setDoNotTouch $held_net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend eco_cells [$best getName]
+    lappend diodes_used [list [$best getName] $net_name]
+    puts [format "antennas: %s on %s, %.1f um from %s" [$best getName] $net_name [ord::dbu_to_microns $best_span] $pin]
+  }
+  global_route -end_incremental
+  detailed_route -skip_antennas -verbose 1
+  set antennas [check_antennas]
+  puts "antennas after diode round $diode_round: $antennas violations"
+}
+if {[llength $diodes_used] > 0 && [file exists [file join $eco_dir spares_used.csv]]} {
+  set handle [open [file join $eco_dir spares_used.csv] a]
+  foreach entry $diodes_used {
+    lassign $entry name net_name
+    regexp "^${spare_prefix}(g\\d+)_" $name match group
+    puts $handle "$group,$name,[[[$block findInst $name] getMaster] getName],antenna diode,A=$net_name"
+  }
+  close $handle
+}
+if {$antennas > 0 && !$eco_metal_only} {
   set fillers_before [llength [lsearch -all -inline [lmap inst [$block getInsts] {[[$inst getMaster] isFiller]}] 1]]
   remove_fillers
   global_route -start_incremental
@@ -110,8 +262,14 @@ if {$antennas > 0} {
   set antennas [check_antennas]
 }
 
+foreach net $held_untouched {
+  $net setDoNotTouch 0
+}
+
 # fill the free sites again
-filler_placement -prefix $eco_filler_prefix $filler_cells
+if {!$eco_metal_only} {
+  filler_placement -prefix $eco_filler_prefix $filler_cells
+}
 global_connect
 
 # statuses back, and no cell of the start moved, resized or removed
