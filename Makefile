@@ -17,8 +17,9 @@ SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 SDC_COMMON := constraints/$(TOP).common.sdc
 
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAMP ?= build/stamps/synth.sha
 
 include tools/tools.mk
 include flow/flow.mk
@@ -58,10 +59,10 @@ endef
 # synthesis
 SYNTH_ENV = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS)
 
-build/stamps/synth.sha: FORCE
+$(SYNTH_STAMP): FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(SYNTH_SCRIPT),$(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT))
 
-$(SYNTH_NETLIST): build/stamps/synth.sha
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -135,7 +136,7 @@ check-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # every sign-off configuration, the ECOs' too, reads without error
-check-configs:
+check-configs: $(PATCHED_DESIGN)
 	@for config in $(CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(TOP).$(name).toml); do \
 		echo "$$config: $$(signoff validate $$config)" | grep -F "are valid" || { signoff validate $$config; exit 1; }; \
 	done

@@ -6,7 +6,7 @@ PATCH_FILES := $(sort $(wildcard $(PATCH_SOURCE)/*.patch))
 PATCH_TESTS := $(wildcard $(PATCH_SOURCE)/tests.txt)
 PATCHED_DESIGN := $(PATCH_DIR)/design.json
 
-.PHONY: patched-source patched-sim
+.PHONY: patched-source patched-sim patched-synth
 
 build/stamps/patched.sha: FORCE
 	$(call content_stamp,design.json $(wildcard rtl/*.sv tb/*.sv) $(PATCH_FILES) $(PATCH_TESTS) scripts/patch_design.py,$(PATCH_DIR))
@@ -26,3 +26,9 @@ patched-source: $(PATCHED_DESIGN)
 # one bench run of the patched design, TEST=name
 patched-sim: $(PATCHED_DESIGN)
 	$(MAKE) --no-print-directory DESIGN=$(PATCHED_DESIGN) sim TEST=$(TEST)
+
+# the patched RTL synthesized as the base is, the reference of the ECO's equivalence
+PATCHED_SYNTH_DIR := build/eco/$(PATCH_NAME)/synth
+patched-synth: $(PATCHED_DESIGN)
+	@$(MAKE) --no-print-directory DESIGN=$(PATCHED_DESIGN) SYNTH_DIR=$(PATCHED_SYNTH_DIR) \
+		SYNTH_STAMP=build/stamps/patched_synth.sha synth
