@@ -1,8 +1,14 @@
-SPARE_DIR ?= build/eco/spare_cells
+SPARE_DIR ?= $(HANDOFF_DIR)
 SPARE_DEF ?= $(SPARE_DIR)/final.def
-SPARE_LIST ?= $(SPARE_DIR)/spares.csv
+# An ECO after the spare ECO keeps the spare ECO's list, and writes the spares that it used with the net of
+# each pin. Without a used list every spare is held to its ties.
+SPARE_LIST ?= $(firstword $(wildcard $(SPARE_DIR)/spares.csv) build/eco/spare_cells/spares.csv)
+SPARE_USED ?= $(wildcard $(SPARE_DIR)/spares_used.csv)
 SPARE_WORK ?= $(SPARE_DIR)/checks
-SPARE_CHECK = python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) --work $(SPARE_WORK)
+SPARE_CHECK = python3 scripts/check_spares.py --def $(SPARE_DEF) --list $(SPARE_LIST) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	--work $(SPARE_WORK)
+SPARE_DAMAGES := missing-group short-kind far-cell untied-input driven-output unlisted wide-group
+SPARE_USED_DAMAGES := changed-used-pin dropped-used-row
 
 SITES_DEF ?= $(LAYOUT_DIR)/3_place.def
 SITES_WORK ?= $(LAYOUT_DIR)/checks
@@ -10,7 +16,7 @@ SITES_CHECK = python3 scripts/check_spares.py --sites --def $(SITES_DEF) --work 
 
 .PHONY: check-spares check-spares-fault check-spare-sites check-spare-sites-fault
 
-# spare groups of the ECO layout against their list, ties, open outputs and reach
+# spare groups of the ECO layout against their list, ties, open outputs, used spares and reach
 check-spares:
 	@mkdir -p $(SPARE_WORK)
 	@$(SPARE_CHECK) > $(SPARE_WORK)/check_spares.log 2>&1; status=$$?; \
@@ -19,7 +25,8 @@ check-spares:
 # Each damaged copy must fail on its own fault, and the FAIL line must name what the damage changed.
 check-spares-fault:
 	@mkdir -p $(SPARE_WORK)
-	@for damage in missing-group short-kind far-cell untied-input driven-output unlisted wide-group; do \
+	@$(if $(SPARE_USED),,echo "check-spares-fault: no used list (SPARE_USED), so $(subst $(space), and ,$(SPARE_USED_DAMAGES)) are not run";)
+	@for damage in $(SPARE_DAMAGES) $(if $(SPARE_USED),$(SPARE_USED_DAMAGES)); do \
 		log=$(SPARE_WORK)/check_spares.$$damage.log; \
 		if $(SPARE_CHECK) --damage $$damage > $$log 2>&1; then \
 			echo "check-spares-fault: the copy with $$damage passed"; exit 1; \
@@ -39,6 +46,10 @@ check-spares-fault:
 				symptom="but is not in the list";; \
 			wide-group) name=$$(sed -n 's/^damaged copy: [^ ]* of group \([^ ]*\) moved .*/\1/p' $$log); \
 				symptom="beyond the [0-9]* x [0-9]* um box";; \
+			changed-used-pin) name=$$(sed -n 's/^damaged copy: used spare \([^ ]* pin [^ ]*\) moved .*/\1/p' $$log); \
+				symptom="the used list gives net";; \
+			dropped-used-row) name=$$(sed -n 's/^damaged copy: the used row of \([^ ]*\) dropped .*/\1/p' $$log); \
+				symptom="is connected but not in the used list";; \
 		esac; \
 		{ test -n "$$name" && grep "^FAIL.*$$symptom" $$log | grep -F " $$name " | head -n 1 | grep .; } \
 			|| { echo "check-spares-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \

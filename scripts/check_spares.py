@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the spare cells of the ECO layout to their list, their ties, their reach and their box, and the
-spare sites of a placed base to their blockages, their box and their reach."""
+"""Hold the spare cells of the ECO layout to their list, their ties, their reach and their box, the used spares
+to the used list, and the spare sites of a placed base to their blockages, their box and their reach."""
 
 import argparse
 import csv
@@ -17,6 +17,7 @@ SETTINGS = os.path.join(ROOT, "flow", "galangal_rfi", "settings.tcl")
 SPARE_DIR = os.path.join(ROOT, "build", "eco", "spare_cells")
 
 HEADER = ["group", "instance", "master", "x_um", "y_um", "orient"]
+USED_HEADER = ["group", "instance", "master", "function", "pins"]
 GROUP_CELLS = {
     "sg13g2_sdfrbpq_1": 2,
     "sg13g2_nand2_1": 4,
@@ -37,6 +38,7 @@ DIODE_PIN = "A"
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
 EXAMPLES = 10
 DAMAGES = ["missing-group", "short-kind", "far-cell", "untied-input", "driven-output", "unlisted", "wide-group"]
+USED_DAMAGES = ["changed-used-pin", "dropped-used-row"]
 SITE_DAMAGES = ["dropped-site", "filled-site"]
 
 
@@ -146,7 +148,7 @@ class Layout:
 
 
 class Checker:
-    def __init__(self, layout, lef, rows, prefix, reach, box_limit=40.0):
+    def __init__(self, layout, lef, rows, prefix, reach, box_limit=40.0, used=None):
         self.layout = layout
         self.lef = lef
         self.prefix = prefix
@@ -154,6 +156,9 @@ class Checker:
         self.box_limit = box_limit
         self.faults = 0
         self.listed = {row["instance"]: row for row in rows}
+        # without a used list every spare is held to its ties
+        self.used_given = used is not None
+        self.used = {row["instance"]: row for row in used or []}
         self.spares = {name for name in layout.components if name.startswith(prefix)}
         # an unlisted cell joins the listed group of its name's number
         spelling = {group_number(row["group"].replace(prefix, "")): row["group"] for row in rows}
@@ -293,9 +298,14 @@ class Checker:
     # ties and open outputs
     def connections(self):
         group_of = {name: group for group, members in self.groups.items() for name in members}
+        unused = sorted(name for name in group_of if name not in self.used)
+
+        def unlisted(name):
+            return "; %s is connected but not in the used list" % name if self.used_given else ""
+
         untied = []
         tied = 0
-        for name in sorted(group_of):
+        for name in unused:
             for pin in self.inputs(name):
                 net = self.pin_net.get((name, pin))
                 if net is None:
@@ -307,13 +317,14 @@ class Checker:
                 if (tie is None or self.layout.components[tie]["master"] != TIE
                         or group_of.get(tie) != group_of[name]):
                     text = ", ".join("%s %s" % driver for driver in drivers) or "nothing"
-                    untied.append("spare input %s %s is not on a tie net of its group: net %s is driven by %s" % (
-                        name, pin, net, text))
+                    untied.append("spare input %s %s is not on a tie net of its group: net %s is driven by %s%s" % (
+                        name, pin, net, text, unlisted(name)))
                     continue
                 tied += 1
         self.fail_all(untied, "spare inputs not on a tie net")
         if not untied:
-            self.ok("%d spare inputs, each on a net driven by a tie cell of its group" % tied)
+            self.ok("%d spare inputs%s, each on a net driven by a tie cell of its group" % (
+                tied, " outside the used list" if self.used_given else ""))
 
         overloaded = []
         ties = 0
@@ -321,6 +332,8 @@ class Checker:
             if self.layout.components[name]["master"] != TIE:
                 continue
             ties += 1
+            # the loads of a used tie are the change's own, held by the used list
+            used_tie = name in self.used
             net = self.pin_net.get((name, TIE_OUTPUT))
             loads = [(instance, pin) for instance, pin in self.layout.nets.get(net, []) if (instance, pin) != (name, TIE_OUTPUT)]
             # an antenna diode that the router added to a tie net is not counted as foreign
@@ -328,7 +341,7 @@ class Checker:
                 load[0] in self.layout.components and self.master(load[0])["class"] == "CORE ANTENNACELL")]
             if len(loads) > TIE_LOADS:
                 overloaded.append("tie %s drives %d inputs on net %s, at most %d wanted" % (name, len(loads), net, TIE_LOADS))
-            if foreign:
+            if foreign and not used_tie:
                 overloaded.append("tie %s drives %s %s on net %s, which is not a spare of group %s" % (
                     name, *foreign[0], net, group_of[name]))
         self.fail_all(overloaded, "ties with too many or foreign loads")
@@ -337,7 +350,7 @@ class Checker:
 
         driving = []
         outputs = 0
-        for name in sorted(group_of):
+        for name in unused:
             master = self.layout.components[name]["master"]
             pins = [(pin, "output") for pin in self.pins(name, "OUTPUT") if master != TIE]
             if master == DIODE:
@@ -347,11 +360,63 @@ class Checker:
                 net = self.pin_net.get((name, pin))
                 others = [connection for connection in self.layout.nets.get(net, []) if connection != (name, pin)]
                 if others:
-                    driving.append("spare %s %s %s drives net %s with %d other pins, such as %s %s" % (
-                        kind, name, pin, net, len(others), *others[0]))
+                    driving.append("spare %s %s %s drives net %s with %d other pins, such as %s %s%s" % (
+                        kind, name, pin, net, len(others), *others[0], unlisted(name)))
         self.fail_all(driving, "spare outputs on a net")
         if not driving:
-            self.ok("%d spare outputs and diode pins, none on a net with another pin" % outputs)
+            self.ok("%d spare outputs and diode pins%s, none on a net with another pin" % (
+                outputs, " outside the used list" if self.used_given else ""))
+
+    # used spares, each pin on the net that the used list gives
+    def used_cells(self):
+        faults = []
+        pins = 0
+        kinds = Counter()
+        for name, row in sorted(self.used.items()):
+            if name not in self.layout.components:
+                faults.append("used spare %s of the used list is not in the layout" % name)
+                continue
+            if name not in self.spares:
+                faults.append("used spare %s of the used list is not a placed spare cell (prefix %s)" % (name, self.prefix))
+                continue
+            master = self.layout.components[name]["master"]
+            if row["master"] != master:
+                faults.append("used spare %s is %s in the used list and %s in the layout" % (name, row["master"], master))
+                continue
+            group = self.listed.get(name, {}).get("group")
+            if group is not None and group_number(row["group"].replace(self.prefix, "")) != group_number(
+                    group.replace(self.prefix, "")):
+                faults.append("used spare %s is in group %s by the used list and %s by the spare list" % (
+                    name, row["group"], group))
+            signals = {pin: data["direction"] for pin, data in self.master(name)["pins"].items()
+                       if data["use"] not in ("POWER", "GROUND")}
+            for pin in sorted(set(row["pins"]) - set(signals)):
+                faults.append("used spare %s (%s) has no pin %s, which the used list gives" % (name, master, pin))
+            for pin, direction in sorted(signals.items()):
+                net = self.pin_net.get((name, pin))
+                wanted = row["pins"].get(pin)
+                if wanted is not None:
+                    if net != wanted:
+                        faults.append("used spare %s pin %s is on %s, the used list gives net %s" % (
+                            name, pin, "net " + net if net else "no net", wanted))
+                    else:
+                        pins += 1
+                    continue
+                others = [connection for connection in self.layout.nets.get(net, []) if connection != (name, pin)]
+                if direction == "OUTPUT" and others:
+                    faults.append("used spare %s output %s drives net %s, which the used list does not give" % (
+                        name, pin, net))
+                elif direction != "OUTPUT" and net is not None:
+                    faults.append("used spare %s input %s is on net %s, which the used list does not give" % (
+                        name, pin, net))
+                elif direction != "OUTPUT":
+                    faults.append("used spare %s input %s is on no net, and the used list does not give it" % (name, pin))
+            kinds[master] += 1
+        self.fail_all(faults, "used spares differ from the used list")
+        if not faults:
+            text = ", ".join("%d %s" % (count, master) for master, count in sorted(kinds.items()))
+            self.ok("%d used spares (%s), %d pins each on the net that the used list gives, no other pin connected" % (
+                len(self.used), text or "none", pins))
 
     # reach of the groups
     def centres(self):
@@ -433,10 +498,10 @@ class Checker:
         ties = sum(1 for name in self.spares if self.layout.components[name]["master"] == TIE)
         total = area["spare"] + area["design"]
         share = 100.0 * area["spare"] / total if total else 0.0
-        print("spares: %d groups, %d spare cells, %.1f um2 spare cell area, %d tie cells, "
+        print("spares: %d groups, %d spare cells%s, %.1f um2 spare cell area, %d tie cells, "
               "%.2f%% of %.1f um2 standard-cell area" % (
-                  len([group for group in self.groups.values() if group]), len(self.spares), area["spare"], ties,
-                  share, total))
+                  len([group for group in self.groups.values() if group]), len(self.spares),
+                  " of which %d used" % len(self.used) if self.used_given else "", area["spare"], ties, share, total))
 
     def run(self):
         if not self.masters_known():
@@ -444,6 +509,8 @@ class Checker:
         self.list_agrees()
         self.group_contents()
         self.connections()
+        if self.used_given:
+            self.used_cells()
         self.reach_rule()
         self.box_rule()
         self.figures()
@@ -559,6 +626,49 @@ def read_list(path):
     return rows, faults
 
 
+def read_used(path):
+    """Rows of the used list, each with its pins as a map of pin to net, and the faults of its lines."""
+    rows = []
+    faults = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header is None or [field.strip() for field in header] != USED_HEADER:
+            return [], ["%s: header %s, wanted %s" % (path, ",".join(header or []) or "missing", ",".join(USED_HEADER))]
+        seen = set()
+        for line, fields in enumerate(reader, start=2):
+            if not fields:
+                continue
+            fields = [field.strip() for field in fields]
+            if len(fields) != len(USED_HEADER) or not all(fields[:3]):
+                faults.append("%s line %d cannot be read (%d fields, group, instance and master wanted): %s" % (
+                    path, line, len(fields), ",".join(fields)))
+                continue
+            row = dict(zip(USED_HEADER, fields))
+            row["pins"] = {}
+            for pair in fields[4].split():
+                pin, _, net = pair.partition("=")
+                if not pin or not net or pin in row["pins"]:
+                    faults.append("%s line %d: cannot read the pin %s of %s" % (path, line, pair, row["instance"]))
+                    continue
+                row["pins"][pin] = def_name(net)
+            if row["instance"] in seen:
+                faults.append("%s line %d lists %s a second time" % (path, line, row["instance"]))
+                continue
+            seen.add(row["instance"])
+            rows.append(row)
+    return rows, faults
+
+
+def write_used(rows, path):
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(USED_HEADER)
+        for row in rows:
+            writer.writerow([row["group"], row["instance"], row["master"], row["function"],
+                             " ".join("%s=%s" % pin for pin in row["pins"].items())])
+
+
 def write_list(rows, path):
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -655,17 +765,21 @@ def fix_counts(path):
             stream.write(line)
 
 
-def damage(kind, layout, lef, rows, prefix, reach, box_limit, work, def_path, list_path):
-    """Write a copy of the layout and list with one fault; return their paths."""
-    checker = Checker(layout, lef, rows, prefix, reach, box_limit)
+def damage(kind, layout, lef, rows, used, prefix, reach, box_limit, work, def_path, list_path):
+    """Write a copy of the layout, the list and the used list with one fault; return their paths."""
+    checker = Checker(layout, lef, rows, prefix, reach, box_limit, used)
     groups = sorted(group for group, members in checker.groups.items() if members)
     if not groups:
         raise SystemExit("the damage %s found no spare group" % kind)
-    group = groups[len(groups) // 2]
+    # the layout's faults go into a group that the change left alone, so that each fails on its own
+    free = [group for group in groups if not set(checker.groups[group]) & set(checker.used)]
+    group = (free or groups)[len(free or groups) // 2]
     members = checker.groups[group]
     def_copy = os.path.join(work, "final.%s.def" % kind)
     list_copy = os.path.join(work, "spares.%s.csv" % kind)
+    used_copy = os.path.join(work, "spares_used.%s.csv" % kind)
     kept = rows
+    kept_used = used
 
     if kind == "missing-group":
         write_def(def_path, def_copy, set(members))
@@ -688,6 +802,7 @@ def damage(kind, layout, lef, rows, prefix, reach, box_limit, work, def_path, li
         members = checker.groups[group]
         write_def(def_path, def_copy, set(members))
         kept = [row for row in rows if row["instance"] not in members]
+        kept_used = used and [row for row in used if row["instance"] not in members]
         text = "group %s (%d cells) taken out of the layout and the list, leaving %s at %.1f um from %s" % (
             group, len(members), cell, distance, nearest)
     elif kind == "untied-input":
@@ -726,9 +841,33 @@ def damage(kind, layout, lef, rows, prefix, reach, box_limit, work, def_path, li
         kept = [row for row in rows if row["instance"] != name]
         def_copy = def_path
         text = "the row of %s dropped from the list" % name
+    elif kind in USED_DAMAGES:
+        if not used:
+            raise SystemExit("the damage %s needs a used list with a row" % kind)
+        flops = [row for row in used if row["master"] == "sg13g2_sdfrbpq_1"] or used
+        row = flops[len(flops) // 2]
+        def_copy = def_path
+        if kind == "changed-used-pin":
+            pin = sorted(row["pins"])[0]
+            net = row["pins"][pin]
+            other = sorted({other for entry in used for other in entry["pins"].values()} - {net})
+            if not other:
+                raise SystemExit("the damage changed-used-pin found no second net in the used list")
+            kept_used = [dict(entry, pins=dict(entry["pins"], **{pin: other[0]})) if entry is row else entry
+                         for entry in used]
+            text = "used spare %s pin %s moved from net %s to net %s in the used list" % (
+                row["instance"], pin, net, other[0])
+        else:
+            kept_used = [entry for entry in used if entry is not row]
+            text = "the used row of %s dropped from the used list" % row["instance"]
     write_list(kept, list_copy)
-    print("damaged copy: %s, in %s and %s" % (text, def_copy, list_copy))
-    return def_copy, list_copy
+    if used is None:
+        used_copy = None
+    else:
+        write_used(kept_used, used_copy)
+    print("damaged copy: %s, in %s and %s%s" % (text, def_copy, list_copy, "" if used_copy is None else
+                                                " with " + used_copy))
+    return def_copy, list_copy, used_copy
 
 
 def damage_sites(kind, layout, lef, prefix, reach, box_limit, layers, work, def_path):
@@ -777,7 +916,9 @@ def main():
                         help="check the spare sites that a placed base reserves, with no spare list")
     parser.add_argument("--layers", default=setting(SETTINGS, "spare_box_layers", "Metal1 Metal2"),
                         help="layers obstructed over each site")
-    parser.add_argument("--damage", choices=DAMAGES + SITE_DAMAGES, help="check a copy with this fault, which must fail")
+    parser.add_argument("--used", help="list of the spares that a later ECO used, with the net of each pin")
+    parser.add_argument("--damage", choices=DAMAGES + USED_DAMAGES + SITE_DAMAGES,
+                        help="check a copy with this fault, which must fail")
     parser.add_argument("--work", default=os.path.join(SPARE_DIR, "checks"), help="folder for damaged copies")
     arguments = parser.parse_args()
 
@@ -802,22 +943,37 @@ def main():
         rows, list_faults = read_list(arguments.list)
     except (OSError, csv.Error, UnicodeDecodeError) as error:
         return give_up("cannot read the spare list %s: %s" % (arguments.list, error))
+    used = None
+    if arguments.used:
+        try:
+            used, used_faults = read_used(arguments.used)
+        except (OSError, csv.Error, UnicodeDecodeError) as error:
+            return give_up("cannot read the used list %s: %s" % (arguments.used, error))
+        list_faults += used_faults
+    elif arguments.damage in USED_DAMAGES:
+        raise SystemExit("the damage %s needs --used" % arguments.damage)
 
     if arguments.damage:
         work = os.path.realpath(arguments.work)
-        inputs = {os.path.dirname(os.path.realpath(path)) for path in (arguments.layout, arguments.list)}
+        inputs = {os.path.dirname(os.path.realpath(path)) for path in (arguments.layout, arguments.list, arguments.used)
+                  if path}
         if work in inputs:
             raise SystemExit("the damaged copies must not go to the input's folder %s" % work)
         os.makedirs(work, exist_ok=True)
-        def_path, list_path = damage(arguments.damage, layout, lef, rows, arguments.prefix, arguments.reach,
-                                     arguments.box, work, arguments.layout, arguments.list)
-        layout = Layout(def_path)
+        def_path, list_path, used_path = damage(arguments.damage, layout, lef, rows, used, arguments.prefix,
+                                                arguments.reach, arguments.box, work, arguments.layout, arguments.list)
+        if def_path != arguments.layout:
+            layout = Layout(def_path)
         rows, list_faults = read_list(list_path)
-        arguments.layout, arguments.list = def_path, list_path
+        if used_path:
+            used, used_faults = read_used(used_path)
+            list_faults += used_faults
+        arguments.layout, arguments.list, arguments.used = def_path, list_path, used_path
 
-    print("spare check on %s with %s: prefix %s, reach %.0f um" % (
-        arguments.layout, arguments.list, arguments.prefix, arguments.reach))
-    checker = Checker(layout, lef, rows, arguments.prefix, arguments.reach, arguments.box)
+    print("spare check on %s with %s%s: prefix %s, reach %.0f um" % (
+        arguments.layout, arguments.list, " and the used list " + arguments.used if arguments.used else "",
+        arguments.prefix, arguments.reach))
+    checker = Checker(layout, lef, rows, arguments.prefix, arguments.reach, arguments.box, used)
     for text in list_faults:
         checker.fail(text)
     checker.run()
