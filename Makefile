@@ -44,7 +44,8 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan check-configs signoff sim clean size-report size-report-fault worst-paths FORCE
+	check-early check-floorplan check-configs signoff sim clean size-report size-report-fault worst-paths \
+	check-floorplan-final check-floorplan-final-fault FORCE
 
 all: synth
 
@@ -170,8 +171,12 @@ test: tools-check check-configs check-bench check-model synth place check-placed
 HANDOFF_DIR := $(if $(ECO_LAST),$(ECO_ROOT)/$(ECO_LAST),$(LAYOUT_DIR))
 HANDOFF_CONFIG := $(if $(ECO_LAST),signoff/$(TOP).$(ECO_LAST).toml,$(CONFIG))
 HANDOFF_SIGNOFF := build/signoff/$(if $(ECO_LAST),$(TOP).$(ECO_LAST),$(TOP))
+# An ECO that stitches used spare flops into the chains writes their order and its used spares beside its
+# layout. These are looked up when a recipe runs, after the ECO is built.
+HANDOFF_CHAINS = $(firstword $(wildcard $(HANDOFF_DIR)/scan_chains.txt) $(LAYOUT_DIR)/scan_chains.txt)
+HANDOFF_USED = $(wildcard $(HANDOFF_DIR)/spares_used.csv)
 HANDOFF_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(HANDOFF_DIR) LAYOUT_FINISHED=1 \
-	CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt VIEW_SIGNOFF=$(HANDOFF_SIGNOFF)
+	CHECK_CHAINS=$(HANDOFF_CHAINS) CHECK_USED=$(HANDOFF_USED) VIEW_SIGNOFF=$(HANDOFF_SIGNOFF)
 
 # the hand-off's picture, with the spare cells marked and the wires left out
 ifneq ($(ECO_LAST),)
@@ -212,9 +217,26 @@ signoff: handoff-views
 	exit $$status
 
 # floorplan and scan targets on the hand-off layout
+FLOORPLAN_FINAL = python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	--placed $(HANDOFF_DIR)/final.def --chains $(HANDOFF_CHAINS) $(if $(HANDOFF_USED),--used $(HANDOFF_USED))
+
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(HANDOFF_DIR)/final.def \
-		--chains $(LAYOUT_DIR)/scan_chains.txt
+	$(FLOORPLAN_FINAL)
+
+# each damaged copy of the hand-off layout or its chain list must fail on its own fault
+check-floorplan-final-fault:
+	@mkdir -p $(HANDOFF_DIR)/checks
+	@$(if $(HANDOFF_USED),,echo "check-floorplan-final-fault: no used list, so dropped-used is not run";)
+	@for fault in "mirror-macro:orientation" "move-pin:on Metal5" $(if $(HANDOFF_USED),"dropped-used:in no chain$(comma) such as"); do \
+		damage=$${fault%%:*}; symptom=$${fault#*:}; \
+		log=$(HANDOFF_DIR)/checks/check_floorplan.$$damage.log; \
+		if $(FLOORPLAN_FINAL) --damage $$damage > $$log 2>&1; then \
+			echo "check-floorplan-final-fault: the copy with $$damage passed"; exit 1; \
+		fi; \
+		name=$$(sed -n 's/^damaged copy: used spare flop \([^ ]*\) left out .*/\1/p' $$log); \
+		{ grep "^FAIL.*$$symptom" $$log | grep -F "$$name"; } \
+			|| { echo "check-floorplan-final-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
+	done
 
 # worst endpoints and port-group slacks of the last sign-off run, for its record
 worst-paths:

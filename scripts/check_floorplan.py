@@ -10,6 +10,8 @@ import sys
 import tempfile
 from collections import defaultdict
 
+from check_spares import read_used
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(ROOT, "flow", "galangal_rfi", "settings.tcl")
 
@@ -320,12 +322,14 @@ class Def:
 
 
 class Checker:
-    def __init__(self, settings, lef, floorplan, placed, chains_path):
+    def __init__(self, settings, lef, floorplan, placed, chains_path, used=None):
         self.settings = settings
         self.lef = lef
         self.floorplan = floorplan
         self.placed = placed
         self.chains_path = chains_path
+        # instance to master of the spares that a later ECO used; None without a used list
+        self.used = used
         self.faults = []
 
     def fault(self, text):
@@ -633,21 +637,7 @@ class Checker:
         if not os.path.exists(self.chains_path):
             self.fault("no chain list at %s" % self.chains_path)
             return
-        chains = []
-        with open(self.chains_path) as stream:
-            current = None
-            for line in stream:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "chain":
-                    current = {"index": int(words[1]), "clock": words[2], "in": words[3], "out": words[4],
-                               "length": int(words[5]), "flops": []}
-                elif words[0] == "end":
-                    chains.append(current)
-                    current = None
-                else:
-                    current["flops"].append(words[0])
+        chains = read_chains(self.chains_path)
 
         pin_net = {}
         net_loads = defaultdict(list)
@@ -696,11 +686,16 @@ class Checker:
                 instance, pin = name, "CLK" if "CLK" in pins else "A"
             return None
 
+        # used spare flops are chain members like the design's, the other spare flops stay off the chains
         prefix = self.settings["spare_prefix"]
         scan_cells = {name for name, component in layout.components.items()
                       if "SCD" in self.master(component["master"])["pins"]}
-        flops = {name for name in scan_cells if not name.startswith(prefix)}
-        spares = len(scan_cells) - len(flops)
+        spares = {name for name in scan_cells if name.startswith(prefix)}
+        used = {name for name, master in (self.used or {}).items() if "SCD" in self.master(master)["pins"]}
+        for name in sorted(used - spares):
+            self.fault("used spare flop %s of the used list is not a spare scan flop in the layout" % name)
+        used &= spares
+        flops = (scan_cells - spares) | used
         clocks = {name: clock_of(name) for name in flops}
         pattern = re.compile(self.settings["sync_first_stage"])
         first_stages = set()
@@ -714,11 +709,13 @@ class Checker:
                           (int(count) for count in tcl_list(self.settings["scan_chains"])[1::2])))
         counts = defaultdict(int)
         lengths = defaultdict(list)
+        base_lengths = defaultdict(list)
         seen = defaultdict(int)
         broken = 0
         for chain in chains:
             counts[chain["clock"]] += 1
             lengths[chain["clock"]].append(len(chain["flops"]))
+            base_lengths[chain["clock"]].append(len([name for name in chain["flops"] if name not in used]))
             if chain["length"] != len(chain["flops"]):
                 self.fault("chain %d lists %d flops, its header says %d" % (chain["index"], len(chain["flops"]), chain["length"]))
             for name in chain["flops"]:
@@ -727,6 +724,11 @@ class Checker:
                     self.fault("chain %d on %s holds %s, which is clocked by %s" % (chain["index"], chain["clock"], name, clocks[name]))
             previous = ("PIN", chain["in"])
             for name in chain["flops"]:
+                if name in spares and name not in used:
+                    self.fault("chain %d holds the spare flop %s, %s" % (chain["index"], name, (
+                        "which the used list does not name" if self.used is not None else "and no used list is given")))
+                    broken += 1
+                    break
                 if name not in flops:
                     self.fault("chain %d holds %s, which is not a scan flop in the layout" % (chain["index"], name))
                     broken += 1
@@ -738,17 +740,25 @@ class Checker:
                 broken += 1
             if chain["flops"] and chain["flops"][-1] in first_stages:
                 self.fault("chain %d ends on the synchronizer first stage %s" % (chain["index"], chain["flops"][-1]))
+        # The stitch is balanced, and an ECO adds its used flops to the nearest chain, so the balance is
+        # judged on the design's flops alone.
         for clock, count in wanted.items():
-            spread = max(lengths[clock]) - min(lengths[clock]) if lengths[clock] else 0
+            spread = max(base_lengths[clock]) - min(base_lengths[clock]) if base_lengths[clock] else 0
             text = "%d chains on %s (%d wanted), lengths %s" % (
                 counts[clock], clock, count, " ".join(str(length) for length in lengths[clock]))
+            added = sum(lengths[clock]) - sum(base_lengths[clock])
+            if added:
+                text += " with %d used spare flops, %s without them" % (
+                    added, " ".join(str(length) for length in base_lengths[clock]))
             (self.ok if counts[clock] == count and spread <= 2 else self.fault)(text + ("" if spread <= 2 else ", unbalanced"))
         if set(counts) - set(wanted):
             self.fault("chains on clocks the floorplan does not name: %s" % sorted(set(counts) - set(wanted)))
-        missing = [name for name in flops if seen[name] == 0]
-        doubled = [name for name, count in seen.items() if count > 1]
-        text = "%d scan flops, %d in no chain, %d in two, %d broken links, %d spare flops skipped" % (
-            len(flops), len(missing), len(doubled), broken, spares)
+        missing = sorted(name for name in flops if seen[name] == 0)
+        doubled = sorted(name for name, count in seen.items() if count > 1)
+        text = "%d scan flops%s, %d in no chain%s, %d in two, %d broken links, %d %sspare flops skipped" % (
+            len(flops), " with %d used spare flops" % len(used) if self.used is not None else "", len(missing),
+            ", such as %s" % missing[0] if missing else "", len(doubled), broken, len(spares - used),
+            "unused " if self.used is not None else "")
         (self.ok if not missing and not doubled and broken == 0 else self.fault)(text)
 
         enable = self.settings["scan_enable"]
@@ -767,6 +777,47 @@ class Checker:
         self.padding()
         self.chains()
         return not self.faults
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as stream:
+        current = None
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "chain":
+                current = {"index": int(words[1]), "clock": words[2], "in": words[3], "out": words[4],
+                           "length": int(words[5]), "flops": []}
+            elif words[0] == "end":
+                chains.append(current)
+                current = None
+            else:
+                current["flops"].append(words[0])
+    return chains
+
+
+def drop_used(chains_path, used, lef, work):
+    """Write a copy of the chain list without its first used spare flop, the header shortened to match."""
+    flops = {name for name, master in used.items() if "SCD" in lef.masters.get(master, {"pins": {}})["pins"]}
+    chains = read_chains(chains_path)
+    for chain in chains:
+        chained = [name for name in chain["flops"] if name in flops]
+        if chained:
+            break
+    else:
+        raise SystemExit("the damage dropped-used found no used spare flop on a chain")
+    chain["flops"].remove(chained[0])
+    copy = os.path.join(work, os.path.basename(chains_path))
+    with open(copy, "w") as stream:
+        for each in chains:
+            stream.write("chain %d %s %s %s %d\n" % (each["index"], each["clock"], each["in"], each["out"],
+                                                      each["length"] - (each is chain)))
+            stream.write("".join(name + "\n" for name in each["flops"]))
+            stream.write("end\n")
+    print("damaged copy: used spare flop %s left out of chain %d in %s" % (chained[0], chain["index"], copy))
+    return copy
 
 
 def damage(kind, placed_path, work):
@@ -796,8 +847,9 @@ def main():
     parser.add_argument("--placed", default=os.path.join(layout_dir, "3_place.def"))
     parser.add_argument("--chains", default=os.path.join(layout_dir, "scan_chains.txt"))
     parser.add_argument("--settings", default=SETTINGS)
-    parser.add_argument("--damage", choices=["mirror-macro", "move-pin"],
-                        help="check a copy of the placed layout with this fault, which must fail")
+    parser.add_argument("--used", help="list of the spares that a later ECO used; its flops belong on the chains")
+    parser.add_argument("--damage", choices=["mirror-macro", "move-pin", "dropped-used"],
+                        help="check a copy of the placed layout or of the chain list with this fault, which must fail")
     arguments = parser.parse_args()
 
     for path in (arguments.floorplan, arguments.placed):
@@ -812,11 +864,28 @@ def main():
         in_platform = os.path.join(platform, "lef", master + ".lef")
         lefs.append(in_platform if os.path.exists(in_platform) else os.path.join(kit, "sg13g2_sram", "lef", master + ".lef"))
     lef = Lef(lefs)
+    used = None
+    if arguments.used:
+        if not os.path.exists(arguments.used):
+            print("FAIL no used list at %s" % arguments.used)
+            return 1
+        rows, faults = read_used(arguments.used)
+        for text in faults:
+            print("FAIL " + text)
+        if faults:
+            return 1
+        used = {row["instance"]: row["master"] for row in rows}
+    elif arguments.damage == "dropped-used":
+        raise SystemExit("the damage dropped-used needs --used")
 
     work = tempfile.mkdtemp(prefix="check_floorplan.")
     try:
-        placed_path = damage(arguments.damage, arguments.placed, work) if arguments.damage else arguments.placed
-        checker = Checker(settings, lef, Def(arguments.floorplan), Def(placed_path), arguments.chains)
+        placed_path, chains_path = arguments.placed, arguments.chains
+        if arguments.damage == "dropped-used":
+            chains_path = drop_used(arguments.chains, used, lef, work)
+        elif arguments.damage:
+            placed_path = damage(arguments.damage, arguments.placed, work)
+        checker = Checker(settings, lef, Def(arguments.floorplan), Def(placed_path), chains_path, used)
         passed = checker.run()
     finally:
         shutil.rmtree(work)
