@@ -3,10 +3,12 @@ include tools/sim.mk
 CHECKS_DIR ?= $(LAYOUT_DIR)/checks
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+CHECK_USED ?= $(wildcard $(LAYOUT_DIR)/spares_used.csv)
 CHECK_DEF ?= $(FINAL_DEF)
 CLOCK_CORNERS := slow typ fast
 
-SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --simulator '$(SIM_NETLIST)'
+SCAN_SIM = python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	$(if $(CHECK_USED),--used $(CHECK_USED)) --simulator '$(SIM_NETLIST)'
 RESET_CHECK = python3 scripts/reset_x_check.py --netlist $(CHECK_NETLIST) --simulator '$(SIM_NETLIST)'
 CLOCK_REPORT = DEF=$(CHECK_DEF) SDC=$(SDC_FUNC) $(PNR) scripts/clock_report.tcl
 RULE_REPORT = python3 scripts/rule_report.py --def $(CHECK_DEF)
@@ -18,16 +20,20 @@ scan-sim:
 	@mkdir -p $(CHECKS_DIR)
 	$(SCAN_SIM) --work $(CHECKS_DIR)/scan_sim
 
-# The list with two flops swapped must fail on those flops' contents.
+# The list with two flops swapped must fail on those flops' contents, and with a used list so must the list
+# with a used spare flop swapped with its neighbour, on the used flop.
 scan-sim-fault:
 	@mkdir -p $(CHECKS_DIR)
-	@log=$(CHECKS_DIR)/scan_sim.swap.log; \
-	if $(SCAN_SIM) --work $(CHECKS_DIR)/scan_sim_swap --damage swap > $$log 2>&1; then \
-		echo "scan-sim-fault: the list with two flops swapped passed"; exit 1; \
-	fi; \
-	flop=$$(sed -n 's/^damaged list: .*(\(.*\), .*)$$/\1/p' $$log); \
-	{ test -n "$$flop" && grep -F "$$flop holds" $$log | head -n 2 | grep .; } \
-		|| { echo "scan-sim-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
+	@$(if $(CHECK_USED),,echo "scan-sim-fault: no used list, so swap-used is not run";)
+	@for damage in swap $(if $(CHECK_USED),swap-used); do \
+		log=$(CHECKS_DIR)/scan_sim.$$damage.log; \
+		if $(SCAN_SIM) --work $(CHECKS_DIR)/scan_sim_$$damage --damage $$damage > $$log 2>&1; then \
+			echo "scan-sim-fault: the list with $$damage passed"; exit 1; \
+		fi; \
+		flop=$$(sed -n 's/^damaged list: .*(\(.*\), .*)$$/\1/p' $$log); \
+		{ test -n "$$flop" && grep -F "$$flop holds" $$log | head -n 2 | grep .; } \
+			|| { echo "scan-sim-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
+	done
 
 # reset from an unknown state
 reset-x:

@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from check_spares import read_used
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(ROOT, "flow", "galangal_rfi", "settings.tcl")
 TOP = "galangal_rfi"
@@ -184,27 +186,47 @@ def spare_prefix(settings_path):
     return match.group(1) if match else None
 
 
-def coverage(netlist_path, chains, prefix):
-    """Compare the scan flops of the netlist with the list, and count the faults, or None if the list is foreign."""
+def coverage(netlist_path, chains, prefix, used=None):
+    """Compare the scan flops of the netlist with the list, and count the faults, or None if the list is foreign.
+    The spare flops that the used list names are chain members, the other spare flops are skipped."""
     with open(netlist_path) as stream:
         netlist = stream.read()
-    scan_cells = {name.strip().lstrip("\\") for name, body in
-                  re.findall(r"^\s*\w+\s+(\\\S+ |\S+)\s*\(([^;]*)\);", netlist, re.M) if ".SCD(" in body}
-    scan_flops = {name for name in scan_cells if not name.startswith(prefix)}
-    spares = len(scan_cells) - len(scan_flops)
+    cells = {name.strip().lstrip("\\"): (master, body) for master, name, body in
+             re.findall(r"^\s*(\w+)\s+(\\\S+ |\S+)\s*\(([^;]*)\);", netlist, re.M)}
+    scan_cells = {name for name, (master, body) in cells.items() if ".SCD(" in body}
+    spares = {name for name in scan_cells if name.startswith(prefix)}
+    faults = 0
+    used_flops = set()
+    for row in used or []:
+        name = row["instance"]
+        if name not in cells:
+            print("FAIL used spare %s of the used list is not in the netlist" % name)
+            faults += 1
+        elif cells[name][0] != row["master"]:
+            print("FAIL used spare %s is %s in the used list and %s in the netlist" % (name, row["master"], cells[name][0]))
+            faults += 1
+        elif name in spares:
+            used_flops.add(name)
+    scan_flops = (scan_cells - spares) | used_flops
     listed = [name for chain in chains for name in chain["flops"]]
     unchained = sorted(scan_flops - set(listed))
-    unknown = sorted(set(listed) - scan_flops)
+    unused = sorted(set(listed) & (spares - used_flops))
+    unknown = sorted(set(listed) - scan_cells)
     doubled = len(listed) - len(set(listed))
-    good = not unchained and not unknown and not doubled
-    print("%s %d scan flops in the netlist, %d in no chain, %d listed flops missing from the netlist, %d listed twice, "
-          "%d spare flops skipped" % ("ok  " if good else "FAIL", len(scan_flops), len(unchained), len(unknown), doubled,
-                                      spares))
+    good = not unchained and not unused and not unknown and not doubled
+    print("%s %d scan flops in the netlist%s, %d in no chain, %d listed flops missing from the netlist, %d listed twice, "
+          "%d %sspare flops skipped" % (
+              "ok  " if good else "FAIL", len(scan_flops),
+              " with %d used spare flops" % len(used_flops) if used is not None else "", len(unchained), len(unknown),
+              doubled, len(spares - used_flops), "unused " if used is not None else ""))
     for name in unchained[:5]:
         print("  in no chain: %s" % name)
+    for name in unused[:5]:
+        print("  spare flop on a chain, %s: %s" % (
+            "not in the used list" if used is not None else "and no used list is given", name))
     for name in unknown[:5]:
         print("  not in the netlist: %s" % name)
-    return None if unknown else int(not good)
+    return None if unknown else faults + int(not good)
 
 
 def swap_flops(chains):
@@ -217,6 +239,23 @@ def swap_flops(chains):
         chain["index"], middle, middle + 1, flops[middle], flops[middle + 1]))
 
 
+def swap_used(chains, used):
+    """Swap the first used spare flop on a chain with the flop after it, and name the used flop first."""
+    names = {row["instance"] for row in used}
+    for chain in chains:
+        flops = chain["flops"]
+        chained = [position for position, name in enumerate(flops) if name in names]
+        if chained:
+            break
+    else:
+        raise SystemExit("the damage swap-used found no used spare flop on a chain")
+    position = chained[0]
+    other = position + 1 if position + 1 < len(flops) else position - 1
+    flops[position], flops[other] = flops[other], flops[position]
+    print("damaged list: chain %d positions %d and %d swapped (%s, %s)" % (
+        chain["index"], position, other, flops[other], flops[position]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     layout_dir = os.environ.get("LAYOUT_DIR", os.path.join(ROOT, "build", "pnr"))
@@ -227,27 +266,40 @@ def main():
                         help="command with @FILES@, @TOP@ and @SEED@ in it")
     parser.add_argument("--settings", default=SETTINGS, help="the flow's settings, for the spare cells' name prefix")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--damage", choices=["swap"], help="swap two flops in a copy of the chain list")
+    parser.add_argument("--used", help="list of the spares that a later ECO used; its flops are chain members")
+    parser.add_argument("--damage", choices=["swap", "swap-used"],
+                        help="swap two flops, or a used spare flop and its neighbour, in a copy of the chain list")
     arguments = parser.parse_args()
 
     if "@FILES@" not in arguments.simulator or "@TOP@" not in arguments.simulator:
         print("FAIL no simulator command with @FILES@ and @TOP@")
         return 1
-    for path in (arguments.netlist, arguments.chains, arguments.settings):
-        if not os.path.exists(path):
+    for path in (arguments.netlist, arguments.chains, arguments.settings, arguments.used):
+        if path and not os.path.exists(path):
             print("FAIL no file %s" % path)
             return 1
     prefix = spare_prefix(arguments.settings)
     if not prefix:
         print("FAIL no spare_prefix in %s" % arguments.settings)
         return 1
+    used = None
+    if arguments.used:
+        used, used_faults = read_used(arguments.used)
+        for text in used_faults:
+            print("FAIL " + text)
+        if used_faults:
+            return 1
+    elif arguments.damage == "swap-used":
+        raise SystemExit("the damage swap-used needs --used")
     chains = read_chains(arguments.chains)
-    faults = coverage(arguments.netlist, chains, prefix)
+    faults = coverage(arguments.netlist, chains, prefix, used)
     if faults is None:
         print("scan shift: FAIL, the chain list names flops that the netlist lacks")
         return 1
     if arguments.damage == "swap":
         swap_flops(chains)
+    elif arguments.damage == "swap-used":
+        swap_used(chains, used)
     # each chain filled, then its length again and the flop checks, so that scan_out shows every bit
     cycles = 2 * max(chain["length"] for chain in chains) + FLOP_CHECKS
 
