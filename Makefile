@@ -44,7 +44,7 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan check-configs signoff sim clean size-report size-report-fault worst-paths \
+	check-early check-floorplan check-configs check-bench-patched signoff sim clean size-report size-report-fault worst-paths \
 	check-floorplan-final check-floorplan-final-fault FORCE
 
 all: synth
@@ -136,6 +136,10 @@ check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
 check-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
+# the bench on the design that the last ECO's patches make, as that ECO's sign-off runs it
+check-bench-patched: $(PATCHED_DESIGN)
+	signoff run signoff/$(TOP).$(PATCH_NAME).toml --only lock,design,bench --out build/signoff/$(TOP).bench_patched
+
 # every sign-off configuration, the ECOs' too, reads without error
 check-configs: $(PATCHED_DESIGN)
 	@for config in $(CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(TOP).$(name).toml); do \
@@ -163,7 +167,7 @@ check-floorplan:
 check: check-bench check-model check-placed check-equiv check-early check-floorplan
 
 # what CI runs, in this order
-test: tools-check check-configs check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
+test: tools-check check-configs check-bench check-bench-patched check-model synth place check-placed check-equiv check-early check-floorplan \
 	check-floorplan-fault check-spare-sites check-spare-sites-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
 # The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
@@ -196,7 +200,7 @@ SIGNOFF_ARGS ?=
 # figures against sign-off's and for the ECO's goals.
 BASE_CHECKS := slack,power,clocks
 BASE_SIGNOFF_ARGS ?= -j 4
-signoff: handoff-views
+signoff: handoff-views $(if $(PATCH_FILES),patched-synth)
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(CONFIG) --only $(BASE_CHECKS) --out $(FLOW_SIGNOFF) $(BASE_SIGNOFF_ARGS) > $(FLOW_SIGNOFF).log 2>&1 & base=$$!; \
 	signoff run $(HANDOFF_CONFIG) --out $(HANDOFF_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
