@@ -15,6 +15,10 @@ BLOCK_LENGTH_ADDR = 0x801
 CONTROL_ADDR = 0x802
 SHORT_BURSTS_ADDR = 0x803
 UPDATE_DROPS_ADDR = 0x804
+BYPASSED_UPDATES_ADDR = 0x805
+
+RELEASES = ("1.2", "1.3")
+COUNTER_MAX = 0xFFFF
 
 RING_WRITE = 0
 RING_READ = 1
@@ -47,6 +51,10 @@ def pair(value):
 
 def saturate(value, low, high):
     return max(low, min(high, value))
+
+
+def count_up(value):
+    return min(value + 1, COUNTER_MAX)
 
 
 def unpack_snapshot(data):
@@ -272,12 +280,22 @@ class _Burst:
 
 
 class GalangalBlock:
-    """Cycle model at the ports. Each step() is one rising clk edge with the core out of reset."""
+    """Cycle model at the ports. Each step() is one rising clk edge with the core out of reset.
 
-    def __init__(self, update_latency=UPDATE_LATENCY):
+    From release 1.3 on, a read of a status counter clears it. A read between two steps lands in the
+    cycle of the next step, so an event of that step is left in the cleared counter."""
+
+    def __init__(self, update_latency=UPDATE_LATENCY, release="1.3"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.update_latency = update_latency
         self.nominal = [[(0, 0)] * ELEMENTS for _ in range(CHANNELS)]
         self.reset()
+
+    @property
+    def clear_on_read(self):
+        return self.release != "1.2"
 
     def reset(self):
         self.cycle = 0
@@ -286,6 +304,7 @@ class GalangalBlock:
         self.weights_loaded = 0
         self.short_bursts = 0
         self.update_drops = 0
+        self.bypassed_updates = 0
 
         self.burst = None
         self.previous_channel = None
@@ -326,13 +345,25 @@ class GalangalBlock:
         if address < 0x800:
             channel, element = divmod(address, ELEMENTS)
             return pack_weight(self.nominal[channel][element])
-        return {
+        registers = {
             THRESHOLD_ADDR: self.threshold,
             BLOCK_LENGTH_ADDR: self.block_length,
             CONTROL_ADDR: self.weights_loaded,
             SHORT_BURSTS_ADDR: self.short_bursts,
             UPDATE_DROPS_ADDR: self.update_drops,
-        }.get(address, 0)
+        }
+        if self.clear_on_read:
+            registers[BYPASSED_UPDATES_ADDR] = self.bypassed_updates
+            if address == SHORT_BURSTS_ADDR:
+                self.short_bursts = 0
+            elif address == UPDATE_DROPS_ADDR:
+                self.update_drops = 0
+            elif address == BYPASSED_UPDATES_ADDR:
+                self.bypassed_updates = 0
+        return registers.get(address, 0)
+
+    def ring_reset(self):
+        """The ring side is not modelled, so a ring reset keeps every register and counter."""
 
     def load_nominal(self, channel, weights):
         for element, weight in enumerate(weights):
@@ -353,7 +384,7 @@ class GalangalBlock:
             self.pending.remove(update)
             if self.buffer is not None or now <= self.buffer_busy_until:
                 update.dropped = True
-                self.update_drops = min(self.update_drops + 1, 0xFFFF)
+                self.update_drops = count_up(self.update_drops)
                 self.applied[update.channel].remove(update)
             else:
                 self.buffer = update
@@ -378,7 +409,7 @@ class GalangalBlock:
 
     def _start_burst(self, channel, sync):
         if self.burst is not None and self.burst.count < BURST_LENGTH:
-            self.short_bursts = min(self.short_bursts + 1, 0xFFFF)
+            self.short_bursts = count_up(self.short_bursts)
 
         if self.previous_burst_channel is None:
             new_block = True
@@ -422,6 +453,8 @@ class GalangalBlock:
         weights = list(self.nominal[channel])
         result = engine_update(sums, power, weights, self.threshold)
         dump = Dump(self.cycle, channel, sums, power, weights, self.threshold, bool(self.weights_loaded), result)
+        if result.bypass and self.clear_on_read:
+            self.bypassed_updates = count_up(self.bypassed_updates)
         if self.weights_loaded:
             update = Update(channel, self.cycle, result.weights, result.shift, self.cycle + self.update_latency)
             dump.update = update
