@@ -9,7 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from galangal_model import (  # noqa: E402
     BEAM_LATENCY,
     BLOCK_LENGTH_ADDR,
+    BYPASSED_UPDATES_ADDR,
     CONTROL_ADDR,
+    COUNTER_MAX,
     SHORT_BURSTS_ADDR,
     THRESHOLD_ADDR,
     UPDATE_DROPS_ADDR,
@@ -366,6 +368,181 @@ def test_core_reset_clears_block_state():
     assert not block.dumps
     run_burst(block, 4, constant_snapshot())
     assert len(block.dumps) == 1
+
+
+# status counters, release 1.3
+
+COUNTERS = (SHORT_BURSTS_ADDR, UPDATE_DROPS_ADDR, BYPASSED_UPDATES_ADDR)
+
+
+def one_snapshot_bursts(block, count):
+    """Channels 0 and 1 in turn, each snapshot a burst that ends the one before."""
+    for _ in range(count):
+        block.step(1, constant_snapshot()(0), 1 if block.previous_channel == 0 else 0, 0)
+
+
+def dropping_block(release="1.3"):
+    """Channels 1 and 2 dump twice each, and their updates find the write buffer blocked."""
+    rng = random.Random(13)
+    block = GalangalBlock(release=release)
+    for channel in (1, 2):
+        block.load_nominal(channel, random_weights(rng))
+    block.write(BLOCK_LENGTH_ADDR, 1)
+    block.write(CONTROL_ADDR, 1)
+    for channel in [1, 2, 1, 2]:
+        run_burst(block, channel, constant_snapshot())
+    return block
+
+
+def step_until_drop(block):
+    drops = block.update_drops
+    for index in range(200):
+        if block.update_drops != drops:
+            return
+        block.step(1, constant_snapshot()(0), 1 + index % 2, 0)
+    raise AssertionError("no dropped update")
+
+
+def check_clear_on_read(block):
+    one_snapshot_bursts(block, 4)
+    assert block.read(SHORT_BURSTS_ADDR) == 3
+    assert block.read(SHORT_BURSTS_ADDR) == 0
+    one_snapshot_bursts(block, 2)
+    assert block.read(SHORT_BURSTS_ADDR) == 2
+
+
+def test_counters_clear_on_read():
+    check_clear_on_read(GalangalBlock())
+
+    block = dropping_block()
+    step_until_drop(block)
+    assert block.read(UPDATE_DROPS_ADDR) == 1
+    assert block.read(UPDATE_DROPS_ADDR) == 0
+
+
+def test_release_1_2_counters_hold():
+    with pytest.raises(AssertionError):
+        check_clear_on_read(GalangalBlock(release="1.2"))
+    block = GalangalBlock(release="1.2")
+    one_snapshot_bursts(block, 4)
+    assert [block.read(SHORT_BURSTS_ADDR) for _ in range(2)] == [3, 3]
+    block.write(THRESHOLD_ADDR, 0xFFFFFFFF)
+    block.write(BLOCK_LENGTH_ADDR, 1)
+    run_burst(block, 3, constant_snapshot())
+    run_burst(block, 3, constant_snapshot())
+    assert block.dumps[-1].result.bypass
+    assert block.read(BYPASSED_UPDATES_ADDR) == 0
+    with pytest.raises(ValueError):
+        GalangalBlock(release="1.1")
+
+
+def blocked_step(block):
+    block.step(1, constant_snapshot()(0), 1 + block.cycle % 2, 0)
+
+
+def drop_cycle():
+    block = dropping_block()
+    while block.update_drops == 0:
+        cycle = block.cycle
+        blocked_step(block)
+        assert block.cycle < 1000
+    return cycle
+
+
+def test_event_in_read_cycle_stays_counted():
+    # short burst: the next burst's first snapshot comes in the read's cycle
+    block = GalangalBlock()
+    one_snapshot_bursts(block, 3)
+    assert block.read(SHORT_BURSTS_ADDR) == 2
+    one_snapshot_bursts(block, 1)
+    assert block.short_bursts == 1
+    assert block.read(SHORT_BURSTS_ADDR) == 1
+
+    # dropped update: the read lands in the cycle of the drop, or one cycle later
+    cycle = drop_cycle()
+    for offset, first, second in [(0, 0, 1), (1, 1, 0)]:
+        block = dropping_block()
+        while block.cycle < cycle + offset:
+            blocked_step(block)
+        assert block.read(UPDATE_DROPS_ADDR) == first
+        blocked_step(block)
+        assert block.read(UPDATE_DROPS_ADDR) == second
+
+    # bypassed dump: the read lands in the cycle of the dump
+    block = GalangalBlock()
+    block.write(THRESHOLD_ADDR, 0xFFFFFFFF)
+    block.write(BLOCK_LENGTH_ADDR, 1)
+    run_burst(block, 4, constant_snapshot())
+    run_burst(block, 4, constant_snapshot(), length=15)
+    assert block.read(BYPASSED_UPDATES_ADDR) == 0
+    run_burst(block, 4, constant_snapshot(), length=1)
+    assert len(block.dumps) == 1
+    assert block.read(BYPASSED_UPDATES_ADDR) == 1
+
+
+def test_counters_saturate():
+    block = GalangalBlock()
+    one_snapshot_bursts(block, COUNTER_MAX + 3)
+    assert block.read(SHORT_BURSTS_ADDR) == COUNTER_MAX
+    assert block.read(SHORT_BURSTS_ADDR) == 0
+
+    # a saturated count read in the cycle of an event
+    one_snapshot_bursts(block, COUNTER_MAX + 2)
+    assert block.short_bursts == COUNTER_MAX
+    assert block.read(SHORT_BURSTS_ADDR) == COUNTER_MAX
+    one_snapshot_bursts(block, 1)
+    assert block.read(SHORT_BURSTS_ADDR) == 1
+
+    # the other two counters are preset near the top, as reaching it takes a million cycles
+    block = dropping_block()
+    block.update_drops = COUNTER_MAX - 1
+    step_until_drop(block)
+    assert block.update_drops == COUNTER_MAX
+    block = GalangalBlock()
+    block.write(THRESHOLD_ADDR, 0xFFFFFFFF)
+    block.write(BLOCK_LENGTH_ADDR, 1)
+    block.bypassed_updates = COUNTER_MAX - 1
+    for _ in range(4):
+        run_burst(block, 4, constant_snapshot())
+    assert len(block.dumps) == 3
+    assert block.read(BYPASSED_UPDATES_ADDR) == COUNTER_MAX
+    assert block.read(BYPASSED_UPDATES_ADDR) == 0
+
+
+def test_bypassed_dumps_counted():
+    rng = random.Random(14)
+    block, _ = loaded_block([2, 3, 4], rng, block_length=1)
+    block.write(THRESHOLD_ADDR, 100)
+    for loaded in (1, 0, 1):
+        block.write(CONTROL_ADDR, loaded)
+        for _ in range(3):
+            # channel 2 under the threshold, 3 over it, 4 with no reference and so all sums zero
+            run_burst(block, 2, constant_snapshot((1, 1)))
+            run_burst(block, 3, lambda index: [(1, 1)] * 8 + [(3, 0)])
+            run_burst(block, 4, lambda index: [(5, -5)] * 8 + [(0, 0)])
+    outcomes = {(dump.channel, dump.loaded, dump.result.bypass) for dump in block.dumps}
+    assert outcomes == {(channel, loaded, channel != 3) for channel in (2, 3, 4) for loaded in (False, True)}
+    expected = sum(dump.result.bypass for dump in block.dumps)
+    assert block.read(BYPASSED_UPDATES_ADDR) == expected == 16
+    assert block.read(BYPASSED_UPDATES_ADDR) == 0
+
+
+def test_counter_writes_ignored_and_resets():
+    block = dropping_block()
+    step_until_drop(block)
+    block.write(THRESHOLD_ADDR, 0xFFFFFFFF)
+    for _ in range(2):
+        run_burst(block, 1, constant_snapshot())
+    one_snapshot_bursts(block, 3)
+    values = (block.short_bursts, block.update_drops, block.bypassed_updates)
+    assert all(values)
+    for address in COUNTERS:
+        block.write(address, 0)
+        block.write(address, 0x1234)
+    block.ring_reset()
+    assert (block.short_bursts, block.update_drops, block.bypassed_updates) == values
+    block.reset()
+    assert [block.read(address) for address in COUNTERS] == [0, 0, 0]
 
 
 def test_engine_vectors_match_model():
