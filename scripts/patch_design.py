@@ -25,13 +25,17 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 if args.tests:
+    plusargs = design["bench"]["plusargs"]
     with open(args.tests) as handle:
-        names = [line.split("#")[0].strip() for line in handle]
-    for name in filter(None, names):
-        plusarg = f"+test={name}"
-        if plusarg in design["bench"]["plusargs"]:
-            sys.exit(f"patch_design: {name} is a test of the base already")
-        design["bench"]["plusargs"].append(plusarg)
+        lines = [line.split("#")[0].split() for line in handle]
+    for names in filter(None, lines):
+        first = f"+test={names[0]}"
+        if first in plusargs:
+            plusargs[plusargs.index(first)] = first + "".join(f",{name}" for name in names[1:])
+        elif len(names) == 1:
+            plusargs.append(first)
+        else:
+            sys.exit(f"patch_design: {names[0]} is no run of the base")
 
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)

@@ -33,7 +33,27 @@
  
    localparam int REG_THRESHOLD    = 0;
    localparam int REG_BLOCK_LENGTH = 1;
-@@ -565,6 +575,25 @@
+@@ -344,6 +354,8 @@
+   bit      checking = 1'b0;
+   realtime clk_period = 8.333;
+   realtime deadline = 2.0e6;
++  realtime part_start = 0.0;
++  string   part_name;
+   bit      clk_hold = 1'b0;
+ 
+   task automatic fail(string message);
+@@ -386,8 +398,8 @@
+     deadline = 2.0e6;
+     forever begin
+       #1000;
+-      if ($realtime > deadline) begin
+-        $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, test_name);
++      if ($realtime - part_start > deadline) begin
++        $display("BENCH FAIL watchdog at %0.1f ns in test %s", $realtime, part_name);
+         $finish;
+       end
+     end
+@@ -565,6 +577,25 @@
    longint        burst_power;
    longint        short_count;
    longint        drop_count;
@@ -59,7 +79,7 @@
    bit            drop_next[256];
    BurstRecord    current_burst;
    WeightUpdate   settled[256];
-@@ -614,6 +643,78 @@
+@@ -614,6 +645,78 @@
    int beam_latency;
    int thru_latency;
  
@@ -138,7 +158,7 @@
    function automatic state_list_t latest_states(int channel);
      state_list_t states;
      WeightUpdate last;
-@@ -689,6 +790,7 @@
+@@ -689,6 +792,7 @@
        if (short_count < 65535)
          short_count++;
        count_short++;
@@ -146,7 +166,7 @@
      end
  
      if (!have_burst) begin
-@@ -773,6 +875,14 @@
+@@ -773,6 +877,14 @@
      options = config_options(REG_THRESHOLD, $realtime);
      foreach (options[i])
        update.thresholds.push_back(options[i]);
@@ -161,7 +181,7 @@
  
      if (update.may_load)
        for (int e = 0; e < 8; e++) begin
-@@ -795,6 +905,7 @@
+@@ -795,6 +907,7 @@
          construction_error($sformatf("dropped update of channel %0d with weights_loaded unsettled", channel));
        if (drop_count < 65535)
          drop_count++;
@@ -169,7 +189,7 @@
        count_dumps++;
        return;
      end
-@@ -881,6 +992,7 @@
+@@ -881,6 +994,7 @@
      rounds_in_block = 0;
      short_count = 0;
      drop_count = 0;
@@ -177,7 +197,16 @@
      foreach (this_block[c]) begin
        this_block[c] = 1'b0;
        mem_valid[c] = 1'b0;
-@@ -1163,6 +1275,7 @@
+@@ -1068,7 +1182,7 @@
+   // through-bus source
+   always @(negedge clk) begin
+     thru_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
+-    if (thru_marker_cycle == 0 && test_name == "workload" && cycle > 100) begin
++    if (thru_marker_cycle == 0 && part_name == "workload" && cycle > 100) begin
+       thru_marker = thru_in;
+       thru_marker_cycle = cycle + 1;
+     end
+@@ -1163,6 +1277,7 @@
              if (update.sample_until >= accept) begin
                if (register == REG_THRESHOLD) begin
                  update.thresholds.push_back(longint'(data));
@@ -185,7 +214,7 @@
                end else if (data[0] && !update.may_load) begin
                  // the weights read are those the store holds when the flag is taken
                  update.may_load = 1'b1;
-@@ -1200,26 +1313,61 @@
+@@ -1200,26 +1315,61 @@
        options = config_read_options(register, accept);
        foreach (options[i])
          expected.values.push_back(options[i][31:0]);
@@ -251,7 +280,7 @@
      end
      if (expected_responses.size() == 0) begin
        fail($sformatf("response with none outstanding: %s", word_text(word)));
-@@ -1234,16 +1382,15 @@
+@@ -1234,16 +1384,15 @@
      read_back[int'(expected.address)] = word[31:0];
      responses_since_reset++;
      matched = expected.any_value;
@@ -272,7 +301,7 @@
      confirmations.push_back('{read_accept: expected.accept_time, response_time: produced});
      while (confirmations.size() != 0 && confirmations[0].response_time < $realtime - 5000.0)
        void'(confirmations.pop_front());
-@@ -1668,7 +1815,11 @@
+@@ -1668,7 +1817,11 @@
    task automatic finish_bench();
      ring_read(SHORT_BURSTS_ADDRESS);
      ring_read(UPDATE_DROPS_ADDRESS);
@@ -284,7 +313,7 @@
      $display("summary %s: dumps %0d written %0d bypass %0d shift %0d/%0d/%0d pre-empted %0d short %0d weighted samples %0d zero samples %0d saturated %0d",
               test_name, count_dumps, count_written, count_bypass, count_shift[0], count_shift[1], count_shift[2],
               count_preempted, count_short, count_weighted, count_zero_checked, count_saturated);
-@@ -3027,6 +3178,489 @@
+@@ -3027,6 +3180,489 @@
        fail($sformatf("interferer response %0d on full-scale weights after the update, expected rounding level", pinned_peak[6]));
    endtask
  
@@ -774,7 +803,7 @@
    localparam int VECTOR_WORDS = 27;
    localparam int MAX_VECTORS  = 512;
    string vector_file;
-@@ -3203,6 +3837,9 @@
+@@ -3203,6 +3839,9 @@
      next_expectation = '0;
      driven_expectation = '0;
      ring_background_on = 1'b0;
@@ -784,15 +813,64 @@
      driven_phase = 0;
      driven_channel = 0;
      driven_slot = '{valid: 1'b0, word: '0};
-@@ -3241,6 +3878,11 @@
-       "early_sync":    test_early_sync();
-       "saturation":    test_saturation();
-       "model_vectors": test_model_vectors();
-+      "counter_clear":      test_counter_clear();
-+      "counter_saturation": test_counter_saturation();
-+      "bypass_idle":        test_bypass_idle();
-+      "counter_polling":    test_counter_polling();
-+      "counter_resets":     test_counter_resets();
-       default:         fail({"unknown test ", test_name});
-     endcase
+@@ -3227,22 +3866,44 @@
+         void'($urandom(seed));
+     end
+ 
+-    start_bench();
+-    case (test_name)
+-      "workload":      test_workload();
+-      "gaps":          test_gaps();
+-      "core_reset":    test_core_reset();
+-      "ring_reset":    test_ring_reset();
+-      "ring_stream":   test_ring_stream();
+-      "null":          test_null();
+-      "threshold":     test_threshold();
+-      "blocks":        test_blocks();
+-      "short_bursts":  test_short_bursts();
+-      "early_sync":    test_early_sync();
+-      "saturation":    test_saturation();
+-      "model_vectors": test_model_vectors();
+-      default:         fail({"unknown test ", test_name});
+-    endcase
++    // A run may name several tests, comma-separated, each from its own reset, since sign-off allows a
++    // limited number of runs.
++    begin
++      string rest;
++      rest = test_name;
++      while (rest.len() > 0) begin
++        int comma;
++        comma = -1;
++        for (int i = 0; i < rest.len(); i++)
++          if (comma < 0 && rest[i] == ",")
++            comma = i;
++        part_name = (comma < 0) ? rest : rest.substr(0, comma - 1);
++        rest = (comma < 0) ? "" : rest.substr(comma + 1, rest.len() - 1);
++        part_start = $realtime;
++        deadline = 2.0e6;
++        start_bench();
++        case (part_name)
++          "workload":      test_workload();
++          "gaps":          test_gaps();
++          "core_reset":    test_core_reset();
++          "ring_reset":    test_ring_reset();
++          "ring_stream":   test_ring_stream();
++          "null":          test_null();
++          "threshold":     test_threshold();
++          "blocks":        test_blocks();
++          "short_bursts":  test_short_bursts();
++          "early_sync":    test_early_sync();
++          "saturation":    test_saturation();
++          "model_vectors": test_model_vectors();
++          "counter_clear":      test_counter_clear();
++          "counter_saturation": test_counter_saturation();
++          "bypass_idle":        test_bypass_idle();
++          "counter_polling":    test_counter_polling();
++          "counter_resets":     test_counter_resets();
++          default:         fail({"unknown test ", part_name});
++        endcase
++      end
++    end
      finish_bench();
+   end
+ 
