@@ -450,6 +450,107 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set choice [assign_spares]
 }
 
+set repeaters {}
+proc take_spare {kind point} {
+  global free choice repeaters
+  set taken [concat [dict values $choice] $repeaters]
+  set best NULL
+  foreach inst [dict get $free $kind] {
+    if {$inst in $taken} {
+      continue
+    }
+    if {$best eq "NULL" || [distance [$inst getLocation] $point] < [distance [$best getLocation] $point]} {
+      set best $inst
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no free $kind left"
+  }
+  lappend repeaters $best
+  return $best
+}
+
+# long nets of the difference through a spare buf_4 next to their driver
+# The spare groups stand about 200 um apart, and a x1 spare gate on such a wire gives slews of 2 to 3 ns
+# at the slow corner, so every net whose pins span more than the limit is driven through a buf_4.
+set repeat_span [ord::microns_to_dbu 120.0]
+set repeated 0
+set net_points {}
+dict for {name inst} $choice {
+  lassign [dict get $delta_cells $name] master pins
+  foreach {pin net} $pins {
+    if {$net ni [list $clock_port $reset_port]} {
+      dict lappend net_points $net [list $name $pin [$inst getLocation]]
+    }
+  }
+}
+set candidates {}
+dict for {net points} $net_points {
+  set xs [lmap point $points {lindex $point 2 0}]
+  set ys [lmap point $points {lindex $point 2 1}]
+  set driver ""
+  foreach point $points {
+    lassign $point name pin location
+    set master [lindex [dict get $delta_cells $name] 0]
+    if {$pin in {X Y Q}} {
+      set driver $point
+    }
+  }
+  if {[dict exists $fixed_points $net]} {
+    lappend xs [lindex [dict get $fixed_points $net] 0]
+    lappend ys [lindex [dict get $fixed_points $net] 1]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $repeat_span || [llength $points] + [dict exists $fixed_points $net] < 2} {
+    continue
+  }
+  if {$driver ne "" && [lindex [dict get $delta_cells [lindex $driver 0]] 0] eq "sg13g2_buf_4"} {
+    continue
+  }
+  if {$driver eq "" && ![dict exists $fixed_points $net]} {
+    continue
+  }
+  lappend candidates [list $net $span $driver]
+}
+
+# the longest first, while the buf_4 last; eight stay for the reset and scan enable repeaters
+set buffers_left [expr {[llength [dict get $free sg13g2_buf_4]] - [llength [lsearch -all [lmap {name inst} $choice {[$inst getMaster] getName}] sg13g2_buf_4]] - 8}]
+foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+  if {$repeated >= $buffers_left} {
+    break
+  }
+  lassign $candidate net span driver
+  if {$driver eq ""} {
+    set origin [dict get $fixed_points $net]
+  } else {
+    set origin [lindex $driver 2]
+  }
+
+  # the repeater takes the net's name, its driver a new one
+  set buffer [take_spare sg13g2_buf_4 $origin]
+  set source "${net}_source"
+  if {$driver ne ""} {
+    lassign $driver name pin
+    lassign [dict get $delta_cells $name] master pins
+    set index [lsearch -exact $pins $pin]
+    lset pins [expr {$index + 1}] $source
+    dict set delta_cells $name [list $master $pins]
+  } else {
+    # a base signal: the repeater reads the tap, and the difference reads the repeater
+    dict set taps $source [dict get $taps $net]
+    dict set tap_nets $source [dict get $tap_nets $net]
+    dict set fixed_points $source [dict get $fixed_points $net]
+    dict set net_cells $source [list repeat_$repeated]
+    dict unset taps $net
+  }
+  set repeater_name repeat_$repeated
+  dict set delta_cells $repeater_name [list sg13g2_buf_4 [list A $source X $net]]
+  dict set choice $repeater_name $buffer
+  set repeaters [lsearch -all -inline -not -exact $repeaters $buffer]
+  incr repeated
+}
+puts "eco: $repeated of [llength $candidates] nets of the difference longer than [ord::dbu_to_microns $repeat_span] um driven through spare buf_4"
+
 # nets of the difference: base nets for its inputs, new nets for the rest
 set eco_cells {}
 set eco_nets {}
@@ -572,25 +673,6 @@ proc def_name {name} {
 # reset and scan enable of the new flops, eight a repeater
 # Both trees are full at the flops' fanout limit, so each group of eight new flops gets a spare buf_4
 # fed from the nearest tree net with room.
-set repeaters {}
-proc take_spare {kind point} {
-  global free choice repeaters
-  set taken [concat [dict values $choice] $repeaters]
-  set best NULL
-  foreach inst [dict get $free $kind] {
-    if {$inst in $taken} {
-      continue
-    }
-    if {$best eq "NULL" || [distance [$inst getLocation] $point] < [distance [$best getLocation] $point]} {
-      set best $inst
-    }
-  }
-  if {$best eq "NULL"} {
-    error "eco: no free $kind left"
-  }
-  lappend repeaters $best
-  return $best
-}
 set flop_order [lsort -command {apply {{a b} {
   global choice
   lassign [[dict get $choice $a] getLocation] ax ay
@@ -704,14 +786,10 @@ dict for {index members} $chains {
 }
 close $handle
 
-# tie nets that lost every load
+# tie nets that lost every load keep their tie cell, which sign-off would count as removed without a net
 set emptied 0
 foreach net [$block getNets] {
   if {[regexp "^${spare_prefix}g\\d+_low_\\d+$" [$net getName]] && [net_loads $net] == 0} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-    }
-    odb::dbNet_destroy $net
     incr emptied
   }
 }

@@ -14,18 +14,18 @@ endif
 # stage also reads the rest of eco/NAME/.
 define delta_rules
 $(ECO_ROOT)/$(1)/delta.sha: FORCE
-	$$(call layout_stamp,eco/$(1)/delta.sv $(SYNTH_DELTA_SCRIPT) $(LAYOUT_SCRIPTS)/settings.tcl,$(SYNTH) $(SYNTH_DELTA_SCRIPT))
+	$$(call layout_stamp,eco/$(1)/delta.sv eco/$(1)/delta.sdc $(SYNTH_DELTA_SCRIPT) $(LAYOUT_SCRIPTS)/settings.tcl,$(SYNTH) $(SYNTH_DELTA_SCRIPT))
 
 $(ECO_ROOT)/$(1)/delta/delta.v: $(ECO_ROOT)/$(1)/delta.sha
 	@mkdir -p $$(@D)
 	rm -rf $$(@D)/stages
 	DELTA_DIR=$$(@D) DELTA_FILE=eco/$(1)/delta.sv DELTA_TOP=$$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' eco/$(1)/delta.sv) \
-		DELTA_SETTINGS=$(LAYOUT_SCRIPTS)/settings.tcl $(SYNTH) $(SYNTH_DELTA_SCRIPT) > $$(@D)/synth.log 2>&1 \
+		DELTA_SDC=eco/$(1)/delta.sdc DELTA_SETTINGS=$(LAYOUT_SCRIPTS)/settings.tcl $(SYNTH) $(SYNTH_DELTA_SCRIPT) > $$(@D)/synth.log 2>&1 \
 		|| { tail -n 20 $$(@D)/synth.log; rm -f $$<; exit 1; }
 	@grep "FLOW-040" $$(@D)/synth.log
 endef
 
-ECO_INPUTS = $(filter-out %/delta.sv,$(wildcard eco/$(1)/*)) $(if $(wildcard eco/$(1)/delta.sv),$(ECO_ROOT)/$(1)/delta/delta.v)
+ECO_INPUTS = $(filter-out %/delta.sv %/delta.sdc,$(wildcard eco/$(1)/*)) $(if $(wildcard eco/$(1)/delta.sv),$(ECO_ROOT)/$(1)/delta/delta.v)
 
 define eco_rules
 $(if $(wildcard eco/$(1)/delta.sv),$(call delta_rules,$(1)))

@@ -141,19 +141,46 @@ foreach name $touched {
   incr rewired
 }
 puts "eco: $rewired base nets rerouted"
-# The router moves other wires to make way unless they are under dont_touch, so in a metal-only change
-# every net that the change does not touch is held so until the route is done.
+# The router moves other wires to make way, whatever their status, and routes no special net. So in a
+# metal-only change every untouched net with wire on a held layer is made special for the route, its
+# shapes copied to special wires that the router takes as fixed, and its own wire left as it is. The
+# other nets may make way on the lower layers alone.
 set held_untouched {}
 if {$eco_metal_only} {
-  set_net_routing -layers $eco_route_layers [lmap name $touched {get_nets $name}]
   set touched_names [dict create {*}[concat {*}[lmap name $touched {list $name 1}]]]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set copied 0
+  set movable {}
   foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held_untouched $net
+    if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+      continue
     }
+    if {[dict exists $touched_names [$net getName]] || ![net_on_layers $net $eco_held_layers]} {
+      lappend movable [$net getName]
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $special [$shape getVia] $x $y NONE
+        }
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr copied
+    }
+    $net setSpecial
+    lappend held_untouched [list $net $special]
   }
-  puts "eco: [llength $held_untouched] untouched nets held under dont_touch while routing"
+  set_net_routing -layers $eco_route_layers [get_nets $movable]
+  puts "eco: [llength $held_untouched] untouched nets with wire on held layers held as special while routing,\
+$copied shapes, [llength $movable] nets on $eco_route_layers"
 }
 if {[dict size $held_nets] > 0} {
   foreach name [dict keys $held_nets] {
@@ -164,9 +191,17 @@ if {[dict size $held_nets] > 0} {
 
 # route the touched nets only
 global_route -end_incremental
-# The router keeps the wires it is not asked to route only while its layer range stays as it is, so a
-# metal-only change keeps the held layers off its nets by their global routing capacity alone.
-detailed_route -skip_antennas -verbose 1
+# In a metal-only change every net with wire above the route's top layer is held as special, so the
+# router's top layer keeps the rerouted nets below the held layers.
+proc route_in_detail {} {
+  global eco_metal_only eco_route_layers
+  if {$eco_metal_only} {
+    detailed_route -skip_antennas -top_routing_layer [lindex [split $eco_route_layers -] end] -verbose 1
+  } else {
+    detailed_route -skip_antennas -verbose 1
+  }
+}
+route_in_detail
 
 # antennas, with diodes in free sites while every other cell stays locked
 set antennas [check_antennas]
@@ -237,7 +272,7 @@ while {$antennas > 0 && $eco_metal_only && [incr diode_round] <= 3} {
     puts [format "antennas: %s on %s, %.1f um from %s" [$best getName] $net_name [ord::dbu_to_microns $best_span] $pin]
   }
   global_route -end_incremental
-  detailed_route -skip_antennas -verbose 1
+  route_in_detail
   set antennas [check_antennas]
   puts "antennas after diode round $diode_round: $antennas violations"
 }
@@ -262,8 +297,15 @@ if {$antennas > 0 && !$eco_metal_only} {
   set antennas [check_antennas]
 }
 
-foreach net $held_untouched {
-  $net setDoNotTouch 0
+foreach held $held_untouched {
+  lassign $held net special
+  odb::dbSWire_destroy $special
+  $net clearSpecial
+}
+if {$eco_metal_only} {
+  set antennas [check_antennas]
+  puts "antennas with the held nets back: $antennas violations"
+  detailed_route -check_only -verbose 1
 }
 
 # fill the free sites again
