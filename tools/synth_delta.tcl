@@ -33,6 +33,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_slang -top $::env(DELTA_TOP) $::env(DELTA_FILE)
+read_sdc $::env(DELTA_SDC)
 synthesize -stages $out/stages
 report_cell_usage -flat > $out/cells.rpt
 write_netlist $out/delta.v
