@@ -123,16 +123,39 @@ power-breakdown-fault:
 	fi; \
 	grep "does not reconcile with power_mw" $$log || { echo "power-breakdown-fault: failed otherwise"; tail -n 5 $$log; exit 1; }
 
+# Timing tables against sign-off are timed by OpenROAD's own timer, the one that sign-off runs, in one
+# session for each mode and corner. The layout tool times an output delay against the early clock arrival
+# at its reference register for setup and the late one for hold, where that timer takes the late one for
+# setup and the early one for hold, which put func setup at fast 54 ps apart in run F6.
+TIMER ?= openroad -no_splash -exit -threads $(THREADS)
+TIMING_SCRIPT := $(LAYOUT_SCRIPTS)/scene_timing.tcl
+
+# $(1) stage named in the lines, $(2) layout DEF, $(3) SPEF with % for the corner, $(4) log of all four
+define scene_timing
+	@mkdir -p $(dir $(4))
+	@rm -f $(4)
+	@for mode in func shift; do for corner in slow fast; do \
+		log=$(basename $(4)).$$mode.$$corner.log; \
+		TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DEF=$(2) \
+			TIMING_SPEF=$(subst %,$$corner,$(3)) $(TIMER) $(TIMING_SCRIPT) > $$log 2>&1 \
+			|| { tail -n 40 $$log; exit 1; }; \
+		cat $$log >> $(4); \
+	done; done
+	@grep "^timing $(1) " $(4)
+endef
+
 # the flow's post-route timing and power against a sign-off run on the same layout
 FLOW_SIGNOFF ?= build/signoff/$(TOP).base
-FLOW_TIMING_LOG ?= $(LAYOUT_DIR)/logs/6_final.log
+FLOW_TIMING_LOG ?= $(LAYOUT_DIR)/logs/final_timing.log
 FLOW_TIMING = python3 scripts/flow_signoff_timing.py --signoff $(FLOW_SIGNOFF)/report.json
 POWER_STAGES := 3_place 4_cts 6_final
 FLOW_POWER = python3 scripts/flow_signoff_power.py --signoff $(FLOW_SIGNOFF)/report.json
 
 .PHONY: flow-timing flow-timing-fault flow-power flow-power-signoff flow-power-fault
 
+# the final layout on the flow's own extraction
 flow-timing:
+	$(call scene_timing,final,$(FINAL_DEF),$(LAYOUT_DIR)/extracted_%.spef,$(FLOW_TIMING_LOG))
 	@mkdir -p $(CHECKS_DIR)
 	@$(FLOW_TIMING) --flow-log $(FLOW_TIMING_LOG) > $(CHECKS_DIR)/flow_timing.rst; status=$$?; \
 	cat $(CHECKS_DIR)/flow_timing.rst; exit $$status
