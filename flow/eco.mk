@@ -73,15 +73,7 @@ ECO_TIMING_LOG := $(ECO_ROOT)/$(ECO_LAST)/logs/eco_timing.log
 ECO_TIMING = python3 scripts/eco_timing.py --flow-log $(ECO_TIMING_LOG) --signoff $(HANDOFF_SIGNOFF)
 
 eco-timing:
-	@mkdir -p $(ECO_ROOT)/$(ECO_LAST)/logs
-	@rm -f $(ECO_TIMING_LOG)
-	@for mode in func shift; do for corner in slow fast; do \
-		log=$(ECO_ROOT)/$(ECO_LAST)/logs/eco_timing.$$mode.$$corner.log; \
-		$(LAYOUT_ENV) ECO_DIR=$(ECO_ROOT)/$(ECO_LAST) ECO_STEP=timing ECO_MODE=$$mode ECO_CORNER=$$corner \
-			$(PNR) $(ECO_SCRIPT) > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
-		cat $$log >> $(ECO_TIMING_LOG); \
-	done; done
-	@grep "^timing eco" $(ECO_TIMING_LOG)
+	$(call scene_timing,eco,$(ECO_ROOT)/$(ECO_LAST)/final.def,$(ECO_ROOT)/$(ECO_LAST)/views/$(TOP)_%.spef,$(ECO_TIMING_LOG))
 	@mkdir -p $(ECO_ROOT)/$(ECO_LAST)/checks
 	@$(ECO_TIMING) > $(ECO_ROOT)/$(ECO_LAST)/checks/eco_timing.rst; status=$$?; \
 	cat $(ECO_ROOT)/$(ECO_LAST)/checks/eco_timing.rst; exit $$status

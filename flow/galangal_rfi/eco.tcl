@@ -1,33 +1,3 @@
-# Timing of the patched layout on one corner's SPEF of the hand-off views, whose via resistances and
-# capacitance scaling are sign-off's, in a session with that corner's libraries and one mode alone, as
-# sign-off times it.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "timing"} {
-  set flow_dir [file dirname [file normalize [info script]]]
-  set root_dir [file dirname [file dirname $flow_dir]]
-  source [file join $flow_dir settings.tcl]
-  foreach library [glob [file join $root_dir flow lib *.tcl]] {
-    source $library
-  }
-  set eco_dir $::env(ECO_DIR)
-  set mode $::env(ECO_MODE)
-  set corner $::env(ECO_CORNER)
-  lassign [dict get $corners $corner] cell_suffix macro_suffix
-  read_liberty [view_file [list lib sg13g2_stdcell_$cell_suffix.lib] [list sg13g2_stdcell lib sg13g2_stdcell_$cell_suffix.lib]]
-  foreach master $macro_masters {
-    read_liberty [view_file [list lib ${master}_$macro_suffix.lib] [list sg13g2_sram lib ${master}_$macro_suffix.lib]]
-  }
-  read_db [file join $eco_dir 6_final.odb]
-  set ::clock_tree_built 1
-  read_sdc [file join $root_dir constraints $design.$mode.sdc]
-  read_spef [file join $eco_dir views ${design}_$corner.spef]
-  puts [format "timing eco %s at %s: setup slack %.3f ns, TNS %.3f ns; hold slack %.3f ns, TNS %.3f ns" $mode $corner \
-    [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e9 * [sta::worst_slack_cmd min]}] [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
-  report_checks -path_delay max -group_path_count 1 -digits 3
-  report_checks -path_delay min -group_path_count 1 -digits 3
-  exit 0
-}
-
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir closing.tcl]
 
