@@ -450,6 +450,72 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set choice [assign_spares]
 }
 
+# Each gate again, at the mean of the flops and base pins that its output reaches, so that a flop's own
+# logic shares its group and only shared signals cross between groups. Gates that reach fewer sinks
+# choose first.
+set readers {}
+set driven_by {}
+dict for {name cell} $delta_cells {
+  lassign $cell master pins
+  foreach {pin net} $pins {
+    if {$pin in {X Y Q}} {
+      dict set driven_by $name $net
+    } else {
+      dict lappend readers $net $name
+    }
+  }
+}
+proc cone_sinks {name} {
+  global delta_cells readers driven_by fixed_points choice
+  set sinks {}
+  set seen [dict create $name 1]
+  set queue [list $name]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set net [dict get $driven_by $current]
+    if {[dict exists $fixed_points $net]} {
+      lappend sinks [dict get $fixed_points $net]
+    }
+    if {![dict exists $readers $net]} {
+      continue
+    }
+    foreach reader [dict get $readers $net] {
+      if {[dict exists $seen $reader]} {
+        continue
+      }
+      dict set seen $reader 1
+      if {[lindex [dict get $delta_cells $reader] 0] eq "sg13g2_dfrbpq_1"} {
+        lappend sinks [[dict get $choice $reader] getLocation]
+      } else {
+        lappend queue $reader
+      }
+    }
+  }
+  return $sinks
+}
+set gate_order {}
+dict for {name cell} $delta_cells {
+  if {[lindex $cell 0] eq "sg13g2_dfrbpq_1"} {
+    continue
+  }
+  set sinks [cone_sinks $name]
+  if {[llength $sinks] > 0} {
+    set x 0
+    set y 0
+    foreach point $sinks {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    dict set places $name [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+  }
+  lappend gate_order [list $name [llength $sinks]]
+}
+set flop_names [lmap name [dict keys $delta_cells] {
+  expr {[lindex [dict get $delta_cells $name] 0] eq "sg13g2_dfrbpq_1" ? $name : [continue]}
+}]
+set order [concat $flop_names [lmap entry [lsort -integer -index 1 $gate_order] {lindex $entry 0}]]
+set choice [assign_spares]
+
 set repeaters {}
 proc take_spare {kind point} {
   global free choice repeaters
@@ -474,6 +540,7 @@ proc take_spare {kind point} {
 # The spare groups stand about 200 um apart, and a x1 spare gate on such a wire gives slews of 2 to 3 ns
 # at the slow corner, so every net whose pins span more than the limit is driven through a buf_4.
 set repeat_span [ord::microns_to_dbu 120.0]
+set repeat_reach [ord::microns_to_dbu 40.0]
 set repeated 0
 set net_points {}
 dict for {name inst} $choice {
@@ -510,6 +577,16 @@ dict for {net points} $net_points {
   if {$driver eq "" && ![dict exists $fixed_points $net]} {
     continue
   }
+  # a base signal without room for its readers goes through a repeater wherever one is free
+  if {$driver eq "" && [dict exists $tap_nets $net]} {
+    set room [expr {$fanout_limit - [net_loads [dict get $tap_nets $net]]}]
+    foreach tree_net [buffer_tree [dict get $tap_nets $net]] {
+      set room [expr {max($room, $fanout_limit - [net_loads $tree_net])}]
+    }
+    if {$room < [llength [dict get $net_cells $net]]} {
+      set span 1000000000
+    }
+  }
   lappend candidates [list $net $span $driver]
 }
 
@@ -526,8 +603,12 @@ foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
     set origin [lindex $driver 2]
   }
 
-  # the repeater takes the net's name, its driver a new one
+  # the repeater takes the net's name, its driver a new one; only a buf_4 beside the driver helps
   set buffer [take_spare sg13g2_buf_4 $origin]
+  if {$span < 1000000000 && [distance [$buffer getLocation] $origin] > $repeat_reach} {
+    set repeaters [lsearch -all -inline -not -exact $repeaters $buffer]
+    continue
+  }
   set source "${net}_source"
   if {$driver ne ""} {
     lassign $driver name pin
