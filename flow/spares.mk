@@ -90,3 +90,39 @@ check-spare-sites-fault:
 		{ test -n "$$name" && grep "^FAIL.*$$symptom" $$log | grep -F "$$name " | head -n 1 | grep .; } \
 			|| { echo "check-spare-sites-fault: $$damage failed otherwise"; tail -n 5 $$log; exit 1; }; \
 	done
+
+# spares that the last ECO left, a section for the integration notes
+SPARES_LEFT_DIR ?= $(HANDOFF_DIR)
+SPARES_LEFT_LIST ?= build/eco/spare_cells/spares.csv
+SPARES_LEFT_USED ?= $(SPARES_LEFT_DIR)/spares_used.csv
+SPARES_LEFT_DEF ?= $(wildcard $(SPARES_LEFT_DIR)/final.def)
+SPARES_LEFT_RUN ?= the current build of $(SPARES_LEFT_DIR)
+SPARES_LEFT_OUT ?= $(SPARES_LEFT_DIR)/spares_left.rst
+SPARES_LEFT_WORK ?= $(SPARES_LEFT_DIR)/checks
+SPARES_LEFT = python3 scripts/spares_left.py --list $(SPARES_LEFT_LIST) $(if $(SPARES_LEFT_DEF),--def $(SPARES_LEFT_DEF))
+
+.PHONY: spares-left spares-left-fault
+
+# The target reads the ECO's files and never builds them, because the ECO takes hours.
+spares-left:
+	@for file in $(SPARES_LEFT_LIST) $(SPARES_LEFT_USED); do \
+		test -f $$file || { echo "spares-left: $$file is missing, run the ECO first"; exit 1; }; done
+	@mkdir -p $(dir $(SPARES_LEFT_OUT))
+	$(SPARES_LEFT) --used $(SPARES_LEFT_USED) --run "$(SPARES_LEFT_RUN)" --out $(SPARES_LEFT_OUT)
+	@echo "spares-left: wrote $(SPARES_LEFT_OUT)"
+
+# a used list with one instance that the inventory lacks must fail, naming that instance
+spares-left-fault:
+	@for file in $(SPARES_LEFT_LIST) $(SPARES_LEFT_USED); do \
+		test -f $$file || { echo "spares-left-fault: $$file is missing, run the ECO first"; exit 1; }; done
+	@mkdir -p $(SPARES_LEFT_WORK)
+	@awk -F, 'BEGIN { OFS = "," } { print } NR == 2 { $$2 = $$2 "_unlisted"; print }' $(SPARES_LEFT_USED) \
+		> $(SPARES_LEFT_WORK)/spares_used.damaged.csv
+	@name=$$(awk -F, 'NR == 2 { print $$2 "_unlisted" }' $(SPARES_LEFT_USED)); \
+	log=$(SPARES_LEFT_WORK)/spares_left.damaged.log; \
+	test -n "$$name" || { echo "spares-left-fault: $(SPARES_LEFT_USED) has no used spare to damage"; exit 1; }; \
+	if $(SPARES_LEFT) --used $(SPARES_LEFT_WORK)/spares_used.damaged.csv \
+		--out $(SPARES_LEFT_WORK)/spares_left.damaged.rst > $$log 2>&1; then \
+		echo "spares-left-fault: the used list with $$name passed"; exit 1; fi; \
+	grep "^FAIL .*used spare $$name is not in the spare inventory" $$log \
+		|| { echo "spares-left-fault: the damaged list failed otherwise"; tail -n 5 $$log; exit 1; }
