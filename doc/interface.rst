@@ -258,17 +258,48 @@ Address map
    * - 0x803
      - ``SHORT_BURSTS``
      - 15:0
-     - RO
+     - RO, clear on read
      - 0
-     - short bursts since the core reset, saturating
+     - short bursts since the last read or core reset, saturating
    * - 0x804
      - ``UPDATE_DROPS``
      - 15:0
-     - RO
+     - RO, clear on read
      - 0
-     - updates dropped at a full write buffer since the core reset, saturating
+     - updates dropped at a full write buffer since the last read or core reset, saturating
+   * - 0x805
+     - ``BYPASSED_UPDATES``
+     - 15:0
+     - RO, clear on read
+     - 0
+     - dumps that the engine ended in its bypass (nominal weights copied) since the last read or core reset, saturating
 
 Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets. The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
+
+Status counters
+===============
+
+``SHORT_BURSTS``, ``UPDATE_DROPS`` and ``BYPASSED_UPDATES`` count events since they were last cleared, and each stops at 0xFFFF. A read of a counter returns its value and clears it in the same ``clk`` cycle, the one in which the executor puts the value into the response. An event in that cycle is left in the counter, which then holds 1, and it is returned by the next read. A master that polls a counter therefore loses no event, and the values it reads add up to the events, as long as the counter never reaches 0xFFFF and no response is lost in a ring reset. The clear cycle lies between the ring edge at which the read is taken and the response leaving, and an event is counted some cycles after its cause at the ports, so which of two reads returns an event that comes near the first is free. Writes to the three addresses are ignored.
+
+``BYPASSED_UPDATES`` counts every dump whose power is under ``THRESHOLD`` (P < T) or whose sums are all zero, the dumps in which the engine copies the nominal weights (Galangal-RFI specification, section Update engine). Such a dump is counted whatever ``weights_loaded`` was at its sample point, so it is counted also when its update is discarded. A dump that is not bypassed is never counted, also when ``weights_loaded`` was 0 and its update was discarded.
+
+A core reset clears all three counters. A ring reset alone leaves them as they are, but it drops every response that has not left the block. A counter read whose response is dropped has already cleared its counter, so its count is lost. A read still queued when the ring reset comes is not executed and clears nothing. A master that must account for every event reads the counters again after a ring reset and treats the counts of unanswered reads as unknown.
+
+Release 1.2 differs in two points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - address
+     - release 1.2
+     - release 1.3
+   * - 0x803, 0x804
+     - cleared only by a core reset, a read leaves the count
+     - cleared by a core reset and by each read
+   * - 0x805
+     - unused, reads 0
+     - ``BYPASSED_UPDATES``
 
 Shared resources
 ================
@@ -334,6 +365,6 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Lost during the reset and refused at the third and fourth edges. The first request taken is the one sampled at the fifth rising ``ring_clk`` edge. Queued requests and unsent responses are lost.
    * - registers
      - Return to their reset values, so ``weights_loaded`` is 0 and the counters are 0.
-     - Kept.
+     - Kept. A counter read whose response was dropped has cleared its count (section Status counters).
 
 The ring count is two edges for the synchronizer that releases the ring-side FIFO ends and two more for the core-ready flag, which crosses from ``clk`` in a ``sync_2ff``. The ``clk`` side is ready within three ``clk`` cycles, long before. A request that the executor had carried out before a reset stays done, and a master that loses requests in a reset repeats those it cannot confirm. The outcomes inside the block are in the specification, section Resets.

@@ -70,7 +70,7 @@ Units
      - normalization, ``ENGINE_LANES`` complex multiplier lanes, divider, weight update and shift, threshold bypass
    * - ``u_nom``, ``u_app``
      - ``nominal_store``, ``applied_store``
-     - ``u_nom_mem0/1`` and ``u_app_mem0/1`` with their arbitration, write buffer and ``app_valid`` bits
+     - ``u_nom_mem0/1`` and ``u_app_mem0/1`` with their arbitration, write buffer and ``app_valid`` bits, update-drop counter
    * - ``u_beam``
      - ``beamformer``
      - weight register, eight complex 12x4 products, adder tree, shift, rounding and saturation
@@ -79,7 +79,7 @@ Units
      - registers ``stage_west``, ``stage_centre`` and ``stage_east`` of 145 bits
    * - ``u_ring``, ``u_cdc``, ``u_regs``
      - ``ring_node``, ``ring_cdc``, ``config_regs``
-     - ring stage on ``ring_clk``, request and response FIFOs, request executor and configuration registers on ``clk``
+     - ring stage on ``ring_clk``, request and response FIFOs, request executor, configuration registers and the bypassed-update counter on ``clk``
    * - ``u_core_reset``, ``u_ring_reset``, ``u_fifo_core_reset``, ``u_fifo_ring_reset``
      - ``reset_sync``
      - reset release in each domain
@@ -226,6 +226,40 @@ The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word pe
 
 Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. A ``clk`` register that ``fifo_core_rst_n`` clears, and that is set in the first cycle after its release, is carried into the ``ring_clk`` domain by a further ``sync_2ff``, reset by ``fifo_ring_rst_n``, as the core-ready flag. A hop-0 request is taken only while the ring-side FIFO ends are out of reset and this flag is 1. The pointer and data paths between the domains are constrained by a maximum delay of 8.333 ns without clock latency, with their hold checks removed, and the reset inputs likewise.
 
+Status counters
+===============
+
+Three saturating 16-bit counters report events that the data path handles without the master's help. Release 1.3 clears each of them when it is read and adds ``BYPASSED_UPDATES``. The addresses and the rules that a master sees are in the Galangal-RFI interface, section Status counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - register
+     - flops
+     - event
+   * - ``SHORT_BURSTS``
+     - ``u_snap.short_bursts``
+     - a short burst, counted when the next burst starts (``short_end``)
+   * - ``UPDATE_DROPS``
+     - ``u_app.update_drops``
+     - an update that finds the write buffer full (``drop``)
+   * - ``BYPASSED_UPDATES``
+     - ``u_regs.bypassed_updates``
+     - a dump that the engine ends in its bypass (``bypass_done``)
+
+The engine raises ``bypass_done = sums_done && sum_bypass`` once for each dump, in the cycle in which the dump's sums are complete. ``sum_bypass`` is the bypass decision of step 1 of the update engine (P < T, or every part of every C_e zero), carried with the dump from normalization. ``weights_loaded`` does not enter it. A bypassed dump is therefore counted whether its update is then written or discarded, and a dump that is not bypassed is never counted, also when ``weights_loaded`` was 0 and its update was discarded.
+
+The clear is the executor's read itself. In the cycle in which the executor pushes a register read's response into the response FIFO (``reg_done && cmd_read``), the response takes the counter's value, and the counter loads 1 if an event comes in that cycle and 0 otherwise. Otherwise an event adds one up to 0xFFFF, where the count stops. Every event is therefore either in a value read or still in the counter, and the values read add up to the events for as long as no counter reaches 0xFFFF and no response is lost. A clear at 0xFFFF behaves like any other clear. Writes to the three addresses are ignored.
+
+``SHORT_BURSTS`` and ``UPDATE_DROPS`` stand behind clock gates whose enable was their event. The clear drives the gate's enable as well as D (event or clear), because a clear that reached only D would get no clock edge in a cycle without an event. ``BYPASSED_UPDATES`` has no gate and holds its value through D (section Clocks).
+
+The select of ``BYPASSED_UPDATES`` is decoded from the command address (``cmd_addr == 0x805``), while the other selects are registered with the command address when the request is popped. In the RTL its value enters the response multiplexer first, in bits 15:0, so that the registered selects keep their priority over it. In the layout its 16 bits join the multiplexer's output bits 15:0. Both give the same response, because with 0x805 selected every registered select is 0, and a nominal read, which holds an address below 0x800 while it waits, never selects it.
+
+A core reset clears all three counters. A ring reset alone leaves them as they are, and it also resets the response FIFO and the held response. A counter read that the executor has carried out, but whose response is still in the FIFO or held in the ring stage when ``ring_rst_n`` falls, has already cleared its counter, so that count is lost. A read still in the request FIFO, or popped and waiting for room in the response FIFO, is not executed and clears nothing.
+
+Release 1.2 counted ``SHORT_BURSTS`` and ``UPDATE_DROPS`` in the same way but cleared them only with a core reset, and a read left them as they were. Address 0x805 was unused and read 0.
+
 Clocks
 ======
 
@@ -234,6 +268,8 @@ Clocks
 The tree drives its register clusters of up to eight sinks with sg13g2_buf_4 and is built with a skew bound of 0.1 ns. On the global routes it is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.31 to 0.36 ns is hung again on the branch that brings it nearest 0.33 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. The skew with the macros is the largest lead plus the spread of the registers above their mean. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
 
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 125 gates. No gate is placed on a macro clock.
+
+The 16 flops of ``u_regs.bypassed_updates`` are the one ungated register group from release 1.3 on. They are clocked by ``clk`` in every cycle and hold their value through D, because the spare cells that carry the change hold no clock gate, and the patched RTL is written in the same way so that equivalence compares like with like. Their cost is estimated at about 0.1 mW on the workload. No sign-off power figure of release 1.3 exists yet. Each of them takes its clock from an ungated ``clk`` leaf net with room under the fanout limit. In the layout the clear of ``UPDATE_DROPS`` enters its gate's test enable (``SCE``), which the gate ORs with its enable, so the gate opens for ``scan_en``, the event or the clear as in the RTL.
 
 Most enables are the load condition of their group. The groups below also close their gate in cycles in which a load would change nothing or its result is not used, so every register still holds the value that a load in every cycle would give wherever that value is read.
 
@@ -289,16 +325,16 @@ Every flip-flop has an asynchronous active-low reset. Each reset is released thr
      - ``reset_sync(ring_clk, rst_n & ring_rst_n)``
      - ``ring_clk`` ends of both FIFOs, the held response, the core-ready flag
 
-A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), both counters and the through-bus stages. It also resets both ends of both FIFOs, so queued requests and responses are lost. Macro contents are kept but not used until rewritten, because the valid bits are clear. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
+A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), the status counters and the through-bus stages. It also resets both ends of both FIFOs, so queued requests and responses are lost. Macro contents are kept but not used until rewritten, because the valid bits are clear. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
 
-A ring reset alone clears the ring stage, the held response and both ends of both FIFOs. Requests still in the request FIFO are neither executed nor answered, and responses not yet sent are lost. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected.
+A ring reset alone clears the ring stage, the held response and both ends of both FIFOs. Requests still in the request FIFO are neither executed nor answered, and responses not yet sent are lost. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected. From release 1.3 a counter read that was carried out but whose response had not left is lost with its count (section Status counters).
 
 No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in the Galangal-RFI interface, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses all four synchronizers, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
 
 Test
 ====
 
-Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops are scan flops outside the chains, with ``SCE`` tied low (section Spare cells).
+Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops are scan flops outside the chains, with ``SCE`` tied low (section Spare cells). From release 1.3 the 16 spare flops that hold ``BYPASSED_UPDATES`` are chain members. Each joins the ``clk`` chain nearest to it, and the chains and their order are written by the ECO (build/eco/status_counters/scan_chains.txt).
 
 In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` bypasses the reset synchronizers. Every port is held to 20% of the 50 ns period.
 
@@ -850,4 +886,4 @@ A later change with the spares is made in metal alone. The base layers stay as t
 3. Antennas are repaired by routing (a jump to a higher layer) or with the groups' diodes, never with new cells.
 4. A spare flop used as a register takes its clock from the nearest leaf net of the clock tree. Where that net already has eight sinks (the fanout limit of 8), the clock comes through a spare sg13g2_buf_4. ``RESET_B`` is connected to the design's reset net of the register's domain, or to a spare inverter, which holds it high while the inverter's input stays tied low. ``SCE`` stays tied low, so the flop is outside the scan chains.
 
-Note that the spare check requires every cell with the prefix to be unused, so the change that first uses spares must also tell the check which of them are in use.
+Note that the spare check requires every cell with the prefix to be unused, so the change that first uses spares must also tell the check which of them are in use. Release 1.3, the first such change, writes the list of spares it used (build/eco/status_counters/spares_used.csv, with group, instance, master, function and the net of each pin). The spare check holds the unused spares to their ties and the used ones to that list. Release 1.3 also departs from step 4 for its counter flops, which join the scan chains (section Test).
