@@ -137,6 +137,43 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
 
 Three smaller points of the same review were taken. Spare flops carry no ``dont_touch``, because it would stop the clock tree builder on them. A spare flop used later takes its clock through a spare sg13g2_buf_4 where the nearest leaf net already has eight sinks. The ECO's own targets (setup and hold slack within 10 ps of release 1.0, no cell moved or resized) stand as goals in its sign-off configuration.
 
+Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the status counters by a write and added the bypass counter, both made in metal on the spares of release 1.2. The fixes are part of the Galangal-RFI specification (sections Status counters, Clocks and Spare cells) and the Galangal-RFI interface (section Status counters). The directed bench runs of release 1.3 are added by the bench patch of the ECO and run inside four runs of the base (eco/status_counters/tests.txt). The sign-off checks named below are those of the release 1.3 configuration, on the patched design and the layout of the ECO stage ``status_counters``, and the project's own checks of that layout. The sign-off run that covers them is the release 1.3 sign-off run, which has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - A new counter flop clocked from the nearest leaf with room (near the executor ``cmd_clk`` or a gated register leaf) sees no edge while the ring is idle. With every dump bypassed and no ring traffic for 1 ms, 7,500 events are missed and a read of 0x805 returns 0. A gated counter in the patched RTL could not be mapped, because the spares hold no clock gate.
+     - high
+     - ``BYPASSED_UPDATES`` is ungated and holds through D in the patched RTL and in the layout, each flop on an ungated ``clk`` leaf with room (about 0.1 mW by estimate). Its select is decoded from the command address, so no select flop is needed.
+     - ``test=bypass_idle``, ``test_bypassed_dumps_counted``, sign-off's equiv and rtl checks of the ECO netlist against the patched RTL
+   * - Q2
+     - ``SHORT_BURSTS`` and ``UPDATE_DROPS`` sit behind gates enabled by their event. A clear that reaches only D gets no edge in a cycle without an event, so a read after a clear still returns the old count, and at 0xFFFF a clear that meets an event leaves 0xFFFF instead of 1.
+     - high
+     - The clear drives each gate's enable as well as D. In the layout the drops gate's clear enters its test enable (``SCE``), which the gate ORs with its enable.
+     - ``test=counter_clear``, ``test=counter_saturation``, ``test_counters_saturate``, ``test_event_in_read_cycle_stays_counted``, sign-off's equiv check
+   * - Q3
+     - A clear by a write after the read loses the events between them. The write executes at least one ``ring_clk`` period (4.8 ``clk`` cycles) after the read, so at one bypassed dump in 16 cycles about a third of back-to-back polls lose an event.
+     - medium
+     - Clear on read: the read that puts the value into the response clears the counter in the same cycle, and an event in that cycle leaves 1. Writes stay ignored. The documents state that a ring reset drops the count of a read whose response has not left.
+     - ``test=counter_polling``, ``test=counter_clear``, ``test=counter_resets``, ``test_counters_clear_on_read``, ``test_event_in_read_cycle_stays_counted``, ``test_counter_writes_ignored_and_resets``, ``test_release_1_2_counters_hold``, sign-off's bench check on the patched design
+   * - Q4
+     - The spare check held every spare to its ties, and the scan stitch, the scan checks and the shift simulation skipped spare names. Used spares keep their names, so the spare check would fail on every used cell and the shift simulation would miss the 16 new chain flops.
+     - medium
+     - The ECO writes the spares it used with their function and the net of each pin. The spare check holds the unused spares to their ties and the used ones to that list, and the scan checks and the shift simulation take the used flops as chain members.
+     - ``make check-spares`` with ``check-spares-fault`` (changed-used-pin, dropped-used-row), ``check-floorplan-final-fault`` (dropped-used), ``scan-sim`` with ``scan-sim-fault`` (swap-used), sign-off's frozen check (a renamed spare would count as removed)
+   * - Q5
+     - No layout is committed, so the ``[frozen]`` start and the mask list would both come from the same run's rebuild of release 1.2. A changed tool or kit file that moved one via of the rebuilt base would pass against itself, and the metal masks would not fit the base layers already made.
+     - medium
+     - The release 1.2 base is fixed by committed text digests (eco/status_counters/base.digest, each layer of the hand-off GDS and the DEF's components). The ECO stage stops when its start differs, and the mask list is computed against the digests.
+     - ``make base-digest-check`` in the ECO stage with ``base-digest-check-fault``, ``make mask-list`` with ``mask-list-fault``, sign-off's frozen check against the release 1.2 hand-off
+
 Mutants that change no output
 =============================
 
