@@ -7,7 +7,7 @@ These notes are for placing ``galangal_rfi`` in the station beamformer chip, whi
 Hand-off views
 ==============
 
-The hand-off of release 1.2 is the layout of the spare ECO. ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
+The hand-off of release 1.2 is the layout of the spare ECO. From release 1.3 the hand-off is the layout of the ECO stage ``status_counters`` in build/eco/status_counters/, and its views are written into build/eco/status_counters/views/ (section Release 1.3). ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ The chip balances against the measured insertion delay, not the 2.7 ns target. T
 Scan
 ====
 
-Every flip-flop of the design is on one of eight scan chains. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
+Every flip-flop of the design is on one of eight scan chains. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. In release 1.3 the 16 spare flops that hold ``BYPASSED_UPDATES`` join the ``clk`` chains and the other 178 stay off them (section Release 1.3). Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ A metal-only change in the block starts from the spare list. Spares of the kinds
    * - drive a spare flop's ``RESET_B``
      - from the design's reset net of its domain, or from a spare inverter whose input stays tied low
    * - untie a spare flop's ``SCE``
-     - not allowed, because the scan chains and their order in build/pnr/scan_chains.txt leave the spare flops out
+     - not allowed in release 1.2, because the scan chains and their order in build/pnr/scan_chains.txt leave the spare flops out. From release 1.3 a used spare flop joins the nearest chain of its clock, and the ECO writes the new chain order.
    * - route on a reserved Metal5 track
      - not allowed (section Reserved Metal5 tracks)
    * - route a clock net above the leaf buffers on a layer below Metal4
@@ -246,3 +246,259 @@ A metal-only change in the block starts from the spare list. Spares of the kinds
 Unused spares draw leakage only. Their inputs are held at a fixed level and nothing toggles in them, so they add no switching power.
 
 The rule report and the abstract LEF are written from the ECO's layout, so both include the spares. The spare flops are scan flops and are counted in the padding rule like the design's. The abstract's obstructions are drawn from that layout, so they cover the spares and their tie routes. The site reservations (placement blockages and Metal1 and Metal2 obstructions) exist only in the base layout, and the ECO removes them, so neither the abstract nor the hand-off DEF carries them. Pins and outline are those of the base, which the ECO's sign-off keeps frozen.
+
+Release 1.3
+===========
+
+Release 1.3 clears ``SHORT_BURSTS`` and ``UPDATE_DROPS`` on read and adds ``BYPASSED_UPDATES`` at 0x805 (Galangal-RFI interface, section Status counters). The change is made in metal alone on the spare cells of release 1.2, by the ECO stage ``status_counters``, which runs after the spare ECO on the hand-off database of release 1.2 (run F6, commit 5ee98c2). The stage adds, moves, resizes and removes no cell. It rewires spare cells on Metal1 to Metal4 and Via1 to Via3 only, and its sign-off configuration holds Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, with the base layers, placement, pins, pin order and outline (``[frozen]``). The start of the stage is checked against the committed digests of the release 1.2 hand-off (eco/status_counters/base.digest).
+
+The counter is drawn as eight two-bit slices, one in each of the groups g051 to g054 and g065 to g068, and its address decode uses groups g080 and g081. The rest of the change (the clears of the two base counters and the response multiplexing) is synthesized onto the spare kinds and placed on the nearest free spares. The 16 new flops take their clock from ungated ``clk`` leaf nets with room under the fanout limit and join the nearest ``clk`` scan chain.
+
+What changes for the chip
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - release 1.3 against release 1.2
+   * - masks
+     - Metal1 to Metal4 and Via1 to Via3 alone can change. The front-end layers and Via4 to TopMetal2 are held (table below).
+   * - netlist (``final.v``)
+     - New connections on existing spare cells and new nets between them. No instance is added or removed, and every instance and port keeps its name.
+   * - timing model (Liberty by corner)
+     - Written again at every corner from the ECO layout's SPEF. Ports, pins and clocks are unchanged. The new register read path runs from the counters to the response FIFO on ``clk`` and reaches no port, so it adds no arc. The port and clock arcs can move by the load that the new flops put on their ``clk`` leaves and by the rerouted wires.
+   * - SPEF by corner
+     - Written again. The new nets are added, and the nets whose pins or routes changed on Metal1 to Metal4 are extracted anew.
+   * - written SDC by corner
+     - Written again, from the same constraints.
+   * - abstract LEF
+     - Unchanged, because the pins, the outline and Metal5 and above are held, and ``make check-views`` holds it to the final DEF as before.
+   * - GDS
+     - Written again. It differs from release 1.2 on the changed layers of the mask list alone.
+   * - spare list
+     - The list of release 1.2 stands. The spares that the change used are listed in build/eco/status_counters/spares_used.csv (below).
+   * - scan chains
+     - The chain file of the ECO (build/eco/status_counters/scan_chains.txt) replaces build/pnr/scan_chains.txt. The chains that take new flops are longer, and the file's header lines give each chain's length.
+
+The mask list is written by ``make mask-list`` from the release 1.3 layout against the digest of the release 1.2 hand-off, into build/eco/status_counters/views/galangal_rfi.masks.rst. It gives every GDS layer with its shape count before and after and its state, and says whether the DEF components changed. The table below states what the ECO may change, and the state of each layer in release 1.3 is the one in the mask list of the release 1.3 sign-off run. In trial E3 (run record E1 to E3) the list named Metal1 to Metal4 and Via1 to Via3 and left the DEF components unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - layers
+     - in the ECO
+   * - front-end layers and contacts (Activ, GatPoly, Cont and the other layers of the cells)
+     - held, because no cell is added, moved, resized or removed (``base_layers`` and ``placement`` in ``[frozen]``)
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - may change, where spare cells are rewired
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - held (``layers`` in ``[frozen]``), so the chip's routes over the block, the reserved Metal5 tracks, the clock trunks and the power grid are untouched
+
+The used list (build/eco/status_counters/spares_used.csv) is a comma-separated file with a header line and one row for each spare that the change used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - contents
+   * - ``group``, ``instance``, ``master``
+     - as in the spare list
+   * - ``function``
+     - the register bit that a flop holds (for example ``bypassed_updates[0]``), the cell of the synthesized change that the spare carries (``logic`` and the cell's name and master), or ``reset repeater`` and ``scan repeater`` for the spare buf_4 that drive the new flops' ``RESET_B`` and ``SCE``
+   * - ``pins``
+     - every connected pin with its net, as ``PIN=net`` separated by spaces
+
+The spare check holds the unused spares to their ties and the used ones to this list, and the floorplan and scan check and the scan shift simulation take the used flops as chain members.
+
+The section below is the output of ``make spares-left`` on the current build of the ECO, which is not a sign-off run, and it will be regenerated from the release 1.3 sign-off run. A group's centre is taken there from its cells' origins, which for the groups g085 to g097 lies within 1 um of the site centres that the specification gives (section Spare cells). In that build the eight groups of the counter have no free flop left, so the worst row point lies 372.0 um from a group with a free flop, against 184.8 um to any group. A later change that needs a flop near the counter's groups must carry its signals further than the 200 um reach of release 1.2.
+
+Spare cells left
+----------------
+
+Generated by ``make spares-left`` from the current build of the ECO stage status_counters: the spare inventory build/eco/spare_cells/spares.csv and the used list build/eco/status_counters/spares_used.csv, with the core from build/eco/status_counters/final.def.
+
+The used list holds 279 of the 2,425 spare cells in 24 of the 97 groups. 73 groups are untouched, 24 are partly used and 0 have no free cell left. Tie cells are left out of every count, because they hold the inputs of the unused spares.
+
+Free cells by kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - master
+     - in the spares
+     - used
+     - free
+   * - sg13g2_a21oi_1
+     - 194
+     - 23
+     - 171
+   * - sg13g2_antennanp
+     - 194
+     - 0
+     - 194
+   * - sg13g2_buf_4
+     - 194
+     - 45
+     - 149
+   * - sg13g2_inv_1
+     - 388
+     - 69
+     - 319
+   * - sg13g2_mux2_1
+     - 194
+     - 25
+     - 169
+   * - sg13g2_nand2_1
+     - 388
+     - 43
+     - 345
+   * - sg13g2_nor2_1
+     - 388
+     - 35
+     - 353
+   * - sg13g2_o21ai_1
+     - 194
+     - 13
+     - 181
+   * - sg13g2_sdfrbpq_1
+     - 194
+     - 16
+     - 178
+   * - sg13g2_xor2_1
+     - 97
+     - 10
+     - 87
+   * - all kinds
+     - 2,425
+     - 279
+     - 2,146
+
+Untouched groups, 25 cells each: g001 to g036, g039 to g048, g056 to g062, g069 to g075, g083 to g087, g089, g091 to g097.
+
+Groups that the change uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - group
+     - used
+     - free
+     - free flops
+   * - g037
+     - 2
+     - 23
+     - 2
+   * - g038
+     - 1
+     - 24
+     - 2
+   * - g049
+     - 5
+     - 20
+     - 2
+   * - g050
+     - 8
+     - 17
+     - 2
+   * - g051
+     - 19
+     - 6
+     - 0
+   * - g052
+     - 19
+     - 6
+     - 0
+   * - g053
+     - 17
+     - 8
+     - 0
+   * - g054
+     - 15
+     - 10
+     - 0
+   * - g055
+     - 1
+     - 24
+     - 2
+   * - g063
+     - 8
+     - 17
+     - 2
+   * - g064
+     - 17
+     - 8
+     - 2
+   * - g065
+     - 23
+     - 2
+     - 0
+   * - g066
+     - 23
+     - 2
+     - 0
+   * - g067
+     - 18
+     - 7
+     - 0
+   * - g068
+     - 16
+     - 9
+     - 0
+   * - g076
+     - 6
+     - 19
+     - 2
+   * - g077
+     - 10
+     - 15
+     - 2
+   * - g078
+     - 12
+     - 13
+     - 2
+   * - g079
+     - 19
+     - 6
+     - 2
+   * - g080
+     - 18
+     - 7
+     - 2
+   * - g081
+     - 9
+     - 16
+     - 2
+   * - g082
+     - 1
+     - 24
+     - 2
+   * - g088
+     - 6
+     - 19
+     - 2
+   * - g090
+     - 6
+     - 19
+     - 2
+
+89 groups still hold a free flop. The reach below is the largest Manhattan distance from a point of a 10 um grid over the core (the box of the DEF's rows) to the centre of the nearest such group, beside the same figure for every group. A group's centre is taken as the middle of its cells' origins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - grid points
+     - groups with a free flop
+     - every group
+   * - on a row (30,383)
+     - 372.0 um at 2040, 1013 (g039)
+     - 184.8 um at 2689, 1123 (g070)
+   * - anywhere, macros included (44,488)
+     - 377.6 um at 2689, 23 (g014)
+     - 377.6 um at 2689, 23 (g014)
