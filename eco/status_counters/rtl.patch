@@ -50,7 +50,7 @@
  
    logic        cmd_valid;
    logic        cmd_clk;
-@@ -43,6 +47,10 @@
+@@ -43,6 +47,11 @@
    logic        sel_short_bursts;
    logic        sel_update_drops;
    logic        nom_wait;
@@ -58,29 +58,27 @@
 +  logic        reg_read;
 +  logic        bypassed_updates_clear;
 +  logic [15:0] bypassed_updates;
++  logic [43:0] rsp_base;
  
    logic [11:0] pop_addr;
    logic        cmd_nominal;
-@@ -139,8 +147,15 @@
+@@ -139,6 +148,11 @@
    end
  
    // responses
-+  // The new register's select is decoded from the command address and comes first, so that the
-+  // selects registered at the pop keep their priority over it.
++  // The new register's select is decoded from the command address. Its data joins at the response
++  // mux's output, bits 15:0: the selects registered at the pop are loaded with the command address, and
++  // a nominal wait holds an address below 0x800, so with 0x805 selected every other source is 0.
 +  assign sel_bypassed_updates = cmd_addr == ADDR_BYPASSED_UPDATES;
 +
    always_comb begin
      reg_value = '0;
-+    if (sel_bypassed_updates) begin
-+      reg_value = {16'd0, bypassed_updates};
-+    end
      if (sel_threshold) begin
-       reg_value = threshold;
-     end
-@@ -159,6 +174,25 @@
+@@ -159,7 +173,27 @@
    end
  
    assign rsp_push = (reg_done && cmd_read) || read_done;
+-  assign rsp_data = nom_wait ? {cmd_addr, 8'd0, nom_rsp_data} : {cmd_addr, reg_value};
 +
 +  // status counters clear in the cycle in which their read enters the response
 +  assign reg_read = reg_done && cmd_read;
@@ -100,9 +98,11 @@
 +      bypassed_updates <= bypassed_updates + 16'd1;
 +    end
 +  end
-   assign rsp_data = nom_wait ? {cmd_addr, 8'd0, nom_rsp_data} : {cmd_addr, reg_value};
++  assign rsp_base = nom_wait ? {cmd_addr, 8'd0, nom_rsp_data} : {cmd_addr, reg_value};
++  assign rsp_data = {rsp_base[43:16], sel_bypassed_updates ? bypassed_updates : rsp_base[15:0]};
  
    // configuration registers
+   clock_gate u_threshold_gate (
 --- a/rtl/galangal_rfi.sv
 +++ b/rtl/galangal_rfi.sv
 @@ -59,6 +59,7 @@
