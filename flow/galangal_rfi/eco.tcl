@@ -113,20 +113,25 @@ foreach name $touched {
 puts "eco: $rewired base nets rerouted"
 # The router moves other wires to make way, whatever their status, and routes no special net. So in a
 # metal-only change every untouched net with wire on a held layer is made special for the route, its
-# shapes copied to special wires that the router takes as fixed, and its own wire left as it is. The
-# other nets may make way on the lower layers alone.
-set held_untouched {}
-if {$eco_metal_only} {
-  set touched_names [dict create {*}[concat {*}[lmap name $touched {list $name 1}]]]
+# shapes copied to special wires that the router takes as fixed, and its own wire left as it is. With
+# eco_hold_untouched set to all, every untouched net is held so, and the route changes the touched nets
+# alone; otherwise the other nets may make way on the lower layers.
+if {![info exists eco_hold_untouched]} {
+  set eco_hold_untouched held_layers
+}
+proc hold_untouched {free_names} {
+  global block eco_hold_untouched eco_held_layers eco_route_layers
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   set copied 0
   set movable {}
+  set held {}
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" || [$net isSpecial]} {
       continue
     }
-    if {[dict exists $touched_names [$net getName]] || ![net_on_layers $net $eco_held_layers]} {
+    if {[dict exists $free_names [$net getName]]
+        || ($eco_hold_untouched ne "all" && ![net_on_layers $net $eco_held_layers])} {
       lappend movable [$net getName]
       continue
     }
@@ -146,11 +151,26 @@ if {$eco_metal_only} {
       incr copied
     }
     $net setSpecial
-    lappend held_untouched [list $net $special]
+    lappend held [list $net $special]
   }
-  set_net_routing -layers $eco_route_layers [get_nets $movable]
-  puts "eco: [llength $held_untouched] untouched nets with wire on held layers held as special while routing,\
+  if {[llength $movable] > 0} {
+    set_net_routing -layers $eco_route_layers [get_nets $movable]
+  }
+  puts "eco: [llength $held] untouched nets ($eco_hold_untouched) held as special while routing,\
 $copied shapes, [llength $movable] nets on $eco_route_layers"
+  return $held
+}
+proc release_held {held} {
+  foreach entry $held {
+    lassign $entry net special
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+  }
+}
+set held_untouched {}
+set touched_names [dict create {*}[concat {*}[lmap name $touched {list $name 1}]]]
+if {$eco_metal_only} {
+  set held_untouched [hold_untouched $touched_names]
 }
 if {[dict size $held_nets] > 0} {
   foreach name [dict keys $held_nets] {
@@ -267,10 +287,74 @@ if {$antennas > 0 && !$eco_metal_only} {
   set antennas [check_antennas]
 }
 
-foreach held $held_untouched {
-  lassign $held net special
-  odb::dbSWire_destroy $special
-  $net clearSpecial
+release_held $held_untouched
+
+# Held wires may leave the router no legal way to a pin. The untouched nets beside each rule violation
+# that is left are freed and routed again with the touched nets, up to three times, and counted.
+set released {}
+if {$eco_metal_only && $eco_hold_untouched eq "all"} {
+  set margin [ord::microns_to_dbu 3.0]
+  for {set round 1} {$round <= 3} {incr round} {
+    set report [file join $eco_dir drc.held.$round.rpt]
+    if {[count_route_violations $report] == 0} {
+      break
+    }
+    set windows {}
+    set handle [open $report]
+    foreach {match x0 y0 x1 y1 layer} [regexp -all -inline -line \
+        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} [read $handle]] {
+      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+        [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
+    }
+    close $handle
+    set freed {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+      if {[$net getWire] eq "NULL" || [$net isSpecial] || [dict exists $touched_names [$net getName]]} {
+        continue
+      }
+      $shapes begin [$net getWire]
+      set near 0
+      while {!$near && [$shapes next $shape]} {
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        lappend freed $net
+      }
+    }
+    if {[llength $freed] == 0} {
+      puts "eco: [llength $windows] rule violations with no untouched net beside them"
+      break
+    }
+    foreach net $freed {
+      if {[net_on_layers $net $eco_held_layers]} {
+        puts "eco: [$net getName] beside a rule violation runs on a held layer and stays"
+        continue
+      }
+      dict set touched_names [$net getName] 1
+      lappend released [$net getName]
+    }
+    puts "eco: round $round frees [join [lmap net $freed {$net getName}] {, }] beside [llength $windows] rule violations"
+    global_route -start_incremental
+    foreach name $released {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set held_untouched [hold_untouched $touched_names]
+    global_route -end_incremental
+    route_in_detail
+    release_held $held_untouched
+  }
+  puts "eco: [llength $released] untouched nets freed and routed again beside rule violations[expr {[llength $released] ? ": [join $released {, }]" : ""}]"
 }
 if {$eco_metal_only} {
   set antennas [check_antennas]
