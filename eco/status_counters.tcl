@@ -13,10 +13,6 @@ set taps {}
 foreach {port register} {
   cmd_valid u_regs.cmd_valid
   cmd_read u_regs.cmd_read
-  nom_wait u_regs.nom_wait
-  sel_threshold u_regs.sel_threshold
-  sel_block_length u_regs.sel_block_length
-  sel_control u_regs.sel_control
   sel_short_bursts u_regs.sel_short_bursts
   sel_update_drops u_regs.sel_update_drops
   short_end u_snap.short_end
@@ -68,6 +64,62 @@ set spare_kind_of {
   sg13g2_nand2_1 sg13g2_nand2_1
   sg13g2_nor2_1 sg13g2_nor2_1
   sg13g2_inv_1 sg13g2_inv_1
+}
+
+# Groups of cells that delta.sv draws in spare kinds, each kept inside one spare group: the counter's
+# slices in a ring of eight groups two rows high (slice 7 beside slice 0, whose count enable returns to
+# slices 0 to 3), the address decode beside the command address, its select buffers and the FIFO room
+# beside the pointers, the clearing read beside the selects, the clears' buffers between their
+# counters, the burst end and drop beside their registers, and each counter bit's clear in a group near
+# its counter that still has the kinds of its form (the upper bits, which the carry makes late, nearest).
+set pinned_groups {
+  {^g_slice\[0\]\.} g051
+  {^g_slice\[1\]\.} g052
+  {^g_slice\[2\]\.} g053
+  {^g_slice\[3\]\.} g054
+  {^g_slice\[4\]\.} g068
+  {^g_slice\[5\]\.} g067
+  {^g_slice\[6\]\.} g066
+  {^g_slice\[7\]\.} g065
+  {^u_dec_} g080
+  {^u_sel} g081
+  {^u_cmp_} g081
+  {^u_ctl_} g079
+  {^u_short_b\d$} g078
+  {^u_drops_b1$} g080
+  {^g_short\[1[0-5]\]\.} g064
+  {^g_short\[[4-9]\]\.} g078
+  {^g_short\[[1-3]\]\.} g050
+  {^g_drops\[1[3-5]\]\.} g065
+  {^g_drops\[1[12]\]\.} g079
+  {^g_drops\[(9|10)\]\.} g066
+  {^g_drops\[[78]\]\.} g080
+  {^g_drops\[[3-6]\]\.} g051
+  {^g_drops\[[12]\]\.} g052
+  {^u_(drop_nand|drop_inv|far_short|far_drop)$} g061
+}
+# The base's worst setup path (the engine's divider into the lane products, +0.371 ns at slow in release
+# 1.2) runs through the column of groups at x 1260 um, between y 1130 and 1345 um. The free cells take no
+# spare of the two groups there, so that no new wire couples into it.
+set avoided_groups {g063 g077}
+proc avoided {inst} {
+  global avoided_groups spare_prefix
+  foreach group $avoided_groups {
+    if {[string match ${spare_prefix}${group}_* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pinned_group {name} {
+  global pinned_groups
+  foreach {pattern group} $pinned_groups {
+    if {[regexp $pattern $name]} {
+      return $group
+    }
+  }
+  return ""
 }
 
 # difference netlist
@@ -395,10 +447,13 @@ proc fixed_pins {name} {
 }
 set order [lsort -command {apply {{a b} {expr {[fixed_pins $b] - [fixed_pins $a]}}}} [dict keys $delta_cells]]
 proc assign_spares {} {
-  global order delta_cells spare_kind_of free places
+  global order delta_cells spare_kind_of free places spare_prefix
   set taken {}
   set choice {}
-  foreach name $order {
+  set pinned [lmap name $order {expr {[pinned_group $name] ne "" ? $name : [continue]}}]
+  set loose [lmap name $order {expr {[pinned_group $name] eq "" ? $name : [continue]}}]
+  foreach name [concat $pinned $loose] {
+    set group [pinned_group $name]
     set master [lindex [dict get $delta_cells $name] 0]
     if {![dict exists $spare_kind_of $master]} {
       error "eco: the difference uses $master, which no spare group holds"
@@ -410,6 +465,12 @@ proc assign_spares {} {
       if {[dict exists $taken [$inst getName]]} {
         continue
       }
+      if {$group ne "" && ![string match ${spare_prefix}${group}_* [$inst getName]]} {
+        continue
+      }
+      if {$group eq "" && [avoided $inst]} {
+        continue
+      }
       set location [$inst getLocation]
       set span [distance $location [dict get $places $name]]
       if {$best eq "NULL" || $span < $best_distance} {
@@ -418,7 +479,7 @@ proc assign_spares {} {
       }
     }
     if {$best eq "NULL"} {
-      error "eco: no free $kind left for $name"
+      error "eco: no free $kind left for $name[expr {$group ne "" ? " in group $group" : ""}]"
     }
     dict set taken [$best getName] 1
     dict set choice $name $best
@@ -522,7 +583,7 @@ proc take_spare {kind point} {
   set taken [concat [dict values $choice] $repeaters]
   set best NULL
   foreach inst [dict get $free $kind] {
-    if {$inst in $taken} {
+    if {$inst in $taken || [avoided $inst]} {
       continue
     }
     if {$best eq "NULL" || [distance [$inst getLocation] $point] < [distance [$best getLocation] $point]} {
@@ -574,14 +635,25 @@ dict for {net points} $net_points {
   if {$driver ne "" && [lindex [dict get $delta_cells [lindex $driver 0]] 0] eq "sg13g2_buf_4"} {
     continue
   }
+  # the drawn groups carry their own buffers
+  if {$driver ne "" && [pinned_group [lindex $driver 0]] ne ""} {
+    continue
+  }
   if {$driver eq "" && ![dict exists $fixed_points $net]} {
     continue
   }
   # a base signal without room for its readers goes through a repeater wherever one is free
   if {$driver eq "" && [dict exists $tap_nets $net]} {
-    set room [expr {$fanout_limit - [net_loads [dict get $tap_nets $net]]}]
+    # loads that the cuts take off a net make room on it
+    set room 0
     foreach tree_net [buffer_tree [dict get $tap_nets $net]] {
-      set room [expr {max($room, $fanout_limit - [net_loads $tree_net])}]
+      set leaving 0
+      foreach iterm [concat {*}[dict values $cut_iterms]] {
+        if {[$iterm getNet] eq $tree_net} {
+          incr leaving
+        }
+      }
+      set room [expr {max($room, $fanout_limit - [net_loads $tree_net] + $leaving)}]
     }
     if {$room < [llength [dict get $net_cells $net]]} {
       set span 1000000000
@@ -740,11 +812,19 @@ foreach net [buffer_tree $clock_net] {
   }
 }
 puts "eco: [llength $leaves] ungated leaves of $clock_port"
+# The flops of one spare group share a leaf, so that the scan link between them sees no skew.
+set group_flops {}
 foreach name $flops {
-  set inst [dict get $choice $name]
-  set net [net_with_room $leaves [$inst getLocation] 1 "the ungated $clock_port leaves"]
-  move_pin [$inst findITerm CLK] $net
-  dict set flop_leaf $name [$net getName]
+  regexp "^${spare_prefix}(g\\d+)_" [[dict get $choice $name] getName] match group
+  dict lappend group_flops $group $name
+}
+dict for {group names} $group_flops {
+  set inst [dict get $choice [lindex $names 0]]
+  set net [net_with_room $leaves [$inst getLocation] [llength $names] "the ungated $clock_port leaves"]
+  foreach name $names {
+    move_pin [[dict get $choice $name] findITerm CLK] $net
+    dict set flop_leaf $name [$net getName]
+  }
 }
 
 proc def_name {name} {
@@ -817,6 +897,10 @@ dict for {index members} $chains {
   }
   for {set position 1} {$position < [llength $members]} {incr position} {
     set inst [$block findInst [def_name [lindex $members $position]]]
+    # the link that the new flops break into is rerouted, so it may not run on a held layer
+    if {[net_on_layers [[$inst findITerm SCD] getNet] $eco_held_layers]} {
+      continue
+    }
     set span [distance [$inst getLocation] $flop_centre]
     if {$best_link eq "" || $span < $best_distance} {
       set best_link [list $index $position]
@@ -882,7 +966,9 @@ dict for {inst_name entry} $used {
   lassign $entry name master
   set inst [$block findInst $inst_name]
   regexp "^${spare_prefix}(g\\d+)_" $inst_name match group
-  if {$master eq "sg13g2_dfrbpq_1"} {
+  if {$master eq "sg13g2_dfrbpq_1" && [regexp {^g_slice\[(\d+)\]\.u_q([01])$} $name match slice bit]} {
+    set function "bypassed_updates\[[expr {2 * $slice + $bit}]\]"
+  } elseif {$master eq "sg13g2_dfrbpq_1"} {
     set function [regsub {\$.*$} $name ""]
   } elseif {[string match "* repeater" $name]} {
     set function $name

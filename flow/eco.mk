@@ -19,7 +19,7 @@ $(ECO_ROOT)/$(1)/delta.sha: FORCE
 $(ECO_ROOT)/$(1)/delta/delta.v: $(ECO_ROOT)/$(1)/delta.sha
 	@mkdir -p $$(@D)
 	rm -rf $$(@D)/stages
-	DELTA_DIR=$$(@D) DELTA_FILE=eco/$(1)/delta.sv DELTA_TOP=$$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' eco/$(1)/delta.sv) \
+	DELTA_DIR=$$(@D) DELTA_FILE=eco/$(1)/delta.sv DELTA_TOP=$$(shell sed -n 's/^module \([A-Za-z0-9_]*_delta\)\b.*/\1/p' eco/$(1)/delta.sv) \
 		DELTA_SDC=eco/$(1)/delta.sdc DELTA_SETTINGS=$(LAYOUT_SCRIPTS)/settings.tcl $(SYNTH) $(SYNTH_DELTA_SCRIPT) > $$(@D)/synth.log 2>&1 \
 		|| { tail -n 20 $$(@D)/synth.log; rm -f $$<; exit 1; }
 	@grep "FLOW-040" $$(@D)/synth.log
