@@ -137,7 +137,7 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
 
 Three smaller points of the same review were taken. Spare flops carry no ``dont_touch``, because it would stop the clock tree builder on them. A spare flop used later takes its clock through a spare sg13g2_buf_4 where the nearest leaf net already has eight sinks. The ECO's own targets (setup and hold slack within 10 ps of release 1.0, no cell moved or resized) stand as goals in its sign-off configuration.
 
-Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the status counters by a write and added the bypass counter, both made in metal on the spares of release 1.2. The fixes are part of the Galangal-RFI specification (sections Status counters, Clocks and Spare cells) and the Galangal-RFI interface (section Status counters). The directed bench runs of release 1.3 are added by the bench patch of the ECO and run inside four runs of the base (eco/status_counters/tests.txt). The sign-off checks named below are those of the release 1.3 configuration, on the patched design and the layout of the ECO stage ``status_counters``, and the project's own checks of that layout. The sign-off run that covers them is the release 1.3 sign-off run, which has not been made yet. ``make signoff`` runs all of them except ``base-digest-check-fault``, ``mask-list`` and ``mask-list-fault``, which are run on the same build after it.
+Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the status counters by a write and added the bypass counter, both made in metal on the spares of release 1.2. The fixes are part of the Galangal-RFI specification (sections Status counters, Clocks and Spare cells) and the Galangal-RFI interface (section Status counters). The directed bench runs of release 1.3 are added by the bench patch of the ECO and run inside four runs of the base (eco/status_counters/tests.txt). The sign-off checks named below are those of the release 1.3 configuration, on the patched design and the layout of the ECO stage ``status_counters``, and the project's own checks of that layout. The sign-off run that covers them is the release 1.3 sign-off run, which has not been made yet. ``make signoff`` runs all of them, the digest fault case, the mask list and its fault case included.
 
 .. list-table::
    :header-rows: 1
