@@ -36,6 +36,17 @@ max = 0
 figure = "setup_slack_ns"
 min = 0.10
 
+# Release 1.2's own sign-off run (F6) gave setup +0.371 ns at slow and hold +0.080 ns at fast. The change
+# adds paths of its own and loads on base nets, so both are restated as floors 10 ps below those figures,
+# which the base's worst paths keep only if the change leaves them alone.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.361
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.070
+
 # Release 1.2's power target on the workload, which the change must keep.
 [[goal]]
 figure = "power_mw"
