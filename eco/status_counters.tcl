@@ -68,7 +68,9 @@ set spare_kind_of {
 
 # Groups of cells that delta.sv draws in spare kinds, each kept inside one spare group: the counter's
 # slices in a ring of eight groups two rows high (slice 7 beside slice 0, whose count enable returns to
-# slices 0 to 3), the address decode beside the command address, its select buffers and the FIFO room
+# slices 0 to 3), with slice 3 a row above the ring in g082, since no ungated clk leaf free of Metal5
+# and with room lies within 350 um of g054, where a buf_2 leaf left its flops at 165 ps of clock slew
+# at typ in trial E9, the address decode beside the command address, its select buffers and the FIFO room
 # beside the pointers, the clearing read beside the selects, the clears' buffers between their
 # counters, the burst end and drop beside their registers, and each counter bit's clear in a group near
 # its counter that still has the kinds of its form (the upper bits, which the carry makes late, nearest).
@@ -76,7 +78,7 @@ set pinned_groups {
   {^g_slice\[0\]\.} g051
   {^g_slice\[1\]\.} g052
   {^g_slice\[2\]\.} g053
-  {^g_slice\[3\]\.} g054
+  {^g_slice\[3\]\.} g082
   {^g_slice\[4\]\.} g068
   {^g_slice\[5\]\.} g067
   {^g_slice\[6\]\.} g066
@@ -789,25 +791,27 @@ dict for {name inst} $choice {
 }
 
 # clock of each new flop: an ungated leaf of the core clock with room, nearest to it
-# Leaves are found from the clock port through buffers alone, so no leaf behind a clock gate is taken,
-# and no leaf that clocks a macro, whose lead would skew the flop.
+# Leaves are found from the clock port through buffers alone, so no leaf behind a clock gate is taken.
+# A leaf that clocks a macro or a clock gate is left too: the tree builder balanced it for the macro's
+# lead or for the gate's own tree, so a flop on it arrives early (in run F7 a flop on the leaf of the
+# n_sum gate came 0.44 ns before the mean register and set the skew to 0.607 ns).
 set clock_net [[$block findBTerm $clock_port] getNet]
 set leaves {}
 foreach net [buffer_tree $clock_net] {
   set sinks 0
-  set macro 0
+  set other 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[$master getType] eq "BLOCK"} {
-      set macro 1
+    if {[$master getType] eq "BLOCK" || [regexp {gcp} [$master getName]]} {
+      set other 1
     } elseif {![is_buffer [$master getName]]} {
       incr sinks
     }
   }
-  if {$sinks > 0 && !$macro} {
+  if {$sinks > 0 && !$other} {
     lappend leaves $net
   }
 }
