@@ -186,6 +186,7 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(HANDOFF_DIR) LAYOUT_FIN
 ifneq ($(ECO_LAST),)
 PICTURE_DEF := $(HANDOFF_DIR)/final.def
 PICTURE_MARK := $(if $(filter spare_cells,$(ECO_NAMES)),spare_*)
+PICTURE_USED := $(HANDOFF_USED)
 endif
 
 .PHONY: handoff-views

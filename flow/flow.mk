@@ -161,13 +161,14 @@ endif
 ROUTED_PICTURE := doc/figures/layout.png
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_MARK ?=
+PICTURE_USED ?=
 
 .PHONY: layout-picture
 
 layout-picture: $(PICTURE_DEF) scripts/layout_picture.tcl
 	@mkdir -p $(dir $(ROUTED_PICTURE)) $(LAYOUT_DIR)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(ROUTED_PICTURE) PICTURE_WIDTH=1600 \
-		PICTURE_MARK='$(PICTURE_MARK)' \
+		PICTURE_MARK='$(PICTURE_MARK)' PICTURE_USED='$(PICTURE_USED)' \
 		$(PICTURE_TOOL) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/logs/layout_picture.log; exit 1; }
 

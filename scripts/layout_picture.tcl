@@ -35,6 +35,22 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
     }
   }
   puts "picture: $marked cells marked"
+  # the spares that an ECO used (second column of its used list) in the second highlight colour
+  if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
+    set used 0
+    set file [open $::env(PICTURE_USED)]
+    gets $file
+    while {[gets $file line] >= 0} {
+      set name [lindex [split $line ,] 1]
+      if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        error "picture: used spare $name is not in the layout"
+      }
+      gui::highlight_inst $name 1
+      incr used
+    }
+    close $file
+    puts "picture: $used used spares marked"
+  }
   # the wires would hide the marked cells
   foreach option {Nets/Signal Nets/Clock} {
     lappend options [list $option false]
