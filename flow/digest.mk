@@ -59,3 +59,15 @@ mask-list-fault: $(BASE_GDS) $(BASE_DEF)
 		> $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	grep -x "mask list: 1 layer changed: [^ ,]* $(MASK_FAULT_LAYER), DEF components unchanged" $$log \
 		|| { echo "mask-list-fault: the damaged copy lists otherwise"; grep "^mask list" $$log; exit 1; }
+
+# the abstract LEF of the last ECO against the release 1.2 hand-off's, by pin, obstruction layer and
+# header; the release 1.2 LEF is written from its layout first
+LEF_DIFF_BEFORE ?= $(BASE_DIGEST_DIR)/views/$(TOP).lef
+LEF_DIFF_AFTER ?= $(MASK_DIR)/views/$(TOP).lef
+LEF_DIFF_OUT ?= $(MASK_DIR)/views/$(TOP).lef_diff.rst
+
+.PHONY: lef-diff
+lef-diff:
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(BASE_DIGEST_DIR) LAYOUT_FINISHED=1 $(LEF_DIFF_BEFORE)
+	@test -f $(LEF_DIFF_AFTER) || { echo "lef-diff: $(LEF_DIFF_AFTER) is missing, run make signoff first"; exit 1; }
+	python3 scripts/lef_diff.py --before $(LEF_DIFF_BEFORE) --after $(LEF_DIFF_AFTER) --out $(LEF_DIFF_OUT)
