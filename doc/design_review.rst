@@ -137,7 +137,7 @@ Bench runs are named by their plusargs (``test=...``). Model tests are in ``mode
 
 Three smaller points of the same review were taken. Spare flops carry no ``dont_touch``, because it would stop the clock tree builder on them. A spare flop used later takes its clock through a spare sg13g2_buf_4 where the nearest leaf net already has eight sinks. The ECO's own targets (setup and hold slack within 10 ps of release 1.0, no cell moved or resized) stand as goals in its sign-off configuration.
 
-Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the status counters by a write and added the bypass counter, both made in metal on the spares of release 1.2. The fixes are part of the Galangal-RFI specification (sections Status counters, Clocks and Spare cells) and the Galangal-RFI interface (section Status counters). The directed bench runs of release 1.3 are added by the bench patch of the ECO and run inside four runs of the base (eco/status_counters/tests.txt). The sign-off checks named below are those of the release 1.3 configuration, on the patched design and the layout of the ECO stage ``status_counters``, and the project's own checks of that layout. The sign-off run that covers them is the release 1.3 sign-off run, which has not been made yet. ``make signoff`` runs all of them, the digest fault case, the mask list and its fault case included.
+Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the status counters by a write and added the bypass counter, both made in metal on the spares of release 1.2. The fixes are part of the Galangal-RFI specification (sections Status counters, Clocks and Spare cells) and the Galangal-RFI interface (section Status counters). The directed bench runs of release 1.3 are added by the bench patch of the ECO and run inside four runs of the base (eco/status_counters/tests.txt). The sign-off checks named below are those of the release 1.3 configuration, on the patched design and the layout of the ECO stage ``status_counters``, and the project's own checks of that layout. The sign-off run that covers them is the release 1.3 sign-off run F8 (commit b1b58f7), in which all of them passed (run record E1 to E10, F7 and F8). ``make signoff`` runs all of them, the digest fault case, the mask list and its fault case included.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +151,8 @@ Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the
    * - Q1
      - A new counter flop clocked from the nearest leaf with room (near the executor ``cmd_clk`` or a gated register leaf) sees no edge while the ring is idle. With every dump bypassed and no ring traffic for 1 ms, 7,500 events are missed and a read of 0x805 returns 0. A gated counter in the patched RTL could not be mapped, because the spares hold no clock gate.
      - high
-     - ``BYPASSED_UPDATES`` is ungated and holds through D in the patched RTL and in the layout, each flop on an ungated ``clk`` leaf with room (about 0.1 mW by estimate). Its select is decoded from the command address, so no select flop is needed.
-     - ``test=bypass_idle``, ``test_bypassed_dumps_counted``, sign-off's equiv and rtl checks of the ECO netlist against the patched RTL
+     - ``BYPASSED_UPDATES`` is ungated and holds through D in the patched RTL and in the layout, each flop on an ungated ``clk`` leaf with room whose sinks are registers alone, since a leaf of a clock gate or a macro is balanced early (about 0.1 mW by estimate). Its select is decoded from the command address, so no select flop is needed.
+     - ``test=bypass_idle``, ``test_bypassed_dumps_counted``, sign-off's equiv and rtl checks of the ECO netlist against the patched RTL, sign-off's clocks check and the project's clock report (skew with the macros under 0.6 ns)
    * - Q2
      - ``SHORT_BURSTS`` and ``UPDATE_DROPS`` sit behind gates enabled by their event. A clear that reaches only D gets no edge in a cycle without an event, so a read after a clear still returns the old count, and at 0xFFFF a clear that meets an event leaves 0xFFFF instead of 1.
      - high

@@ -7,7 +7,7 @@ These notes are for placing ``galangal_rfi`` in the station beamformer chip, whi
 Hand-off views
 ==============
 
-The hand-off of release 1.2 is the layout of the spare ECO. From release 1.3 the hand-off is the layout of the ECO stage ``status_counters`` in build/eco/status_counters/, and its views are written into build/eco/status_counters/views/ (section Release 1.3). ``make signoff`` rebuilds the flow and the ECO and writes the views from the ECO's layout into build/eco/spare_cells/views/, beside that layout, its GDS and its netlist in build/eco/spare_cells/. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
+The hand-off of release 1.2 is the layout of the spare ECO. From release 1.3 the hand-off is the layout of the ECO stage ``status_counters`` in build/eco/status_counters/, and its views are written into build/eco/status_counters/views/ (section Release 1.3). ``make signoff`` rebuilds the flow and both ECOs in the order of eco/order, and writes the views from the last ECO's layout into its views folder, beside that layout, its GDS and its netlist (build/eco/spare_cells/ in release 1.2, build/eco/status_counters/ in release 1.3). ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ Release 1.3
 
 Release 1.3 clears ``SHORT_BURSTS`` and ``UPDATE_DROPS`` on read and adds ``BYPASSED_UPDATES`` at 0x805 (Galangal-RFI interface, section Status counters). The change is made in metal alone on the spare cells of release 1.2, by the ECO stage ``status_counters``, which runs after the spare ECO on the hand-off database of release 1.2 (run F6, commit 5ee98c2). The stage adds, moves, resizes and removes no cell. It rewires spare cells on Metal1 to Metal4 and Via1 to Via3 only, and its sign-off configuration holds Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, with the base layers, placement, pins, pin order and outline (``[frozen]``). The start of the stage is checked against the committed digests of the release 1.2 hand-off (eco/status_counters/base.digest).
 
-The counter is drawn as eight two-bit slices, one in each of the groups g051 to g054 and g065 to g068, and its address decode uses groups g080 and g081. The rest of the change (the clears of the two base counters and the response multiplexing) is synthesized onto the spare kinds and placed on the nearest free spares. The 16 new flops take their clock from ungated ``clk`` leaf nets with room under the fanout limit and join the nearest ``clk`` scan chain.
+The counter is drawn as eight two-bit slices, one in each of the groups g051 to g054 and g065 to g068, and its address decode and control use groups g079 to g081. Each bit's clear of the two base counters is drawn in a named group near its flop (groups g050 to g052, g064 to g066, g078 to g080), and the event buffers sit in g061. The response multiplexing of bits 15:0 (a mux2 and a buf_4 a bit) is placed on the nearest free spares to its loads at the response FIFO. The whole difference is written in spare kinds (eco/status_counters/delta.sv), and sign-off's equivalence check compares the ECO's netlist with the patched RTL; groups g063 and g077, over the base's worst setup path, give it no logic cell (g077 gives one antenna diode). The 16 new flops take their clock from ungated ``clk`` leaf nets with room under the fanout limit and join the nearest ``clk`` scan chain.
 
 What changes for the chip
 -------------------------
@@ -274,7 +274,7 @@ What changes for the chip
    * - written SDC by corner
      - Written again, from the same constraints.
    * - abstract LEF
-     - Unchanged, because the pins, the outline and Metal5 and above are held, and ``make check-views`` holds it to the final DEF as before.
+     - Written again. The size, the origin, the class and all 536 pins are unchanged, and so are the obstructions on Metal5 and above, since the pins, the outline and those layers are held. The obstructions on Metal1 to Metal4 differ, because the new wires fill gaps between the base's obstruction shapes there: ``make lef-diff`` on run F8's layout, against the LEF of the release 1.2 layout written by the same views script, reads ``@LEFDIFF@`` (build/eco/status_counters/views/galangal_rfi.lef_diff.rst). ``make check-views`` holds the LEF to the final DEF as before.
    * - GDS
      - Written again. It differs from release 1.2 on the changed layers of the mask list alone.
    * - spare list
@@ -282,7 +282,7 @@ What changes for the chip
    * - scan chains
      - The chain file of the ECO (build/eco/status_counters/scan_chains.txt) replaces build/pnr/scan_chains.txt. The chains that take new flops are longer, and the file's header lines give each chain's length.
 
-The mask list is written by ``make mask-list`` from the release 1.3 layout against the digest of the release 1.2 hand-off, into build/eco/status_counters/views/galangal_rfi.masks.rst. It gives every GDS layer with its shape count before and after and its state, and says whether the DEF components changed. The table below states what the ECO may change, and the state of each layer in release 1.3 is the one in the mask list of the release 1.3 sign-off run. In trial E3 (run record E1 to E3) the list named Metal1 to Metal4 and Via1 to Via3 and left the DEF components unchanged.
+The mask list is written by ``make mask-list`` from the release 1.3 layout against the digest of the release 1.2 hand-off, into build/eco/status_counters/views/galangal_rfi.masks.rst. It gives every GDS layer with its shape count before and after and its state, and says whether the DEF components changed. The table below states what the ECO may change, and the state of each layer in release 1.3 is the one in the mask list of the release 1.3 sign-off run. In the release 1.3 sign-off run F8 (commit b1b58f7) the list named 7 changed layers, Metal1 to Metal4 and Via1 to Via3 (GDS 8/0, 10/0, 30/0, 50/0, 19/0, 29/0, 49/0), held every other layer and left the DEF components unchanged: ``mask list: 7 layers changed: Metal1.drawing 8/0, Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, Via3.drawing 49/0, Metal4.drawing 50/0, DEF components unchanged``.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The used list (build/eco/status_counters/spares_used.csv) is a comma-separated f
 
 The spare check holds the unused spares to their ties and the used ones to this list, and the floorplan and scan check and the scan shift simulation take the used flops as chain members.
 
-The section below is the output of ``make spares-left`` on the current build of the ECO, which is not a sign-off run, and it will be regenerated from the release 1.3 sign-off run. A group's centre is taken there from its cells' origins, which for the groups g085 to g097 lies within 1 um of the site centres that the specification gives (section Spare cells). In that build the eight groups of the counter have no free flop left, so the worst row point lies 372.0 um from a group with a free flop, against 184.8 um to any group. A later change that needs a flop near the counter's groups must carry its signals further than the 200 um reach of release 1.2.
+The section below is the output of ``make spares-left`` on the layout of the release 1.3 sign-off run F8 (commit b1b58f7). A group's centre is taken there from its cells' origins, which for the groups g085 to g097 lies within 1 um of the site centres that the specification gives (section Spare cells). In that layout the eight groups of the counter have no free flop left, so the worst row point lies 363.2 um from a group with a free flop, against 184.8 um to any group. A later change that needs a flop near the counter's groups must carry its signals further than the 200 um reach of release 1.2.
 
 Spare cells left
 ----------------

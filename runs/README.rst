@@ -175,9 +175,20 @@ must remove.
      - 52,865
      - 914,900
      - `release 1.2 <f5-release-1.2.rst>`_
+   * - F7
+     - 649773e
+     - release 1.3 attempt, status_counters ECO on the release 1.2 hand-off, clean checkout; SIGNOFF PASS, but the project's clock report failed (skew 0.607 ns with the macros)
+     - +0.364
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 52,865
+     - 914,900
+     - `release 1.3 <e1-status-counters.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F6, S1, T1 and T11 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F7, S1, T1 and T11 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze

@@ -11,8 +11,8 @@ galangal_rfi,exceptions,16
 galangal_rfi,hold_slack_ns,0.080338
 galangal_rfi,max_delays_ns,8
 galangal_rfi,period_ns,8.333
-galangal_rfi,power_mw,40.2136
-galangal_rfi,setup_slack_ns,0.371209
-galangal_rfi,synth_cells,39717
-galangal_rfi,timed_endpoints,46284
-galangal_rfi,wire_length_um,3.80255e+06
+galangal_rfi,power_mw,40.3499
+galangal_rfi,setup_slack_ns,0.37177
+galangal_rfi,synth_cells,40053
+galangal_rfi,timed_endpoints,46381
+galangal_rfi,wire_length_um,3.87117e+06
