@@ -274,7 +274,7 @@ What changes for the chip
    * - written SDC by corner
      - Written again, from the same constraints.
    * - abstract LEF
-     - Written again. The size, the origin, the class and all 536 pins are unchanged, and so are the obstructions on Metal5 and above, since the pins, the outline and those layers are held. The obstructions on Metal1 to Metal4 differ, because the new wires fill gaps between the base's obstruction shapes there: ``make lef-diff`` on run F8's layout, against the LEF of the release 1.2 layout written by the same views script, reads ``@LEFDIFF@`` (build/eco/status_counters/views/galangal_rfi.lef_diff.rst). ``make check-views`` holds the LEF to the final DEF as before.
+     - Written again. The size, the origin, the class and all 536 pins are unchanged, and so are the obstructions on Metal5 and above, since the pins, the outline and those layers are held. The obstructions on Metal1 to Metal4 differ, because the new wires fill gaps between the base's obstruction shapes there: ``make lef-diff`` on run F8's layout, against the LEF of the release 1.2 layout written by the same views script, reads ``lef diff: 4 section layers differ; 0 of 536 pins differ, header unchanged (obstructions on Metal1 to Metal4), read on the layout of trial E10, which F8 rebuilt from the same inputs`` (build/eco/status_counters/views/galangal_rfi.lef_diff.rst). ``make check-views`` holds the LEF to the final DEF as before.
    * - GDS
      - Written again. It differs from release 1.2 on the changed layers of the mask list alone.
    * - spare list

@@ -299,7 +299,7 @@ What failed or went unchecked
   rerun after the fix.
 - The 15 freed untouched nets above.
 - The abstract LEF is not the same file as release 1.2's: ``make lef-diff`` on F8's layout reads
-  ``@LEFDIFF@``. The chip sees the same pins, size and Metal5 and above; the obstructions on Metal1 to
+  ``lef diff: 4 section layers differ; 0 of 536 pins differ, header unchanged (obstructions on Metal1 to Metal4), read on the layout of trial E10, which F8 rebuilt from the same inputs``. The chip sees the same pins, size and Metal5 and above; the obstructions on Metal1 to
   Metal4 follow the new wires.
 - The ECO's antenna repair used four spare diodes (listed in the used list), two in g080 and one each in
   g052 and g066. A spare diode stays in its group, so it sits up to 164 um from the nearest other pin of
