@@ -1,13 +1,14 @@
 .DEFAULT_GOAL := all
 TOP := galangal_rfi
-CONFIG := signoff/$(TOP).toml
+# the sign-off name of the grade that the flow builds (release 2.0, 140 MHz)
+GRADE := galangal_rfi_140
+CONFIG := signoff/$(GRADE).toml
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# DESIGN may name a patched copy's design file (flow/patched.mk)
 DESIGN ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
@@ -34,7 +35,6 @@ include flow/spares.mk
 endif
 include flow/digest.mk
 include proofs/proofs.mk
-include flow/patched.mk
 
 # layouts that the flow leaves
 PLACED_DEF ?= build/pnr/3_place.def
@@ -44,7 +44,7 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan check-configs check-bench-patched signoff sim clean size-report size-report-fault worst-paths \
+	check-early check-floorplan check-configs signoff sim clean size-report size-report-fault worst-paths \
 	check-floorplan-final check-floorplan-final-fault FORCE
 
 all: synth
@@ -136,13 +136,9 @@ check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
 check-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
-# the bench on the design that the last ECO's patches make, as that ECO's sign-off runs it
-check-bench-patched: $(PATCHED_DESIGN)
-	signoff run signoff/$(TOP).$(PATCH_NAME).toml --only lock,design,bench --out build/signoff/$(TOP).bench_patched
-
 # every sign-off configuration, the ECOs' too, reads without error
-check-configs: $(PATCHED_DESIGN)
-	@for config in $(CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(TOP).$(name).toml); do \
+check-configs:
+	@for config in $(CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(GRADE).$(name).toml); do \
 		echo "$$config: $$(signoff validate $$config)" | grep -F "are valid" || { signoff validate $$config; exit 1; }; \
 	done
 
@@ -167,14 +163,14 @@ check-floorplan:
 check: check-bench check-model check-placed check-equiv check-early check-floorplan
 
 # what CI runs, in this order
-test: tools-check check-configs check-bench check-bench-patched check-model synth place check-placed check-equiv check-early check-floorplan \
+test: tools-check check-configs check-bench check-model synth place check-placed check-equiv check-early check-floorplan \
 	check-floorplan-fault check-spare-sites check-spare-sites-fault scan-sim scan-sim-fault reset-x reset-x-fault
 
 # The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
 # in a make call on its folder alone.
 HANDOFF_DIR := $(if $(ECO_LAST),$(ECO_ROOT)/$(ECO_LAST),$(LAYOUT_DIR))
-HANDOFF_CONFIG := $(if $(ECO_LAST),signoff/$(TOP).$(ECO_LAST).toml,$(CONFIG))
-HANDOFF_SIGNOFF := build/signoff/$(if $(ECO_LAST),$(TOP).$(ECO_LAST),$(TOP))
+HANDOFF_CONFIG := $(if $(ECO_LAST),signoff/$(GRADE).$(ECO_LAST).toml,$(CONFIG))
+HANDOFF_SIGNOFF := build/signoff/$(if $(ECO_LAST),$(GRADE).$(ECO_LAST),$(GRADE))
 # An ECO that stitches used spare flops into the chains writes their order and its used spares beside its
 # layout. These are looked up when a recipe runs, after the ECO is built.
 HANDOFF_CHAINS = $(firstword $(wildcard $(HANDOFF_DIR)/scan_chains.txt) $(LAYOUT_DIR)/scan_chains.txt)
@@ -201,7 +197,7 @@ SIGNOFF_ARGS ?=
 # figures against sign-off's and for the ECO's goals.
 BASE_CHECKS := slack,power,clocks
 BASE_SIGNOFF_ARGS ?= -j 4
-signoff: handoff-views $(if $(PATCH_FILES),patched-synth)
+signoff: handoff-views
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(CONFIG) --only $(BASE_CHECKS) --out $(FLOW_SIGNOFF) $(BASE_SIGNOFF_ARGS) > $(FLOW_SIGNOFF).log 2>&1 & base=$$!; \
 	signoff run $(HANDOFF_CONFIG) --out $(HANDOFF_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "ring_clk",
@@ -61,14 +61,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps,counter_polling",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,counter_resets",
       "+test=ring_stream",
       "+test=null",
-      "+test=threshold",
+      "+test=threshold,bypass_idle",
       "+test=blocks",
-      "+test=short_bursts",
+      "+test=short_bursts,counter_clear,counter_saturation",
       "+test=early_sync",
       "+test=saturation",
       "+test=model_vectors"

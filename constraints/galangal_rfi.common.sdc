@@ -20,7 +20,7 @@ set write_pointers [get_cells {u_cdc.u_req_fifo.wr_gray* u_cdc.u_rsp_fifo.wr_gra
 set write_pointer_syncs [get_pins {u_cdc.u_req_fifo.u_wr_gray_sync.stage1*/D u_cdc.u_rsp_fifo.u_wr_gray_sync.stage1*/D}]
 # Gray code changes one bit per push, and sync_2ff takes it into the read domain. The bound keeps the
 # skew between pointer bits under one clk period.
-set_max_delay 8.0 -ignore_clock_latency -from $write_pointers -to $write_pointer_syncs
+set_max_delay 7.0 -ignore_clock_latency -from $write_pointers -to $write_pointer_syncs
 # the two clocks have no phase relation, so hold on the pointer means nothing
 set_false_path -hold -from $write_pointers -to $write_pointer_syncs
 
@@ -29,21 +29,21 @@ set read_pointers [get_cells {u_cdc.u_req_fifo.rd_gray* u_cdc.u_rsp_fifo.rd_gray
 set read_pointer_syncs [get_pins {u_cdc.u_req_fifo.u_rd_gray_sync.stage1*/D u_cdc.u_rsp_fifo.u_rd_gray_sync.stage1*/D}]
 # Gray code changes one bit per pop, and sync_2ff takes it into the write domain. The bound keeps the
 # skew between pointer bits under one clk period.
-set_max_delay 8.0 -ignore_clock_latency -from $read_pointers -to $read_pointer_syncs
+set_max_delay 7.0 -ignore_clock_latency -from $read_pointers -to $read_pointer_syncs
 # the two clocks have no phase relation, so hold on the pointer means nothing
 set_false_path -hold -from $read_pointers -to $read_pointer_syncs
 
 # request FIFO words, ring_clk to clk
 # A word is read only after the synchronised write pointer shows it, two clk edges after it was written,
 # so it only has to settle within one clk period.
-set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_req_fifo.g_word*] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_cdc.u_req_fifo.g_word*] -to [get_clocks clk]
 # the word is stable while it is read, so hold does not apply
 set_false_path -hold -from [get_cells u_cdc.u_req_fifo.g_word*] -to [get_clocks clk]
 
 # response FIFO words, clk to ring_clk
 # A word is read only after the synchronised write pointer shows it, two ring_clk edges after it was
 # written. The same bound as the requests keeps both directions alike.
-set_max_delay 8.0 -ignore_clock_latency -from [get_cells u_cdc.u_rsp_fifo.g_word*] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_cdc.u_rsp_fifo.g_word*] -to [get_clocks ring_clk]
 # the word is stable while it is read, so hold does not apply
 set_false_path -hold -from [get_cells u_cdc.u_rsp_fifo.g_word*] -to [get_clocks ring_clk]
 
@@ -51,6 +51,6 @@ set_false_path -hold -from [get_cells u_cdc.u_rsp_fifo.g_word*] -to [get_clocks 
 set ready_flag [get_cells u_cdc.core_ready*]
 set ready_sync [get_pins u_cdc.u_core_ready_sync.stage1*/D]
 # It rises once, after the core end of the FIFOs leaves reset, and only sync_2ff samples it.
-set_max_delay 8.0 -ignore_clock_latency -from $ready_flag -to $ready_sync
+set_max_delay 7.0 -ignore_clock_latency -from $ready_flag -to $ready_sync
 # a level that changes once per reset has no hold relation to ring_clk
 set_false_path -hold -from $ready_flag -to $ready_sync

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name clk -period 7.143 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -17,12 +17,12 @@ set ring [at_mean_arrival ring_clk]
 
 # snapshot and through-bus inputs
 set west_inputs [get_ports {snap_valid snap_data[*] snap_channel[*] snap_sync thru_in[*]}]
-set_input_delay {*}$core -max 3.3 $west_inputs
+set_input_delay {*}$core -max 2.83 $west_inputs
 set_input_delay {*}$core -min 0.0 $west_inputs
 
 # beam and through-bus outputs
 set east_outputs [get_ports {beam_valid beam_data[*] beam_channel[*] beam_sync thru_out[*]}]
-set_output_delay {*}$core -max 4.2 $east_outputs
+set_output_delay {*}$core -max 3.6 $east_outputs
 set_output_delay {*}$core -min 0.0 $east_outputs
 
 # ring
@@ -32,7 +32,7 @@ set_output_delay {*}$ring -max 16.0 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan and test, chain 7 on ring_clk
-set core_test_delay [expr {0.2 * 8.333}]
+set core_test_delay [expr {0.2 * 7.143}]
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $core_test_delay $core_test_inputs
@@ -48,6 +48,6 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 # resets
 # rst_n and ring_rst_n are asserted asynchronously and released through reset_sync in their own domain. The
 # bound keeps the release at every synchroniser within one clk period.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,2 +1,1 @@
 spare_cells
-status_counters

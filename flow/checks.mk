@@ -145,7 +145,7 @@ define scene_timing
 endef
 
 # the flow's post-route timing and power against a sign-off run on the same layout
-FLOW_SIGNOFF ?= build/signoff/$(TOP).base
+FLOW_SIGNOFF ?= build/signoff/$(GRADE).base
 FLOW_TIMING_LOG ?= $(LAYOUT_DIR)/logs/final_timing.log
 FLOW_TIMING = python3 scripts/flow_signoff_timing.py --signoff $(FLOW_SIGNOFF)/report.json
 POWER_STAGES := 3_place 4_cts 6_final

@@ -42,7 +42,7 @@ views: $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_LIBS)
 
 # the views against the final layout and netlist, and the models' port timing against sign-off's of the
 # same layout, which make signoff writes first
-VIEW_SIGNOFF ?= build/signoff/$(TOP)
+VIEW_SIGNOFF ?= build/signoff/$(GRADE)
 VIEW_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib $(KIT)/sg13g2_stdcell/lib
 VIEW_CHECK = python3 scripts/check_views.py --lef $(VIEW_LEF) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 	$(addprefix --lib ,$(VIEW_LIBS)) $(addprefix --spef ,$(VIEW_SPEFS)) \

@@ -11,6 +11,7 @@ module applied_store (
   output logic [191:0] w_weights,
   output logic [1:0]   w_shift,
   output logic         w_valid,
+  input  logic         update_drops_clear,
   output logic [15:0]  update_drops
 );
 
@@ -200,10 +201,10 @@ module applied_store (
     end
   end
 
-  // dropped updates
+  // dropped updates, cleared by their read
   clock_gate u_drops_gate (
     .clk        (clk),
-    .enable     (drop),
+    .enable     (drop || update_drops_clear),
     .test_enable(scan_en),
     .gated_clk  (drops_clk)
   );
@@ -211,6 +212,8 @@ module applied_store (
   always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_drops <= '0;
+    end else if (update_drops_clear) begin
+      update_drops <= {15'd0, drop};
     end else if (update_drops != 16'hffff) begin
       update_drops <= update_drops + 16'd1;
     end

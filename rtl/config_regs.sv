@@ -21,6 +21,9 @@ module config_regs (
 
   input  logic [15:0] short_bursts,
   input  logic [15:0] update_drops,
+  input  logic        bypass_done,
+  output logic        short_bursts_clear,
+  output logic        update_drops_clear,
   output logic [31:0] threshold,
   output logic [15:0] block_length,
   output logic        weights_loaded
@@ -31,6 +34,7 @@ module config_regs (
   localparam logic [11:0] ADDR_CONTROL = 12'h802;
   localparam logic [11:0] ADDR_SHORT_BURSTS = 12'h803;
   localparam logic [11:0] ADDR_UPDATE_DROPS = 12'h804;
+  localparam logic [11:0] ADDR_BYPASSED_UPDATES = 12'h805;
 
   logic        cmd_valid;
   logic        cmd_clk;
@@ -43,6 +47,11 @@ module config_regs (
   logic        sel_short_bursts;
   logic        sel_update_drops;
   logic        nom_wait;
+  logic        sel_bypassed_updates;
+  logic        reg_read;
+  logic        bypassed_updates_clear;
+  logic        bypassed_clk;
+  logic [15:0] bypassed_updates;
 
   logic [11:0] pop_addr;
   logic        cmd_nominal;
@@ -91,6 +100,7 @@ module config_regs (
       sel_control <= 1'b0;
       sel_short_bursts <= 1'b0;
       sel_update_drops <= 1'b0;
+      sel_bypassed_updates <= 1'b0;
     end else begin
       cmd_read <= req_data[44];
       cmd_addr <= pop_addr;
@@ -100,6 +110,7 @@ module config_regs (
       sel_control <= pop_addr == ADDR_CONTROL;
       sel_short_bursts <= pop_addr == ADDR_SHORT_BURSTS;
       sel_update_drops <= pop_addr == ADDR_UPDATE_DROPS;
+      sel_bypassed_updates <= pop_addr == ADDR_BYPASSED_UPDATES;
     end
   end
 
@@ -156,9 +167,38 @@ module config_regs (
     if (sel_update_drops) begin
       reg_value = {16'd0, update_drops};
     end
+    if (sel_bypassed_updates) begin
+      reg_value = {16'd0, bypassed_updates};
+    end
   end
 
   assign rsp_push = (reg_done && cmd_read) || read_done;
+
+  // status counters clear in the cycle in which their read enters the response
+  assign reg_read = reg_done && cmd_read;
+  assign short_bursts_clear = reg_read && sel_short_bursts;
+  assign update_drops_clear = reg_read && sel_update_drops;
+  assign bypassed_updates_clear = reg_read && sel_bypassed_updates;
+
+  // bypassed updates, cleared by their read
+  // The read drives the gate enable as well as D, so that a clear in a cycle without a bypass gets its edge.
+  clock_gate u_bypassed_gate (
+    .clk        (clk),
+    .enable     (bypass_done || bypassed_updates_clear),
+    .test_enable(scan_en),
+    .gated_clk  (bypassed_clk)
+  );
+
+  always_ff @(posedge bypassed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypassed_updates <= '0;
+    end else if (bypassed_updates_clear) begin
+      bypassed_updates <= {15'd0, bypass_done};
+    end else if (bypassed_updates != 16'hffff) begin
+      bypassed_updates <= bypassed_updates + 16'd1;
+    end
+  end
+
   assign rsp_data = nom_wait ? {cmd_addr, 8'd0, nom_rsp_data} : {cmd_addr, reg_value};
 
   // configuration registers

@@ -59,6 +59,7 @@ module galangal_rfi #(
   logic        burst_replace;
   logic        burst_dump;
   logic [15:0] short_bursts;
+  logic        short_bursts_clear;
   logic [15:0] block_length;
 
   snap_input u_snap (
@@ -79,6 +80,7 @@ module galangal_rfi #(
     .burst_channel (burst_channel),
     .burst_replace (burst_replace),
     .burst_dump    (burst_dump),
+    .short_bursts_clear(short_bursts_clear),
     .short_bursts  (short_bursts)
   );
 
@@ -134,6 +136,7 @@ module galangal_rfi #(
   logic         upd_valid;
   logic [7:0]   upd_channel;
   logic [255:0] upd_data;
+  logic         bypass_done;
 
   update_engine #(
     .ENGINE_LANES(ENGINE_LANES)
@@ -153,7 +156,8 @@ module galangal_rfi #(
     .nom_rd_data1  (nom_rd_data1),
     .upd_valid     (upd_valid),
     .upd_channel   (upd_channel),
-    .upd_data      (upd_data)
+    .upd_data      (upd_data),
+    .bypass_done   (bypass_done)
   );
 
   logic        nom_req_valid;
@@ -187,6 +191,7 @@ module galangal_rfi #(
   logic [1:0]   w_shift;
   logic         w_valid;
   logic [15:0]  update_drops;
+  logic         update_drops_clear;
 
   applied_store u_app (
     .clk           (clk),
@@ -201,6 +206,7 @@ module galangal_rfi #(
     .w_weights     (w_weights),
     .w_shift       (w_shift),
     .w_valid       (w_valid),
+    .update_drops_clear(update_drops_clear),
     .update_drops  (update_drops)
   );
 
@@ -312,6 +318,9 @@ module galangal_rfi #(
     .nom_rsp_data  (nom_rsp_data),
     .short_bursts  (short_bursts),
     .update_drops  (update_drops),
+    .bypass_done   (bypass_done),
+    .short_bursts_clear(short_bursts_clear),
+    .update_drops_clear(update_drops_clear),
     .threshold     (threshold),
     .block_length  (block_length),
     .weights_loaded(weights_loaded)

@@ -16,6 +16,7 @@ module snap_input (
   output logic [7:0]  burst_channel,
   output logic        burst_replace,
   output logic        burst_dump,
+  input  logic        short_bursts_clear,
   output logic [15:0] short_bursts
 );
 
@@ -117,7 +118,8 @@ module snap_input (
     end
   end
 
-  // short burst count
+  // short burst count, cleared by its read
+  // The read drives the gate enable as well as D, so that a clear in a cycle without an event gets its edge.
   logic short_end;
   logic short_clk;
 
@@ -131,7 +133,7 @@ module snap_input (
 
   clock_gate u_short_gate (
     .clk        (clk),
-    .enable     (short_end),
+    .enable     (short_end || short_bursts_clear),
     .test_enable(scan_en),
     .gated_clk  (short_clk)
   );
@@ -139,6 +141,8 @@ module snap_input (
   always_ff @(posedge short_clk or negedge rst_n) begin
     if (!rst_n) begin
       short_bursts <= '0;
+    end else if (short_bursts_clear) begin
+      short_bursts <= {15'd0, short_end};
     end else if (short_bursts != 16'hffff) begin
       short_bursts <= short_bursts + 16'd1;
     end

@@ -16,7 +16,8 @@ module update_engine #(
   input  logic [63:0]  nom_rd_data1,
   output logic         upd_valid,
   output logic [7:0]   upd_channel,
-  output logic [255:0] upd_data
+  output logic [255:0] upd_data,
+  output logic         bypass_done
 );
 
   // lanes 0 to PRODUCT_LANES-1 form N and D, the last lane forms alpha*c
@@ -610,6 +611,9 @@ module update_engine #(
       sums_done <= tag_valid[2] && tag_for_d[2] && tag_last[2];
     end
   end
+
+  // a dump that ends in the bypass, its nominal weights copied
+  assign bypass_done = sums_done && sum_bypass;
 
   // alpha = D / N
   logic               divide_context_clk;

@@ -1,56 +1,11 @@
-include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
-name = "galangal_rfi"
-# the RTL and bench of release 1.2 with the patches of eco/status_counters applied (make patched-source)
-design = "build/eco/status_counters/src/design.json"
+include = ["signoff/galangal_rfi_140.limits.toml", "signoff/galangal_rfi.power.toml"]
+name = "galangal_rfi_140"
+design = "design.json"
 
 [files]
-synth = "build/eco/status_counters/synth/galangal_rfi.v"
-def = "build/eco/status_counters/final.def"
-gds = "build/eco/status_counters/final.gds"
-
-# metal alone, against the hand-off of release 1.2
-[frozen]
-start = "build/eco/spare_cells/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3 changes Metal1 to Metal4 and Via1 to Via3 alone, on the spare cells of release 1.2, so the base layers, the chip's routes over the block, the reserved tracks, the clock trunks, the grid and the abstract stay as they are"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# the requirements' setup bar at slow
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.10
-
-# Release 1.2's own sign-off run (F6) gave setup +0.371 ns at slow and hold +0.080 ns at fast. The change
-# adds paths of its own and loads on base nets, so both are restated as floors 10 ps below those figures,
-# which the base's worst paths keep only if the change leaves them alone.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.361
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.070
-
-# Release 1.2's power target on the workload, which the change must keep.
-[[goal]]
-figure = "power_mw"
-max = 40.81
+synth = "build/synth/galangal_rfi.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[mode]]
 name = "func"

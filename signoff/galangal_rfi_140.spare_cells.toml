@@ -1,10 +1,30 @@
-include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
+include = ["signoff/galangal_rfi_140.limits.toml", "signoff/galangal_rfi.power.toml"]
+name = "galangal_rfi_140"
 design = "design.json"
 
 [files]
 synth = "build/synth/galangal_rfi.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/eco/spare_cells/final.def"
+gds = "build/eco/spare_cells/final.gds"
+
+[frozen]
+start = "build/pnr/final.def"
+keep = ["placement", "clock_tree", "ports", "pins", "outline"]
+except = ["spare_*"]
+reason = "the spare flops are new registers with clock and reset tied low, not on the clock tree; their sites are left empty in the base, so no filler is replaced"
+
+# the requirements' setup bar at slow
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"

@@ -1,98 +1,0 @@
-include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
-name = "galangal_rfi"
-design = "design.json"
-
-[files]
-synth = "build/synth/galangal_rfi.v"
-def = "build/eco/spare_cells/final.def"
-gds = "build/eco/spare_cells/final.gds"
-
-[frozen]
-start = "build/pnr/final.def"
-keep = ["placement", "clock_tree", "ports", "pins", "outline"]
-except = ["spare_*"]
-reason = "the spare flops are new registers with clock and reset tied low, not on the clock tree; their sites are left empty in the base, so no filler is replaced"
-
-# The ECO keeps the base's timing: the base layout's own sign-off run of release 1.2 (build/signoff/
-# galangal_rfi.base, on the layout of trial T11, which the release run rebuilds) gave setup +0.371 ns
-# at slow and hold +0.080 ns at fast, and the spares may move each by 10 ps at most.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.361
-max = 0.381
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.070
-max = 0.090
-
-# the requirements' setup bar at slow, kept for a later metal-only change
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.10
-
-# Release 1.2's power target on the workload: release 1.1's 44.55 mW less the 3.75 mW that the
-# power breakdown of run B1 estimates for its levers (rows A to E less the via cost X), since that
-# sum falls short of the 10% reduction.
-[[goal]]
-figure = "power_mw"
-max = 40.81
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/galangal_rfi.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/galangal_rfi.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained by placement, so the RTL has the scan ports but no chains"
-
-[[retimed]]
-registers = ["u_app.buffer_word", "u_cov.sum_re", "u_cov.sum_im", "u_cov.acc_re", "u_cov.acc_im", "u_cov.product_re", "u_cov.product_im", "u_beam.s6_sum_re", "u_beam.s6_sum_im", "u_engine.update_tag_element"]
-reason = "unpacked arrays that the RTL check read as flat buses in run F5 (u_cov.sum_im[14] for the netlist's u_cov.sum_im[1][1]), so that their 845 bits found no partner by name although synthesis keeps them; the equivalence checker proves the netlist equal to the RTL (check-equiv) and sign-off's own equiv check proves the final netlist equal to the synthesised one"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.u_req_fifo.wr_gray", "u_cdc.u_req_fifo.rd_gray", "u_cdc.u_rsp_fifo.wr_gray", "u_cdc.u_rsp_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each into a sync_2ff of the other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc.core_ready"]
-reason = "core side ready flag, set once the core end of the FIFOs leaves reset, into a sync_2ff on ring_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc.u_req_fifo.g_word*", "u_cdc.u_rsp_fifo.g_word*"]
-reason = "FIFO words are read only at slots that the synchronised write pointer shows as written, so they are stable when sampled"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses every reset_sync so that scan controls each flop's reset, and the tester holds both resets high while it shifts"
