@@ -24,9 +24,15 @@ magnitude_or_chain.mutant := magnitude_or_stuck
 # checker leaves it undecided, as the unreset stage has no partner of its own in the original.
 tag_for_d_unreset.unit := update_engine
 
-ALL_PROOFS := $(SURVIVOR_PROOFS) $(CONTROL_PROOFS) old_power_alone magnitude_or_chain tag_for_d_unreset
+# The divider's combined step of two quotient bits against the two serial restoring steps of release
+# 1.3, on the divider alone, and a control that drops the carry of the first step.
+divider_serial.unit := alpha_divider
+divider_control.unit := alpha_divider
 
-.PHONY: prove-survivors prove-survivors-fault $(addprefix proof-,$(ALL_PROOFS))
+ALL_PROOFS := $(SURVIVOR_PROOFS) $(CONTROL_PROOFS) old_power_alone magnitude_or_chain tag_for_d_unreset \
+	divider_serial divider_control
+
+.PHONY: prove-survivors prove-survivors-fault prove-divider prove-divider-fault $(addprefix proof-,$(ALL_PROOFS))
 
 # the mutant replaces the one RTL file that its first line names, and each change must match exactly once
 $(addprefix proof-,$(ALL_PROOFS)): proof-%: $(wildcard proofs/*.mutant) proofs/mutate.py
@@ -62,3 +68,14 @@ prove-survivors-fault: $(addprefix proof-,$(CONTROL_PROOFS))
 			echo "prove-survivors-fault: $$name differs, as it must"; \
 		else echo "prove-survivors-fault: $$name was not shown to differ (exit $$code)"; status=1; fi; \
 	done; exit $$status
+
+prove-divider: proof-divider_serial
+	@code=$$(cat $(PROOF_DIR)/divider_serial/exit 2>/dev/null || echo none); \
+	if [ "$$code" = 0 ]; then echo "prove-divider: the combined step is equivalent to the serial steps"; \
+	else echo "prove-divider: not shown equivalent (exit $$code, $(PROOF_DIR)/divider_serial/equiv.log)"; exit 1; fi
+
+prove-divider-fault: proof-divider_control
+	@code=$$(cat $(PROOF_DIR)/divider_control/exit 2>/dev/null || echo none); \
+	if [ "$$code" = 1 ] && grep -q "$(EQUIV_DIFFERENCE)" $(PROOF_DIR)/divider_control/equiv.log; then \
+		echo "prove-divider-fault: the control differs, as it must"; \
+	else echo "prove-divider-fault: the control was not shown to differ (exit $$code)"; exit 1; fi

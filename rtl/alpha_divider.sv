@@ -24,23 +24,36 @@ module alpha_divider (
   logic        [33:0] remainder_im;
   logic        [17:0] quotient_re;
   logic        [17:0] quotient_im;
-  logic        [34:0] first_re;
-  logic        [34:0] first_im;
-  logic        [34:0] second_re;
-  logic        [34:0] second_im;
+  logic        [35:0] steps_re;
+  logic        [35:0] steps_im;
   logic        [17:0] rounded_re;
   logic        [17:0] rounded_im;
   logic        [31:0] magnitude_re;
   logic        [31:0] magnitude_im;
 
-  // one restoring step: bit 34 is the quotient bit, bits 33:0 the new remainder
-  function automatic logic [34:0] divide_step(input logic [33:0] remainder, input logic [34:0] divisor_value);
-    logic [35:0] difference;
-    difference = {1'b0, remainder, 1'b0} - {1'b0, divisor_value};
-    if (difference[35]) begin
-      divide_step = {1'b0, remainder[32:0], 1'b0};
+  // Two restoring steps in one: bits 35:34 are the two quotient bits, bits 33:0 the new remainder. The
+  // second step's subtraction is formed for both outcomes of the first beside it, so the step is one
+  // subtraction deep: with the first bit 0 the second subtracts the divisor from the remainder shifted
+  // twice, and with the first bit 1 it takes 4r - 3D. Bit 34 of the first difference is the carry that
+  // the first step's 34-bit remainder drops, so it flips the sign of 4r - 3D (release 2.0 plan, G3).
+  function automatic logic [35:0] divide_steps(input logic [33:0] remainder, input logic [34:0] divisor_value);
+    logic [35:0] first;
+    logic [35:0] second_low;
+    logic [37:0] three_d;
+    logic [37:0] second_high;
+    logic        bit_high;
+    logic        bit_low;
+    first = {1'b0, remainder, 1'b0} - {1'b0, divisor_value};
+    second_low = {1'b0, remainder[32:0], 2'b00} - {1'b0, divisor_value};
+    three_d = {2'b00, divisor_value, 1'b0} + {3'b000, divisor_value};
+    second_high = {2'b00, remainder, 2'b00} - three_d;
+    bit_high = !first[35];
+    if (bit_high) begin
+      bit_low = !(second_high[35] ^ first[34]);
+      divide_steps = {bit_high, bit_low, bit_low ? second_high[33:0] : {first[32:0], 1'b0}};
     end else begin
-      divide_step = {1'b1, difference[33:0]};
+      bit_low = !second_low[35];
+      divide_steps = {bit_high, bit_low, bit_low ? second_low[33:0] : {remainder[31:0], 2'b00}};
     end
   endfunction
 
@@ -83,10 +96,8 @@ module alpha_divider (
   assign magnitude_re = numerator_re[31] ? 32'(-numerator_re) : 32'(numerator_re);
   assign magnitude_im = numerator_im[31] ? 32'(-numerator_im) : 32'(numerator_im);
 
-  assign first_re = divide_step(remainder_re, divisor_held);
-  assign second_re = divide_step(first_re[33:0], divisor_held);
-  assign first_im = divide_step(remainder_im, divisor_held);
-  assign second_im = divide_step(first_im[33:0], divisor_held);
+  assign steps_re = divide_steps(remainder_re, divisor_held);
+  assign steps_im = divide_steps(remainder_im, divisor_held);
 
   // steps_left still counts for a forced zero, so alpha_load keeps its cycle
   clock_gate u_busy_gate (
@@ -108,10 +119,10 @@ module alpha_divider (
       quotient_re <= '0;
       quotient_im <= '0;
     end else begin
-      remainder_re <= second_re[33:0];
-      remainder_im <= second_im[33:0];
-      quotient_re <= {quotient_re[15:0], first_re[34], second_re[34]};
-      quotient_im <= {quotient_im[15:0], first_im[34], second_im[34]};
+      remainder_re <= steps_re[33:0];
+      remainder_im <= steps_im[33:0];
+      quotient_re <= {quotient_re[15:0], steps_re[35:34]};
+      quotient_im <= {quotient_im[15:0], steps_im[35:34]};
     end
   end
 
