@@ -34,7 +34,9 @@ ifneq ($(wildcard flow/spares.mk),)
 include flow/spares.mk
 endif
 include flow/digest.mk
+include flow/generated.mk
 include proofs/proofs.mk
+include tests/engine/engine.mk
 
 # layouts that the flow leaves
 PLACED_DEF ?= build/pnr/3_place.def
