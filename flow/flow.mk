@@ -42,7 +42,7 @@ $(LAYOUT_DIR)/1_floorplan.sha: FORCE $(LAYOUT_NETLIST)
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_DIR)/1_floorplan.sha
 	$(call layout_run,1_floorplan,$(LAYOUT_SCRIPTS)/floorplan.tcl)
-	@grep -E "^(scan replace|core from|core frozen|die |bands|guide|offset landings|reserved tracks|floorplan:)" \
+	@grep -E "^(scan replace|core from|core frozen|die |bands|guide|capture registers|offset landings|reserved tracks|floorplan:)" \
 		$(LAYOUT_DIR)/logs/1_floorplan.log
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb

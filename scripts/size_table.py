@@ -28,6 +28,7 @@ ADDED = [
     ("hold", "hold repair delay cells and buffers"),
     ("clkbuf", "clock tree buffers"),
     ("macro_clock_buffer", "clock tree buffers"),
+    ("macro_clock_driver", "clock tree buffers"),
     ("ring_clk_gates", "clock tree buffers"),
     ("scan_enable", "scan enable tree"),
     ("reset_tree", "reset tree"),

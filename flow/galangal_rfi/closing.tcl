@@ -253,8 +253,11 @@ proc buffer_driven {net} {
   return [expr {[string match *dbITerm* $driver] && [is_buffer [$driver getInst]]}]
 }
 
+# A tap is a buffer beside the tree net that it taps, which keeps the long wire off that net, and a driver in
+# the first row past the halo at the macro's clock pin, because the read's clock-to-output grows with the
+# slew at the pin.
 proc tap_macro {inst net master} {
-  global macro_clock_pin
+  global macro_clock_pin macro_clock_driver macro_halo row_height
   set block [ord::get_db_block]
   set macro_pin [$inst findITerm $macro_clock_pin]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
@@ -266,29 +269,47 @@ proc tap_macro {inst net master} {
       set place [list $x $y]
     }
   }
-  # the buffer and its net are named apart, as a shared name confuses readers of parasitics
+  set box [$inst getBBox]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    set pin_place [list $pin_x [expr {[$box yMin] - [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]]
+  } else {
+    set pin_place [list $pin_x [expr {[$box yMax] + [ord::microns_to_dbu $macro_halo]}]]
+  }
+
+  # the buffers and their nets are named apart, as a shared name confuses readers of parasitics
   set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_clock_buffer_$name]
   set branch [odb::dbNet_create $block macro_clock_$name]
-  $branch setSigType CLOCK
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_driver] macro_clock_driver_$name]
+  set pin_net [odb::dbNet_create $block macro_clock_pin_$name]
+  foreach item [list $branch $pin_net] {
+    $item setSigType CLOCK
+  }
   $buffer setLocation {*}$place
-  $buffer setPlacementStatus PLACED
+  $driver setLocation {*}$pin_place
+  foreach item [list $buffer $driver] {
+    $item setPlacementStatus PLACED
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
-  $macro_pin connect $branch
-  return $buffer
+  [$driver findITerm A] connect $branch
+  [$driver findITerm X] connect $pin_net
+  $macro_pin connect $pin_net
+  return [list $buffer $driver]
 }
 
 proc try_tap {inst net master} {
   global macro_clock_pin
   global lead_parasitics
-  set buffer [tap_macro $inst $net $master]
+  set tap [tap_macro $inst $net $master]
   estimate_parasitics $lead_parasitics
   set lead [macro_lead $inst]
   puts [format "macro lead: try %s on a %s behind %s, %.3f ns" [$inst getName] $master [$net getName] $lead]
   [$inst findITerm $macro_clock_pin] disconnect
-  odb::dbNet_destroy [[$buffer findITerm X] getNet]
-  odb::dbInst_destroy $buffer
+  foreach buffer $tap {
+    odb::dbNet_destroy [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+  }
   return $lead
 }
 
@@ -311,10 +332,12 @@ proc tune_macro_leads {parasitics aim lead_low lead_high} {
 
     # a buffer of an earlier tuning gives way under another name
     set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
-    set earlier [$block findInst macro_clock_buffer_$name]
-    if {$earlier ne "NULL"} {
-      $earlier rename macro_clock_earlier_$name
-      [[$earlier findITerm X] getNet] rename macro_clock_earlier_$name
+    foreach {kind net_kind} {buffer {} driver pin_} {
+      set earlier [$block findInst macro_clock_${kind}_$name]
+      if {$earlier ne "NULL"} {
+        $earlier rename macro_clock_earlier_${kind}_$name
+        [[$earlier findITerm X] getNet] rename macro_clock_earlier_${net_kind}$name
+      }
     }
     set branch {}
     set path {}

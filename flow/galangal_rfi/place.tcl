@@ -22,6 +22,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+release_read_nets
 estimate_parasitics -placement
 report_design_area
 report_cell_figures placement

@@ -150,3 +150,161 @@ proc build_buffer_tree {net masters fanout prefix} {
   }
   puts "buffer tree on [$net getName]: $buffers buffers in $level levels"
 }
+
+# Registers whose D a macro output drives, by macro: a list of register and pin x in dbu, and the edge
+# (south or north) of the macro on which its outputs lie.
+proc capture_registers {inst} {
+  set box [$inst getBBox]
+  set registers {}
+  set pin_ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pin_ys $y
+    foreach load [[$iterm getNet] getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst ne $inst && [[$load getMTerm] getName] eq "D" && [[$load_inst getMaster] findMTerm CLK] ne "NULL"} {
+        lappend registers [list $load_inst $x]
+      }
+    }
+  }
+  if {[llength $pin_ys] == 0} {
+    return [list {} south]
+  }
+  set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys])}]
+  set edge [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? "south" : "north"}]
+  return [list $registers $edge]
+}
+
+# The free place in a row nearest to x for a cell of the given width: the row's spans less the occupied
+# ones, on the row's site grid. Returns the x, or "" where no span is wide enough.
+proc nearest_free_x {row_x0 row_x1 site occupied x width} {
+  set best ""
+  set start $row_x0
+  foreach span [concat [lsort -integer -index 0 $occupied] [list [list $row_x1 $row_x1]]] {
+    lassign $span a b
+    set gap_end [expr {min($a, $row_x1)}]
+    if {$gap_end - $start >= $width} {
+      set low [expr {$row_x0 + int(ceil(($start - $row_x0) / double($site))) * $site}]
+      set high [expr {$row_x0 + int(floor(($gap_end - $width - $row_x0) / double($site))) * $site}]
+      if {$high >= $low} {
+        set candidate [expr {$row_x0 + int(round(($x - $row_x0) / double($site))) * $site}]
+        set candidate [expr {min(max($candidate, $low), $high)}]
+        if {$best eq "" || abs($candidate - $x) < abs($best - $x)} {
+          set best $candidate
+        }
+      }
+    }
+    set start [expr {max($start, $b)}]
+  }
+  return $best
+}
+
+# Every register that a macro output feeds goes to a legal place in the rows along the macro's pin edge,
+# as near its pin as the rows allow, and stays there (FIRM), so that each read path is the macro's own
+# delay and a short wire. Rows nearer the edge cost less; a row costs its distance from the edge three
+# times over, since a register across the row spans its pin's neighbours. Each keeps room beside it to
+# be sized up by the repairs (room sites), since a fixed cell cannot move aside for its neighbour.
+proc place_capture_registers {band room} {
+  set block [ord::get_db_block]
+  set depth [ord::microns_to_dbu $band]
+  set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  set occupied {}
+  set total 0
+  set worst 0
+  foreach inst [block_macros] {
+    lassign [capture_registers $inst] registers edge
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    # the rows of the band, nearest the edge first
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] <= [$box xMin] - $depth || [$row_box xMin] >= [$box xMax] + $depth} {
+        continue
+      }
+      if {$edge eq "south"} {
+        set distance [expr {[$box yMin] - [$row_box yMax]}]
+      } else {
+        set distance [expr {[$row_box yMin] - [$box yMax]}]
+      }
+      if {$distance < 0 || $distance > $depth} {
+        continue
+      }
+      lappend rows [list $distance $row]
+    }
+    set rows [lsort -integer -index 0 $rows]
+    if {[llength $rows] == 0} {
+      error "capture registers: no rows within [ord::dbu_to_microns $depth] um of [$inst getName]"
+    }
+    set placed 0
+    set farthest 0
+    foreach item [lsort -integer -index 1 $registers] {
+      lassign $item register pin_x
+      if {[$register getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set site_width [[[lindex $rows 0 1] getSite] getWidth]
+      set width [expr {[[$register getMaster] getWidth] + $room * $site_width}]
+      set best ""
+      foreach entry $rows {
+        lassign $entry distance row
+        set row_box [$row getBBox]
+        set key [$row getName],[$row_box xMin],[$row_box yMin]
+        if {![dict exists $occupied $key]} {
+          set spans {}
+          foreach blockage $blockages {
+            if {[$blockage yMin] < [$row_box yMax] && [$blockage yMax] > [$row_box yMin]} {
+              lappend spans [list [$blockage xMin] [$blockage xMax]]
+            }
+          }
+          dict set occupied $key $spans
+        }
+        set x [nearest_free_x [$row_box xMin] [$row_box xMax] [[$row getSite] getWidth] [dict get $occupied $key] \
+          [expr {$pin_x - $width / 2}] $width]
+        if {$x eq ""} {
+          continue
+        }
+        set cost [expr {abs($x + $width / 2 - $pin_x) + 3 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $row $key]
+        }
+      }
+      if {$best eq ""} {
+        error "capture registers: no free place for [$register getName] beside [$inst getName]"
+      }
+      lassign $best cost x row key
+      $register setOrient [$row getOrient]
+      $register setLocation $x [[$row getBBox] yMin]
+      $register setPlacementStatus FIRM
+      dict lappend occupied $key [list $x [expr {$x + $width}]]
+      set farthest [expr {max($farthest, $cost)}]
+      incr placed
+    }
+    # no buffer on the read nets until the cells around them are placed
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr total $placed
+    puts [format "capture registers: %d beside %s on its %s edge, cost at most %.1f um" $placed [$inst getName] $edge \
+      [ord::dbu_to_microns $farthest]]
+  }
+  return $total
+}
+
+# the read nets free again for the repairs after placement
+proc release_read_nets {} {
+  foreach inst [block_macros] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
