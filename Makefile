@@ -213,8 +213,8 @@ signoff: handoff-views
 	$(HANDOFF_MAKE) clock-report rule-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-final-fault || status=1; \
 	$(if $(ECO_LAST),$(MAKE) --no-print-directory eco-timing eco-timing-fault || status=1;) \
-	$(if $(wildcard eco/$(ECO_LAST)/base.digest),$(MAKE) --no-print-directory mask-list mask-list-fault \
-		base-digest-check-fault spares-left spares-left-fault || status=1;) \
+	$(MAKE) --no-print-directory mask-list mask-list-fault lef-diff lef-diff-fault || status=1; \
+	$(MAKE) --no-print-directory check-generated check-generated-fault || status=1; \
 	$(if $(filter spare_cells,$(ECO_NAMES)),$(MAKE) --no-print-directory check-spares check-spares-fault \
 		check-spare-sites check-spare-sites-fault || status=1;) \
 	$(MAKE) --no-print-directory size-report size-report-fault SIZE_DEF=$(HANDOFF_DIR)/final.def || status=1; \

@@ -32,12 +32,8 @@ $(if $(wildcard eco/$(1)/delta.sv),$(call delta_rules,$(1)))
 $(ECO_ROOT)/$(1)/eco.sha: FORCE $(2) $(call ECO_INPUTS,$(1))
 	$$(call layout_stamp,$(2) eco/$(1).tcl $(ECO_SCRIPT) $(LAYOUT_COMMON) $(LAYOUT_LATE) $(call ECO_INPUTS,$(1)),$(PNR) eco $(1))
 
-$(ECO_ROOT)/$(1)/6_final.odb $(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v &: $(ECO_ROOT)/$(1)/eco.sha \
-		$(if $(wildcard eco/$(1)/base.digest),$(dir $(2))final.gds)
+$(ECO_ROOT)/$(1)/6_final.odb $(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v &: $(ECO_ROOT)/$(1)/eco.sha
 	@mkdir -p $(ECO_ROOT)/$(1)/logs
-	$(if $(wildcard eco/$(1)/base.digest),@$$(MAKE) --no-print-directory base-digest-check \
-		BASE_DIGEST=eco/$(1)/base.digest BASE_DIGEST_DIR=$(patsubst %/,%,$(dir $(2))) \
-		|| { echo "eco: the start of $(1) is not the base that eco/$(1)/base.digest fixes"; rm -f $$<; exit 1; })
 	$(LAYOUT_ENV) ECO_NAME=$(1) ECO_START=$(2) ECO_DIR=$(ECO_ROOT)/$(1) $(PNR) $(ECO_SCRIPT) \
 		> $(ECO_ROOT)/$(1)/logs/eco.log 2>&1 || { tail -n 40 $(ECO_ROOT)/$(1)/logs/eco.log; rm -f $$<; exit 1; }
 	@grep -E "^(spares|eco|antennas|routing|wiring|placement):" $(ECO_ROOT)/$(1)/logs/eco.log

@@ -3,7 +3,8 @@
 
 Prints, for each pin and for the obstructions, the layers whose rectangles or polygons differ, and the
 header lines (size, origin, class, symmetry) that differ. Writes an RST table with --out. The report
-states differences; it passes or fails nothing, except that an unreadable or empty view is an error.
+states differences; with --pins-held a pin or header line that differs fails (exit 1), and an unreadable
+or empty view is always an error.
 """
 import argparse
 import collections
@@ -44,6 +45,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--pins-held", action="store_true", help="fail on a pin or header line that differs")
     args = parser.parse_args()
     before, after = parse(args.before), parse(args.after)
     rows = []
@@ -66,6 +68,11 @@ def main():
                              "     - shapes only before\n     - shapes only after\n")
                 for row in rows:
                     handle.write(f"   * - {row[0]}\n     - {row[1]}\n     - {row[2]}\n     - {row[3]}\n")
+    if args.pins_held:
+        held = [row for row in rows if row[0] == "header" or row[0].startswith("pin ")]
+        for row in held:
+            print(f"FAIL {row[0]} {row[1]}: {row[2]} shapes only before, {row[3]} only after")
+        return 1 if held else 0
     return 0
 
 
