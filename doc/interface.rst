@@ -4,6 +4,8 @@ Galangal-RFI interface
 
 This document states what is seen at the ports and registers of ``galangal_rfi``, fully enough to verify the block from. The internal structure and the bit-exact update arithmetic are in the Galangal-RFI specification, and the reference model is ``model/galangal_model.py``.
 
+This is the interface of release 2.0, the 140 MHz grade. Its ports, their cycle timing, the register map and the pins are those of release 1.3, the 120 MHz grade, and only the ``clk`` period and the port budgets in ``func`` differ.
+
 Edges are counted on the clock of the port. A value "in cycle n" is the value that the block or its neighbour samples at rising edge n.
 
 Ports
@@ -24,7 +26,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 120 MHz
+     - core clock, 140 MHz (period 7.143 ns)
    * - ``ring_clk``
      - in
      - 1
@@ -152,7 +154,36 @@ Ports
      - north
      - scan chain outputs
 
-In ``func`` the snapshot and through-bus inputs have 3.3 ns outside the block, the beam and through-bus outputs 4.2 ns, and the ring ports 16 ns. ``scan_en`` and ``test_mode`` are held at 0 in ``func``.
+In ``func`` the ports have the budgets below outside the block, counted from the mean clock arrival at the port registers, with a minimum of 0 ns. ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both clocks run at 50 ns and every port has 20% of the period (10 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - ports
+     - clock
+     - release 2.0
+     - release 1.3
+   * - ``snap_*``, ``thru_in``
+     - ``clk``
+     - 2.83 ns
+     - 3.3 ns
+   * - ``beam_*``, ``thru_out``
+     - ``clk``
+     - 3.60 ns
+     - 4.2 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns
+     - 16 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 1.43 ns (20%)
+     - 1.67 ns (20%)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 8 ns (20%)
+     - 8 ns (20%)
 
 Snapshots
 =========
@@ -285,7 +316,7 @@ Status counters
 
 A core reset clears all three counters. A ring reset alone leaves them as they are, but it drops every response that has not left the block. A counter read whose response is dropped has already cleared its counter, so its count is lost. A read still queued when the ring reset comes is not executed and clears nothing. A master that must account for every event reads the counters again after a ring reset and treats the counts of unanswered reads as unknown.
 
-Release 1.2 differs in two points:
+Release 1.2 differs from releases 1.3 and 2.0 in two points:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +324,7 @@ Release 1.2 differs in two points:
 
    * - address
      - release 1.2
-     - release 1.3
+     - releases 1.3 and 2.0
    * - 0x803, 0x804
      - cleared only by a core reset, a read leaves the count
      - cleared by a core reset and by each read

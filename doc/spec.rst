@@ -4,7 +4,9 @@ Galangal-RFI specification
 
 Galangal-RFI is the spatial-null RFI canceller of the station beamformer chip. One block serves one quarter of the 1,024-channel band (256 channels) for an eight-element tile and a reference horn that points at the interferer. It takes one snapshot per core clock cycle from the channelizer, integrates the covariance of every element with the reference, and once per block computes applied weights that remove the interferer's direction from the nominal weights. The beamformer applies those weights to every snapshot and emits one beam sample per snapshot. The block also carries the next block's 145-bit sample bus through three register stages.
 
-The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 120 MHz with nine SRAM macros. What is seen at the ports and registers is specified in the Galangal-RFI interface. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
+The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 140 MHz with nine SRAM macros. What is seen at the ports and registers is specified in the Galangal-RFI interface. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
+
+This document describes release 2.0, the 140 MHz grade. Release 1.3 stays the 120 MHz hand-off at its own commit, and where it matters the text says what release 1.3 did.
 
 Names
 =====
@@ -18,13 +20,41 @@ Names
    * - top module
      - ``galangal_rfi``, parameter ``ENGINE_LANES`` (2, accepted 2 to 3)
    * - core clock
-     - ``clk``, 120 MHz, period 8.333 ns
+     - ``clk``, 140 MHz, period 7.143 ns (release 1.3: 120 MHz, 8.333 ns)
    * - ring clock
      - ``ring_clk``, 25 MHz, period 40 ns, asynchronous to ``clk``
    * - resets
      - ``rst_n`` (core) and ``ring_rst_n`` (ring), active low, asserted asynchronously
    * - modes
      - ``func``, and ``shift`` (both clocks at 50 ns, ``scan_en`` and ``test_mode`` at 1)
+
+Releases
+========
+
+Release 2.0 keeps the function of release 1.3, the cycle timing at every port, the pins, the outline and the nine macros. It is a new base layout, so every mask is new, built on release 1.3's outline, macro rows, pin order, pin positions and reserved spare sites. The spare ECO is placed on top of it and is the only ECO (``eco/order``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 44
+
+   * - release
+     - ``clk``
+     - hand-off
+     - change
+   * - 1.2
+     - 120 MHz
+     - commit 5ee98c2, run F6, new base layout with the spare ECO
+     - lower power on the workload, spare sites reserved in the floorplan
+   * - 1.3
+     - 120 MHz
+     - commit b1b58f7, run F8, metal-only ECO ``status_counters`` on release 1.2's layout
+     - ``SHORT_BURSTS`` and ``UPDATE_DROPS`` cleared on read, ``BYPASSED_UPDATES`` added, made on 267 spare cells
+   * - 2.0
+     - 140 MHz
+     - new base layout with the spare ECO
+     - status counters as ordinary RTL, divider step in one subtraction depth, capture registers fixed at the macro pins, a driver at every macro clock pin
+
+The hand-off of release 2.0 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
 
 Data flow
 =========
@@ -127,12 +157,21 @@ For each dump the engine receives the eight sums C_e, the power P and, from the 
 
 The projection makes sum_e conj(c_e)·V_e zero, which nulls the beam y = sum conj(W_e)·x_e of the Galangal-RFI interface for any x along c. Normalizing in both directions keeps abs(alpha) at most 0.5, because the largest part of c is at least 2^14 and the norm of W is at most 8,192, and it keeps short blocks at full precision. V_e stays below 7,060 in magnitude (the norm of V is at most that of W, and V_e differs from W_e only by the projection), so s = 2 always suffices and the saturation in step 6 never acts for 12-bit nominal weights. It is kept as a guard, and its branch cannot be reached from the ports. s is needed because saturating each part alone would destroy the null. The case W_e = 2047 + 2047j with c_e = 16384 for e < 7 and c_7 = −16384 gives V_7 = 3582 + 3582j, and saturating it leaves an interferer response of 1,537 per part, where s = 1 leaves 2.
 
-A dump needs 24 complex products (8 for N, 8 for D, 8 for p). Each of the ``ENGINE_LANES`` lanes is an 18x16 complex multiplier in two pipeline stages, so two lanes give 32 products in 16 cycles and three give 48. The divider produces alpha_re and alpha_im to 18 bits and accepts one dump every 16 cycles. The engine accepts one dump every 16 cycles and raises ``upd_valid`` at most 64 cycles after the dump's word 0. For a bypassed dump the products for N and D are not formed and the divider does not step, because alpha is forced to zero. The counters and tags still run, so a bypassed dump's update comes in the same cycle as any other. No engine stage has more than about 6.5 ns of logic at the slow corner.
+A dump needs 24 complex products (8 for N, 8 for D, 8 for p). Each of the ``ENGINE_LANES`` lanes is an 18x16 complex multiplier in two pipeline stages, so two lanes give 32 products in 16 cycles and three give 48. The divider produces alpha_re and alpha_im to 18 bits and accepts one dump every 16 cycles. The engine accepts one dump every 16 cycles and raises ``upd_valid`` at most 64 cycles after the dump's word 0. For a bypassed dump the products for N and D are not formed and the divider does not step, because alpha is forced to zero. The counters and tags still run, so a bypassed dump's update comes in the same cycle as any other.
+
+The engine's cycle timing is that of release 1.3, and no engine stage was added for 140 MHz. With one dump every 16 cycles back to back, the engine directed run (``make check-engine``) sees ``upd_valid`` 53 cycles after each dump's word 0. In release 1.3 no engine stage had more than about 6.5 ns of logic at the slow corner.
+
+Divider
+-------
+
+The divider forms floor(abs(D_x)·2^18 / N) for both parts by restoring division, two quotient bits per cycle in nine cycles, and rounds the quotient as in step 4. With r the remainder, the first step of a cycle forms 2r − N. The second step's difference is formed beside it for both outcomes of the first, 4r − N for a first bit of 0 and 4r − 3N for a first bit of 1, and the first step's result selects between them. A cycle therefore holds one subtraction depth. Bit 34 of 2r − N, which the first step's 34-bit remainder drops, flips the sign taken from 4r − 3N. It matters only for N of 2^33 or more, which the large vectors of the engine directed run cover.
+
+Release 1.3 formed the two steps in series, each a full restoring step. The two dividers give the same quotient bits and remainders in every cycle, and ``make prove-divider`` proves them equivalent from reset.
 
 Memories
 ========
 
-Every macro is single-port, clocked by ``clk``, and owned by one unit that schedules it. A read is captured in a register at the macro's pins with no logic in front, because the clock-to-output time is about 6.4 ns at the slow corner. Macro inputs come from registers with at most one 2:1 multiplexer in front.
+Every macro is single-port, clocked by ``clk``, and owned by one unit that schedules it. A read is captured in a register that stands in the rows at the macro output's pin, with no logic in front, because the clock-to-output time is about 6.4 ns at the slow corner (section Budgets). Macro inputs come from registers with at most one 2:1 multiplexer in front.
 
 .. list-table::
    :header-rows: 1
@@ -224,12 +263,12 @@ Register ring
 
 The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word per cycle. Requests for this block enter the request FIFO (eight words of 45 bits) towards ``clk``. The executor in ``u_regs`` pops them in order, performs register accesses and nominal-store requests, and pushes read data into the response FIFO (eight words of 44 bits) towards ``ring_clk``. It pops a read only when the response FIFO has room. The ring stage sends the oldest response in the next free slot. The word format, address map and behaviour are in the Galangal-RFI interface, section Register ring.
 
-Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. A ``clk`` register that ``fifo_core_rst_n`` clears, and that is set in the first cycle after its release, is carried into the ``ring_clk`` domain by a further ``sync_2ff``, reset by ``fifo_ring_rst_n``, as the core-ready flag. A hop-0 request is taken only while the ring-side FIFO ends are out of reset and this flag is 1. The pointer and data paths between the domains are constrained by a maximum delay of 8.333 ns without clock latency, with their hold checks removed, and the reset inputs likewise.
+Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. A ``clk`` register that ``fifo_core_rst_n`` clears, and that is set in the first cycle after its release, is carried into the ``ring_clk`` domain by a further ``sync_2ff``, reset by ``fifo_ring_rst_n``, as the core-ready flag. A hop-0 request is taken only while the ring-side FIFO ends are out of reset and this flag is 1. The pointer and data paths between the domains are constrained by a maximum delay of 7.0 ns without clock latency, below one ``clk`` period, with their hold checks removed, and the reset inputs likewise. Release 1.3 bound them by 8.0 ns.
 
 Status counters
 ===============
 
-Three saturating 16-bit counters report events that the data path handles without the master's help. Release 1.3 clears each of them when it is read and adds ``BYPASSED_UPDATES``. The addresses and the rules that a master sees are in the Galangal-RFI interface, section Status counters.
+Three saturating 16-bit counters report events that the data path handles without the master's help. Each is cleared when it is read. Release 1.3 introduced the clear on read and ``BYPASSED_UPDATES``, and release 2.0 keeps both with the same behaviour. The addresses and the rules that a master sees are in the Galangal-RFI interface, section Status counters.
 
 .. list-table::
    :header-rows: 1
@@ -252,24 +291,31 @@ The engine raises ``bypass_done = sums_done && sum_bypass`` once for each dump, 
 
 The clear is the executor's read itself. In the cycle in which the executor pushes a register read's response into the response FIFO (``reg_done && cmd_read``), the response takes the counter's value, and the counter loads 1 if an event comes in that cycle and 0 otherwise. Otherwise an event adds one up to 0xFFFF, where the count stops. Every event is therefore either in a value read or still in the counter, and the values read add up to the events for as long as no counter reaches 0xFFFF and no response is lost. A clear at 0xFFFF behaves like any other clear. Writes to the three addresses are ignored.
 
-``SHORT_BURSTS`` and ``UPDATE_DROPS`` stand behind clock gates whose enable was their event. The clear drives the gate's enable as well as D (event or clear), because a clear that reached only D would get no clock edge in a cycle without an event. ``BYPASSED_UPDATES`` has no gate and holds its value through D (section Clocks).
-
-The select of ``BYPASSED_UPDATES`` is decoded from the command address (``cmd_addr == 0x805``), while the other selects are registered with the command address when the request is popped. In the RTL its value enters the response multiplexer first, in bits 15:0, so that the registered selects keep their priority over it. In the layout its 16 bits join the multiplexer's output bits 15:0. Both give the same response, because with 0x805 selected every registered select is 0, and a nominal read, which holds an address below 0x800 while it waits, never selects it.
+Each counter has its own clock gate (``u_short_gate``, ``u_drops_gate`` and ``u_bypassed_gate``), whose enable is the counter's event or its clear. The clear drives the gate's enable as well as D, because a clear that reached only D would get no clock edge in a cycle without an event. The selects of the three counters are registered with the command address when the executor pops the request, as the selects of the other registers are.
 
 A core reset clears all three counters. A ring reset alone leaves them as they are, and it also resets the response FIFO and the held response. A counter read that the executor has carried out, but whose response is still in the FIFO or held in the ring stage when ``ring_rst_n`` falls, has already cleared its counter, so that count is lost. A read still in the request FIFO, or popped and waiting for room in the response FIFO, is not executed and clears nothing.
 
 Release 1.2 counted ``SHORT_BURSTS`` and ``UPDATE_DROPS`` in the same way but cleared them only with a core reset, and a read left them as they were. Address 0x805 was unused and read 0.
 
+Release 1.3 made the change in metal on spare cells of release 1.2 (section Spare cells), and its RTL was patched to match that layout. It differed from release 2.0 in the following points, none of which a master can see:
+
+- The 16 flops of ``u_regs.bypassed_updates`` had no clock gate, because the spare groups hold none. They were clocked by ``clk`` in every cycle, each from an ungated leaf net with room under the fanout limit, and held their value through D.
+- The select of ``BYPASSED_UPDATES`` was decoded from the command address (``cmd_addr == 0x805``) rather than registered at the pop. In the RTL its value entered the response multiplexer first, so that the registered selects kept their priority over it, and in the layout its 16 bits joined the multiplexer's output bits 15:0.
+- In the layout the clear of ``UPDATE_DROPS`` entered its gate's test enable (``SCE``), which the gate ORs with its enable.
+- The 16 spare flops that held ``BYPASSED_UPDATES`` were stitched into the ``clk`` chains by the ECO (section Test).
+
 Clocks
 ======
 
-``clk`` drives every macro and all logic except the ring stage, the ring-side FIFO ends and their synchronizers, which run on ``ring_clk``. Both clocks enter at the north pin gap on Metal4. The ``clk`` trunk runs down the spine formed by the north pin gap and the middle row's centre gap and branches into both bands. The tree targets an insertion delay of 2.7 ns and a skew of at most 0.6 ns. The macro clock pins are placed on branches that arrive 0.3 to 0.5 ns before the mean register arrival, which the macro read path and the hold into the macros both need (section Budgets).
+``clk`` drives every macro and all logic except the ring stage, the ring-side FIFO ends and their synchronizers, which run on ``ring_clk``. Both clocks enter at the north pin gap on Metal4. The ``clk`` trunk runs down the spine formed by the north pin gap and the middle row's centre gap and branches into both bands. The insertion delay must stay at or below 2.7 ns and the skew at or below 0.6 ns. Skew is counted over the registers and the macro clock pins together, from the earliest macro clock pin to the latest register, with each pin at the middle of its early and late arrival. The macro clock pins arrive 0.3 to 0.5 ns before the mean register arrival (the lead), which the macro read path and the hold into the macros both need (section Budgets).
 
-The tree drives its register clusters of up to eight sinks with sg13g2_buf_4 and is built with a skew bound of 0.1 ns. On the global routes it is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.31 to 0.36 ns is hung again on the branch that brings it nearest 0.33 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. The skew with the macros is the largest lead plus the spread of the registers above their mean. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
+The tree drives its register clusters of up to eight sinks with sg13g2_buf_4 and is built with a skew bound of 0.1 ns. Each macro clock pin is driven by an sg13g2_buf_8 in the first row past the macro's halo at the pin, and that driver by a tap buffer placed beside the tree net that it taps. The tap buffer keeps the long wire to the macro off the tree net, where it would delay and spread the registers on that net. The driver keeps the edge at the pin sharp, because the macro's clock-to-output time grows with the slew at its clock pin (without the driver, a slew of 0.68 ns at the pin added about 0.25 ns to the read). Release 1.2 and release 1.3 had the tap buffer alone, driving the macro pin over the long wire.
 
-Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 125 gates. No gate is placed on a macro clock.
+After the tree, each macro whose lead lies outside 0.3 to 0.5 ns is hung on the branch and tap buffer that bring it nearest 0.38 ns. On the global routes the tree is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.38 to 0.43 ns is hung again nearest 0.40 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. Release 1.2 aimed at 0.33 ns at both points and kept 0.31 to 0.36 ns on the global routes. The skew with the macros is the largest lead plus the spread of the registers above their mean. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
 
-The 16 flops of ``u_regs.bypassed_updates`` are the one ungated register group from release 1.3 on. They are clocked by ``clk`` in every cycle and hold their value through D, because the spare cells that carry the change hold no clock gate, and the patched RTL is written in the same way so that equivalence compares like with like. Their cost is estimated at about 0.1 mW on the workload. No sign-off power figure of release 1.3 exists yet. Each of them takes its clock from an ungated ``clk`` leaf net with room under the fanout limit. In the layout the clear of ``UPDATE_DROPS`` enters its gate's test enable (``SCE``), which the gate ORs with its enable, so the gate opens for ``scan_en``, the event or the clear as in the RTL.
+Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 126 gates, one more than release 1.3 (``u_bypassed_gate``). No gate is placed on a macro clock.
+
+Release 1.3 left the 16 flops of ``u_regs.bypassed_updates`` ungated (section Status counters). In release 2.0 they stand behind ``u_bypassed_gate`` like the other counters.
 
 Most enables are the load condition of their group. The groups below also close their gate in cycles in which a load would change nothing or its result is not used, so every register still holds the value that a load in every cycle would give wherever that value is read.
 
@@ -334,14 +380,14 @@ No port accepts a transfer while the logic behind it is in reset. The first acce
 Test
 ====
 
-Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops are scan flops outside the chains, with ``SCE`` tied low (section Spare cells). From release 1.3 the 16 spare flops that hold ``BYPASSED_UPDATES`` are chain members. Each joins the ``clk`` chain nearest to it, and the chains and their order are written by the ECO (build/eco/status_counters/scan_chains.txt).
+Every flip-flop is a scan flop (sg13g2_sdfrbpq_1 or a relative). The flops form eight chains, seven on ``clk`` and one on ``ring_clk``, balanced within each domain and stitched by placement after the first global placement. No chain ends on the first stage of a synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the chain ends. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The spare flops are scan flops outside the chains, with ``SCE`` tied low (section Spare cells). In release 2.0 the status counter flops are chained by the flow as every other flop. In release 1.3 the 16 spare flops that held ``BYPASSED_UPDATES`` were chain members that its ECO stitched, each into the ``clk`` chain nearest to it, and the ECO wrote the chains and their order.
 
 In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` bypasses the reset synchronizers. Every port is held to 20% of the 50 ns period.
 
 Floorplan
 =========
 
-The outline is a rectangle 1.6 wide to 1 tall, fixed at RTL freeze. The core is sized so that the macros and the standard cells of the scan-inserted netlist fill 46% of it. The core is then snapped to whole sites (0.48 um) and to rows in steps of four (4 x 3.78 um), and the outline is a 1.6:1 rectangle around it with at least 20 um on every side, rounded so that the core origin lies on the site grid and on the Metal5 track grid and the outline height is a multiple of 1.68 um. The figures below are those of the scan-inserted netlist at RTL freeze (run P1 of the run table), and the flow settings hold them as fixed numbers.
+The outline is a rectangle 1.6 wide to 1 tall, fixed at RTL freeze. The core is sized so that the macros and the standard cells of the scan-inserted netlist fill 46% of it. The core is then snapped to whole sites (0.48 um) and to rows in steps of four (4 x 3.78 um), and the outline is a 1.6:1 rectangle around it with at least 20 um on every side, rounded so that the core origin lies on the site grid and on the Metal5 track grid and the outline height is a multiple of 1.68 um. The figures below are those of the scan-inserted netlist at RTL freeze (run P1 of the run table), and the flow settings hold them as fixed numbers. Release 2.0 keeps the outline, the core, the macro rows and the pin order and positions of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +431,7 @@ The macros stand in three rows with their pins towards the two logic bands, so t
      - ``u_cov_mem0``, ``u_cov_mem1``, ``u_cov_mem2``
      - MX, pins north into the south band
 
-The north band holds the beamformer above the applied store, the engine between the nominal store and the middle row, the reference-power logic under ``u_ref_mem`` and the ring logic at the north pin gap. The south band holds the covariance unit and the three through-bus stages. The snapshot registers sit in the middle row's west gap and feed both bands. The north pin gap and the centre gap line up as a spine for the clock trunk, the resets and the dump bus.
+The north band holds the beamformer above the applied store, the engine between the nominal store and the middle row, the reference-power logic under ``u_ref_mem`` and the ring logic at the north pin gap. The south band holds the covariance unit and the three through-bus stages. The snapshot registers sit in the middle row's west gap and feed both bands. The registers that the macro outputs feed are fixed in the rows at the macros' pin edges before placement (section Budgets). The north pin gap and the centre gap line up as a spine for the clock trunk, the resets and the dump bus.
 
 The middle row needs a core about 2,500 um wide for three macros and two gaps. The scan-inserted cells came in at 0.78 mm^2, above the 0.55 mm^2 that this needs, so the rows stand as planned.
 
@@ -438,24 +484,26 @@ The padding is not counted in the 46%. It adds two sites (3.6 um^2) per padded c
 Budgets
 =======
 
-The block is one level, so no flat timing across levels is needed, and every path is timed in one flat run.
+The block is one level, so no flat timing across levels is needed, and every path is timed in one flat run. The budgets below are derived at the slow corner with the 5% OCV derate and 0.25 ns of setup uncertainty (0.05 ns for hold), for the 7.143 ns period.
 
-Macro read path. The slow-corner clock-to-output time of about 6.43 ns becomes 6.75 ns with the 5% derate. With 0.25 ns of setup uncertainty and about 0.30 ns of setup for the capture scan flop, 8.333 − 0.25 − 6.75 − 0.30 ≈ 1.0 ns is left for the wire and the skew between the macro clock and the capture register. The capture registers therefore sit within about 50 um of the pins, and the macro clock lead adds to the margin.
+Macro read path. The slow-corner clock-to-output time of about 6.43 ns with a sharp edge at the macro clock pin becomes 6.75 ns with the 5% derate. With 0.25 ns of setup uncertainty and about 0.30 ns of setup for the capture scan flop, 7.143 − 0.25 − 6.75 − 0.30 ≈ −0.16 ns is left, so a read does not fit in the cycle on its own. The macro clock lead of 0.3 to 0.5 ns covers it and leaves about 0.14 to 0.34 ns for the wire and for a capture register clocked ahead of the mean arrival. The capture registers must therefore sit at the pins. Every register that a macro output feeds is fixed in the floorplan stage (``place_capture_registers``), before any placement. It stands in the rows within 40 um of the macro's pin edge, as near its output's pin as the rows allow, with five free sites beside it so that a repair can size it up (sg13g2_sdfrbpq_1 to _2). The read nets take no buffer until placement ends, and each read is then the macro's own delay and a short wire. At 8.333 ns release 1.3 had about 1.0 ns left for the wire and the skew before the lead, and the placer placed its capture registers with the other cells.
 
 Hold into the macros. The macros need about 1.0 ns of hold on ``A_DIN`` and ``A_BM`` (about 0.85 ns on ``A_ADDR``) at the slow corner, while a register launches after about 0.27 ns. Without a lead, some 0.8 ns of delay would be needed on each of about 780 macro inputs, roughly 1,500 delay cells. A macro clock lead of 0.3 to 0.5 ns, within the 0.6 ns skew limit, covers most of it. The rest is met by delay cells next to the macro pins (about one sg13g2_dlygate4sd3_1, 0.54 ns at the slow corner, per input that is not tied), and those cells count in the placed-cell figure.
 
-Ports. The budgets count from the mean clock arrival at the port registers. An input port with 3.3 ns outside leaves 8.333 − 3.3 − 0.25 ≈ 4.8 ns inside, and an output port with 4.2 ns outside leaves 8.333 − 4.2 − 0.25 ≈ 3.9 ns, clock-to-output included. Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period.
+Ports. The budgets count from the mean clock arrival at the port registers. They keep the share of the cycle that the chip gave each interface at 120 MHz, where inputs had 3.3 ns and outputs 4.2 ns of the 8.333 ns outside the block. At 7.143 ns an input therefore has 3.3 / 8.333 × 7.143 ≈ 2.83 ns outside, which leaves 7.143 − 2.83 − 0.25 ≈ 4.06 ns inside, and an output has 4.2 / 8.333 × 7.143 ≈ 3.60 ns outside, which leaves 7.143 − 3.60 − 0.25 ≈ 3.29 ns inside, clock-to-output included (4.8 and 3.9 ns in release 1.3). Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period, and scan and test ports 20% of their clock's period.
 
-Power. On the workload of the testbench, which is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data), release 1.2 draws 40.21 mW at the typical corner in sign-off (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. The bound is 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. The four blocks of the chip draw about 161 mW.
+Power. The workload of the testbench is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data). On it release 2.0 must draw at most 49.5 mW at the typical corner in sign-off. Release 1.3 drew 40.35 mW (run F8), which scales by 140/120 to 47.1 mW, and 5% on top gives 49.4 mW, rounded up to the bound. Release 1.2 drew 40.21 mW (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. Its bound was 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. At 120 MHz the four blocks of the chip draw about 161 mW.
 
 Latency. Snapshot to beam sample is 7 cycles (8 allowed), and the through-bus is exactly 3 cycles. Neither can grow to absorb wire, which is why the port registers and the through-bus stages are placed as above.
 
 Size
 ====
 
-The requirements estimate the block at about 31,000 placed cells. That estimate is corrected to the measured size of the RTL: 39,717 cells and 7,363 registers after synthesis, and 49,761 placed cells (fill and macros not counted) in the routed base layout of release 1.2 (run F6), 52,865 with the spare cells. Release 1.0 had 39,671 cells, 7,357 registers and 49,386 placed cells (run F1). ``ENGINE_LANES`` is 2, the lowest value that meets the engine's 16-cycle dump rate, and the update engine alone takes about 18,900 cells, so nothing below the full design reaches the estimate. Nothing is padded or cut to meet a count.
+The requirements estimate the block at about 31,000 placed cells. That estimate is corrected to the measured size of the RTL of release 1.2: 39,717 cells and 7,363 registers after synthesis, and 49,761 placed cells (fill and macros not counted) in the routed base layout of release 1.2 (run F6), 52,865 with the spare cells. Release 1.0 had 39,671 cells, 7,357 registers and 49,386 placed cells (run F1). ``ENGINE_LANES`` is 2, the lowest value that meets the engine's 16-cycle dump rate, and the update engine alone takes about 18,900 cells, so nothing below the full design reaches the estimate. Nothing is padded or cut to meet a count.
 
-The table by unit comes from a synthesis of the RTL that keeps every module, with the same libraries, constraints and register policy as the flat build and logic still optimised over the unit borders. It counts 40,654 cells, 2.4% more than the flat netlist, and the same 7,363 registers. Cell area is that of the standard cells. Each unit's figures include its clock gates, synchronizers and macro wrappers. Rounding and clamping are small combinational modules that synthesis merges into the engine's own logic.
+The figures of this section are those of release 1.2. The RTL of release 2.0 adds to it the status counters of release 1.3 (the 16 flops of ``BYPASSED_UPDATES`` with their select register and clock gate, and the clears of the other two counters) and the divider's combined step.
+
+The table by unit comes from a synthesis of the RTL of release 1.2 that keeps every module, with the same libraries, constraints and register policy as the flat build and logic still optimised over the unit borders. It counts 40,654 cells, 2.4% more than the flat netlist, and the same 7,363 registers. Cell area is that of the standard cells. Each unit's figures include its clock gates, synchronizers and macro wrappers. Rounding and clamping are small combinational modules that synthesis merges into the engine's own logic.
 
 .. list-table::
    :header-rows: 1
@@ -564,7 +612,7 @@ The table by unit comes from a synthesis of the RTL that keeps every module, wit
      - 684,091
      - 9
 
-The layout adds about 13,100 cells to the synthesized netlist, 3,104 of them spare cells. Timing repair, the clock tree and the buffer trees of ``scan_en`` and the resets account for most of the others. The counts below are taken from the hand-off layout of run F6 by the names that each step gives its cells.
+The layout of release 1.2 adds about 13,100 cells to the synthesized netlist, 3,104 of them spare cells. Timing repair, the clock tree and the buffer trees of ``scan_en`` and the resets account for most of the others. The counts below are taken from the hand-off layout of run F6 by the names that each step gives its cells.
 
 .. list-table::
    :header-rows: 1
@@ -599,12 +647,12 @@ The layout adds about 13,100 cells to the synthesized netlist, 3,104 of them spa
    * - placed cells, without fill and macros
      - 52,865
 
-Tie cells are added where a scan flop's reset or a constant input is tied, one for each pin (1,730 in the final layout). The tables are written by ``make size-report`` (``scripts/size_table.py``) from the synthesis reports and the final DEF.
+Tie cells are added where a scan flop's reset or a constant input is tied, one for each pin (1,730 in the final layout of run F6). The tables are written by ``make size-report`` (``scripts/size_table.py``) from the synthesis reports and the final DEF, and from release 2.0 they count the macro clock drivers with the clock tree buffers.
 
 Spare cells
 ===========
 
-The layout carries groups of spare cells, so that a later logic change can be made in metal alone. The floorplan reserves a site for every group at a point fixed by the outline, the rows and the macros, before any cell is placed. The base layout is built around these sites, and the spare ECO then puts each group into its own site on the final database. No cell of the base is moved, resized or removed, and no wire of the base is rerouted. Release 1.1 placed its groups by an ECO into free sites of the routed layout of release 1.0. Release 1.2 reserves the sites in its floorplan.
+The layout carries groups of spare cells, so that a later logic change can be made in metal alone. The floorplan reserves a site for every group at a point fixed by the outline, the rows and the macros, before any cell is placed. The base layout is built around these sites, and the spare ECO then puts each group into its own site on the final database. No cell of the base is moved, resized or removed, and no wire of the base is rerouted. Release 1.1 placed its groups by an ECO into free sites of the routed layout of release 1.0. Release 1.2 reserved the sites in its floorplan, and release 2.0 reserves the same sites in the floorplan of its new base.
 
 Group
 -----
@@ -770,7 +818,7 @@ Cover groups come last. While a row site lies more than 195 um (the reach less a
      - north gap, south-west of g089
      - 586.8, 1,498.8
 
-The figures below are from run F6 (release 1.2). Trial S1, on the RTL of release 1.1, gave the same sites and groups (run record S1, spare sites in the floorplan).
+The figures below are from run F6 (release 1.2). Trial S1, on the RTL of release 1.1, gave the same sites and groups (run record S1, spare sites in the floorplan). Release 2.0 has the same outline, rows and macros, so its floorplan gives the same groups and sites, while its placed cells, utilization and distances are its own.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +897,7 @@ The spare check (``make check-spares``) reads the final DEF of the ECO and the s
 Insertion
 ---------
 
-The spares are inserted by the ECO stage (``make eco ECO=spare_cells``), which applies the patch ``eco/spare_cells.tcl``. ``eco/order`` lists the ECOs in the order they apply. The first starts from the final database of the base, which make rebuilds, and each later one from the result of the one before. ``make signoff`` rebuilds the base and every ECO, and signs off the last one, which is the hand-off.
+The spares are inserted by the ECO stage (``make eco ECO=spare_cells``), which applies the patch ``eco/spare_cells.tcl``. ``eco/order`` lists the ECOs in the order they apply. The first starts from the final database of the base, which make rebuilds, and each later one from the result of the one before. ``make signoff`` rebuilds the base and every ECO, and signs off the last one, which is the hand-off. In release 2.0 ``eco/order`` names the spare ECO alone, so its layout is the hand-off. Release 1.3 applied the ``status_counters`` ECO after it.
 
 The patch takes the sites in the order the floorplan made them. It requires each placement blockage to have its two obstructions and the size of a group, and no cell but fillers inside it. For each site it removes the blockage and the obstructions, places the group as the site's rows were shared out, and ties the inputs, in row order, to the ties of the group, eight to a tie.
 
@@ -874,7 +922,7 @@ In run F6 the patch added 3,104 cells and 679 tie nets, as in trial S1. The stag
 
 The stage also times its result on each corner's SPEF as the hand-off views make it, with the technology LEF's via resistances and the capacitance scaled as sign-off scales it. The ECO timing check (``make eco-timing``) compares the worst setup and hold slack in ``func`` and ``shift`` at the slow and fast corners with sign-off's and fails on a difference of more than 50 ps.
 
-The ECO is signed off with a configuration of its own, in which the final DEF of the base is frozen. Placement, the clock tree, ports, pins and the outline are kept. The spare flops (``spare_*``) are excepted, because they are registers that the clock tree check counts as added although their clock is tied low. The ECO's targets stand as goals: no cell moved or resized, and setup and hold slack within 10 ps of the base's sign-off figures.
+The ECO is signed off with a configuration of its own, in which the final DEF of the base is frozen. Placement, the clock tree, ports, pins and the outline are kept. The spare flops (``spare_*``) are excepted, because they are registers that the clock tree check counts as added although their clock is tied low. The ECO's targets stand as goals: no cell moved or resized, and setup slack of at least +0.10 ns at the slow corner. Release 1.2 also held setup and hold slack within 10 ps of its base's sign-off figures.
 
 Using the spares
 ----------------
@@ -886,4 +934,4 @@ A later change with the spares is made in metal alone. The base layers stay as t
 3. Antennas are repaired by routing (a jump to a higher layer) or with the groups' diodes, never with new cells.
 4. A spare flop used as a register takes its clock from the nearest leaf net of the clock tree. Where that net already has eight sinks (the fanout limit of 8), the clock comes through a spare sg13g2_buf_4. ``RESET_B`` is connected to the design's reset net of the register's domain, or to a spare inverter, which holds it high while the inverter's input stays tied low. ``SCE`` stays tied low, so the flop is outside the scan chains.
 
-Note that the spare check requires every cell with the prefix to be unused, so the change that first uses spares must also tell the check which of them are in use. Release 1.3, the first such change, writes the list of spares it used (build/eco/status_counters/spares_used.csv, with group, instance, master, function and the net of each pin). The spare check holds the unused spares to their ties and the used ones to that list. Release 1.3 also departs from step 4 for its counter flops, which join the scan chains (section Test).
+Note that the spare check requires every cell with the prefix to be unused, so the change that first uses spares must also tell the check which of them are in use. Release 1.3, the first such change, wrote the list of spares it used (``spares_used.csv`` of its ECO build, with group, instance, master, function and the net of each pin), and the spare check held the unused spares to their ties and the used ones to that list. Release 1.3 also departed from step 4 for its counter flops, which joined the scan chains (section Test). Release 2.0 is a new base in which no spare is used, so the spare check holds every spare to its ties.
