@@ -2,6 +2,7 @@
 """Reset a netlist from an unknown state in the four-state simulator and look for unknown outputs."""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -12,7 +13,9 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "galangal_rfi"
 BENCH = "reset_x_tb"
-CLK_PERIOD_NS = 8.333
+# the grade's clk period, from the design file
+with open(os.path.join(ROOT, "design.json")) as handle:
+    CLK_PERIOD_NS = next(clock["period_ns"] for clock in json.load(handle)["clocks"] if clock["port"] == "clk")
 RING_PERIOD_NS = 40.0
 # ring_clk is started off the clk grid, as the clocks are asynchronous
 RING_OFFSET_NS = 3.1
