@@ -174,6 +174,43 @@ Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the
      - The release 1.2 base is fixed by committed text digests (eco/status_counters/base.digest, each layer of the hand-off GDS and the DEF's components). The ECO stage stops when its start differs, and the mask list is computed against the digests.
      - ``make base-digest-check`` in the ECO stage with ``base-digest-check-fault``, ``make mask-list`` with ``mask-list-fault``, sign-off's frozen check against the release 1.2 hand-off
 
+G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.3's worst read, ``u_app_mem1`` ``A_DOUT[45]`` to ``u_app.word0_capture1[45]``, takes about 8.05 ns at slow with a lead of about 0.33 ns. At 6.667 ns it needs a lead of about 1.75 ns, which puts the mean register arrival over the 2.7 ns insertion limit.
+     - high
+     - The grade is 140 MHz (7.143 ns), set by the reads. Every register that a macro output feeds is fixed before placement in the rows at the output's pin, the read net is kept free of buffers until placement ends, and each macro clock pin has a driver at the pin, since a slow edge there lengthens the read. The leads stay within 0.3 to 0.5 ns. Each read path was measured at the first placement (run record, section Macro reads).
+     - ``make place`` (``capture registers`` lines), the path classes of each stage (``scripts/path_classes.py``), sign-off's slack check at slow and the project's clock report at three corners (skew with the macros, insertion, each macro's lead)
+   * - G2
+     - The weight register loads word 1 straight from the applied macros, so it is a capture register. Moving it beside the beamformer's products puts about 1 mm of wire into a read path that already misses, and the beam latency of exactly 7 leaves no stage to add.
+     - high
+     - ``w_weights`` is fixed at the applied macros' pins with ``word0_capture``, and the placer puts the products and first adder levels beside it. No stage is added.
+     - sign-off's slack check at slow on the reads and on stage 6, every bench run (beam latency 7)
+   * - G3
+     - The divider does two restoring steps per cycle. Split into one step per cycle it needs about 20 cycles a dump, and at block length 1 a dump comes every 16 cycles.
+     - high
+     - The divider keeps two quotient bits per cycle in nine cycles, with the second step's difference formed for both outcomes of the first (4r − D beside 4r − 3D), so the step is one subtraction deep. The engine keeps its cycle count, and no bound of the bench moves.
+     - ``make prove-divider`` (equal to release 1.3's serial steps) with ``prove-divider-fault``, ``make check-engine`` (one dump every 16 cycles, the reference and large vectors, 53 cycles to ``upd_valid``) with its two fault cases, ``test=workload`` and ``test=model_vectors`` at 7.143 ns, sign-off's gate-level simulation
+   * - G4
+     - Counting skew among the registers alone would report 0.2 ns where the same tree reads 1.2 to 1.9 ns from the earliest macro clock pin, so the grade would pass by changing the measure.
+     - medium
+     - Skew is counted from the earliest macro clock pin to the latest register, at most 0.6 ns at every corner, and the lead is limited to what that leaves.
+     - the project's clock report at slow, typical and fast (``make clock-report``), the flow's ``clocks:`` line after each stage
+   * - G5
+     - The two-cycle fallback of a read rested on a testbench assertion, but the testbench is locked.
+     - medium
+     - No macro takes a two-cycle read in release 2.0, because every read meets one cycle with the capture registers at the pins, so no multicycle path and no wrapper assertion were added. A macro that needed one would get the rule (no access in the cycle after such a read) as an assertion in its wrapper's RTL and the reason above the exception in the SDC.
+     - sign-off's exceptions check (no multicycle path in either mode) and slack check (every read met in one cycle)
+
 Mutants that change no output
 =============================
 

@@ -248,16 +248,21 @@ proc single_load {net} {
   return [expr {$loads == 1 && [llength [$net getBTerms]] == 0}]
 }
 
+# a clock net driven by a buffer, or by a delay cell that drives a macro clock pin
 proc buffer_driven {net} {
   set driver [net_driver $net]
-  return [expr {[string match *dbITerm* $driver] && [is_buffer [$driver getInst]]}]
+  return [expr {[string match *dbITerm* $driver] && ([is_buffer [$driver getInst]]
+    || [regexp {^sg13g2_dlygate} [[[$driver getInst] getMaster] getName]])}]
 }
 
 # A tap is a buffer beside the tree net that it taps, which keeps the long wire off that net, and a driver in
 # the first row past the halo at the macro's clock pin, because the read's clock-to-output grows with the
 # slew at the pin.
-proc tap_macro {inst net master} {
+proc tap_macro {inst net master {driver_master ""}} {
   global macro_clock_pin macro_clock_driver macro_halo row_height
+  if {$driver_master eq ""} {
+    set driver_master $macro_clock_driver
+  }
   set block [ord::get_db_block]
   set macro_pin [$inst findITerm $macro_clock_pin]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
@@ -280,7 +285,7 @@ proc tap_macro {inst net master} {
   set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_clock_buffer_$name]
   set branch [odb::dbNet_create $block macro_clock_$name]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_driver] macro_clock_driver_$name]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] macro_clock_driver_$name]
   set pin_net [odb::dbNet_create $block macro_clock_pin_$name]
   foreach item [list $branch $pin_net] {
     $item setSigType CLOCK
@@ -298,13 +303,14 @@ proc tap_macro {inst net master} {
   return [list $buffer $driver]
 }
 
-proc try_tap {inst net master} {
+proc try_tap {inst net master {driver_master ""}} {
   global macro_clock_pin
   global lead_parasitics
-  set tap [tap_macro $inst $net $master]
+  set tap [tap_macro $inst $net $master $driver_master]
   estimate_parasitics $lead_parasitics
   set lead [macro_lead $inst]
-  puts [format "macro lead: try %s on a %s behind %s, %.3f ns" [$inst getName] $master [$net getName] $lead]
+  puts [format "macro lead: try %s on a %s%s behind %s, %.3f ns" [$inst getName] $master \
+    [expr {$driver_master eq "" ? "" : " and a $driver_master at the pin"}] [$net getName] $lead]
   [$inst findITerm $macro_clock_pin] disconnect
   foreach buffer $tap {
     odb::dbNet_destroy [[$buffer findITerm X] getNet]
@@ -313,9 +319,47 @@ proc try_tap {inst net master} {
   return $lead
 }
 
+# The ungated clock nets above the first capture register of a macro, from the clock gate's input (or the
+# net above the register's leaf) up to the port, leaving out nets that a further load would take past the
+# fanout limit.
+proc capture_clock_nets {inst fanout} {
+  set registers [lindex [capture_registers $inst] 0]
+  if {[llength $registers] == 0} {
+    return {}
+  }
+  set net [[[lindex $registers 0 0] findITerm CLK] getNet]
+  set nets {}
+  set own 1
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {![string match *dbITerm* $driver]} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[is_clock_gate $cell]} {
+      # every net below a gate is gated
+      set nets {}
+      set own 0
+      set net [[$cell findITerm CLK] getNet]
+      continue
+    }
+    if {![is_buffer $cell]} {
+      break
+    }
+    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    if {!$own && $loads < $fanout} {
+      lappend nets $net
+    }
+    set own 0
+    set net [[$cell findITerm A] getNet]
+  }
+  return $nets
+}
+
 # the nets above each macro pin, each with the branch buffers below it, all found before any change
 proc tune_macro_leads {parasitics aim lead_low lead_high} {
-  global lead_parasitics macro_clock_lead timing_corner macro_clock_pin macro_clock_buffers clock_branch_buffer mean
+  global lead_parasitics macro_clock_lead timing_corner macro_clock_pin macro_clock_buffers clock_branch_buffer mean \
+    macro_clock_driver macro_clock_pin_drivers clock_leaf_fanout
   set lead_parasitics $parasitics
   set macro_clock_lead $aim
   set block [ord::get_db_block]
@@ -349,12 +393,23 @@ proc tune_macro_leads {parasitics aim lead_low lead_high} {
       set net [[$buffer findITerm A] getNet]
       lappend path [list $net [lrange $branch 0 end]]
     }
+    # Taps on the ungated nets above the capture registers' own clock share that part of the tree with the
+    # reads, whose common path then escapes the derates.
+    set shared [capture_clock_nets $inst $clock_leaf_fanout]
+    if {[llength $shared] > 0} {
+      set path [lmap net $shared {list $net $branch}]
+    }
     dict set paths $inst $path
-    puts [format "macro lead: %s %.3f ns, %d branch buffers" [$inst getName] $lead [llength $branch]]
+    puts [format "macro lead: %s %.3f ns, %d branch buffers, %d nets above its capture registers" [$inst getName] $lead \
+      [llength $branch] [llength $shared]]
   }
 
   # each net in turn from the macro up until the lead is passed, then each size behind the last two
   dict for {inst path} $paths {
+    if {[llength $path] == 0} {
+      puts "macro lead: [$inst getName] has no buffer above its clock pin, left as it is"
+      continue
+    }
     [$inst findITerm $macro_clock_pin] disconnect
     set best {}
     set tried {}
@@ -363,28 +418,31 @@ proc tune_macro_leads {parasitics aim lead_low lead_high} {
       lappend tried $step
       set lead [try_tap $inst $net $clock_branch_buffer]
       if {$best eq "" || abs($lead - $macro_clock_lead) < abs([lindex $best 3] - $macro_clock_lead)} {
-        set best [list $net $below $clock_branch_buffer $lead]
+        set best [list $net $below $clock_branch_buffer $lead $macro_clock_driver]
       }
       if {$lead > $macro_clock_lead} {
         break
       }
     }
+    # a slower driver at the pin fills the steps between two tree levels
     foreach step [lrange $tried end-1 end] {
       lassign $step net below
       foreach master $macro_clock_buffers {
-        set lead [try_tap $inst $net $master]
-        if {abs($lead - $macro_clock_lead) < abs([lindex $best 3] - $macro_clock_lead)} {
-          set best [list $net $below $master $lead]
+        foreach driver_master $macro_clock_pin_drivers {
+          set lead [try_tap $inst $net $master $driver_master]
+          if {abs($lead - $macro_clock_lead) < abs([lindex $best 3] - $macro_clock_lead)} {
+            set best [list $net $below $master $lead $driver_master]
+          }
         }
       }
     }
-    lassign $best net below master lead
+    lassign $best net below master lead driver_master
     set above [expr {[llength $below] ? [[[lindex $below end] findITerm A] getNet] : "NULL"}]
     foreach buffer $below {
       odb::dbNet_destroy [[$buffer findITerm X] getNet]
       odb::dbInst_destroy $buffer
     }
-    tap_macro $inst $net $master
+    tap_macro $inst $net $master $driver_master
 
     # tree buffers left with no load go too, as when two macros shared the net above their branches
     while {$above ne "NULL" && [lsearch [lmap iterm [$above getITerms] {$iterm isInputSignal}] 1] < 0
@@ -395,7 +453,7 @@ proc tune_macro_leads {parasitics aim lead_low lead_high} {
       odb::dbInst_destroy $buffer
       set above $next
     }
-    puts [format "macro lead: %s on a %s behind %s in place of %d branch buffers, %.3f ns" \
-      [$inst getName] $master [$net getName] [llength $below] $lead]
+    puts [format "macro lead: %s on a %s behind %s with a %s at the pin, in place of %d branch buffers, %.3f ns" \
+      [$inst getName] $master [$net getName] $driver_master [llength $below] $lead]
   }
 }

@@ -111,16 +111,18 @@ set macro_clock_pin A_CLK
 # A buf_2 on the long wire to a macro pin moved the lead by up to 0.09 ns between the global and the
 # detailed routes.
 set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# the driver of each macro clock pin, in the row at the pin
+# the driver of each macro clock pin, in the row at the pin, and the slower ones that the tuning may take
+# where two tree levels lie 0.3 ns apart
 set macro_clock_driver sg13g2_buf_8
+set macro_clock_pin_drivers {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 # At 7.143 ns a read needs about 0.4 ns of lead (release 2.0 plan, G1), and skew with the macros, counted
 # from the earliest macro clock pin to the latest register, must stay within 0.6 ns. The lead is aimed
 # low in its range, because routing adds about 0.06 ns to it.
 set macro_clock_lead 0.38
 set macro_clock_lead_range {0.3 0.5}
 # on the global routes, from which the detailed routes and the repair on them add 0.02 to 0.07 ns
-set macro_clock_lead_routed 0.40
-set macro_clock_lead_band {0.38 0.43}
+set macro_clock_lead_routed 0.38
+set macro_clock_lead_band {0.35 0.42}
 set setup_margin 0.2
 set hold_margin 0.1
 # The macros' Liberty gives this output load limit in the wrong unit, so the repairs see none.
