@@ -38,11 +38,12 @@ endef
 ifeq ($(LAYOUT_FINISHED),)
 # floorplan with scan flops, macros, pins, power grid and reserved tracks
 $(LAYOUT_DIR)/1_floorplan.sha: FORCE $(LAYOUT_NETLIST)
-	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(addprefix $(LAYOUT_SCRIPTS)/,floorplan.tcl scan_replace.tcl pdn.tcl),$(PNR))
+	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_COMMON) $(addprefix $(LAYOUT_SCRIPTS)/,floorplan.tcl scan_replace.tcl pdn.tcl) \
+		$(wildcard releases/*.lef),$(PNR))
 
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: $(LAYOUT_DIR)/1_floorplan.sha
 	$(call layout_run,1_floorplan,$(LAYOUT_SCRIPTS)/floorplan.tcl)
-	@grep -E "^(scan replace|core from|core frozen|die |bands|guide|capture registers|offset landings|reserved tracks|floorplan:)" \
+	@grep -E "^(scan replace|core from|core frozen|die |bands|guide|capture registers|pins:|offset landings|reserved tracks|floorplan:)" \
 		$(LAYOUT_DIR)/logs/1_floorplan.log
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb

@@ -154,6 +154,9 @@ set_io_pin_constraint -pin_names [ports_matching $east_south_pins] -region right
 set_io_pin_constraint -pin_names [ports_matching $north_pins] -region top:$centre_gap_x0-$centre_gap_x1
 place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layers -min_distance 2 -min_distance_in_tracks \
   -exclude bottom:*
+if {$pin_reference ne ""} {
+  place_pins_from_lef [file join $root_dir $pin_reference]
+}
 
 # power grid and the reserved tracks
 source [file join $flow_dir pdn.tcl]

@@ -63,6 +63,9 @@ set clock_pins {clk ring_clk}
 set side_pin_layer Metal3
 set north_pin_layers {Metal2 Metal4}
 set clock_pin_layer Metal4
+# The pins keep the shapes of release 1.3's abstract, so that the grade fits the same slot. The pin
+# placer alone moved 518 of the 536 pins (trial T3).
+set pin_reference releases/release-1.3.lef
 
 # power grid
 set rail_width 0.44
