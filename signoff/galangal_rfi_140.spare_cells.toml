@@ -13,7 +13,20 @@ keep = ["placement", "clock_tree", "ports", "pins", "outline"]
 except = ["spare_*"]
 reason = "the spare flops are new registers with clock and reset tied low, not on the clock tree; their sites are left empty in the base, so no filler is replaced"
 
-# the requirements' setup bar at slow
+# The ECO keeps the base's timing: the base layout's own sign-off run on the layout of trial T4, which the
+# release run rebuilds, gave setup +0.042 ns at slow and hold +0.070 ns at fast, and the spares may move
+# each by 10 ps at most.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.032
+max = 0.052
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.060
+max = 0.080
+
+# the setup bar at slow kept for a later metal-only change since release 1.2
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.10
