@@ -4,10 +4,12 @@ Galangal-RFI integration notes
 
 These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in the Galangal-RFI interface and the design in the Galangal-RFI specification.
 
+The notes describe release 2.0, the 140 MHz grade of the block. It is a new base layout with the function, port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). The figures of release 2.0 are those of trial T4, a layout built from the current flow.
+
 Hand-off views
 ==============
 
-The hand-off of release 1.2 is the layout of the spare ECO. From release 1.3 the hand-off is the layout of the ECO stage ``status_counters`` in build/eco/status_counters/, and its views are written into build/eco/status_counters/views/ (section Release 1.3). ``make signoff`` rebuilds the flow and both ECOs in the order of eco/order, and writes the views from the last ECO's layout into its views folder, beside that layout, its GDS and its netlist (build/eco/spare_cells/ in release 1.2, build/eco/status_counters/ in release 1.3). ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
+The hand-off of release 2.0 is the layout of the spare ECO in build/eco/spare_cells/, and its views are written into build/eco/spare_cells/views/. ``eco/order`` names the spare ECO alone. ``make signoff`` rebuilds the flow and the ECO, and writes the views from the ECO's layout into that folder, beside the layout, its GDS and its netlist. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +22,7 @@ The hand-off of release 1.2 is the layout of the spare ECO. From release 1.3 the
    * - LEF (``galangal_rfi.lef``)
      - abstract with the signal pins on Metal2 to Metal4, the ``VDD`` and ``VSS`` TopMetal1 straps as supply pins, and obstructions. On Metal5 the obstruction is a set of strips that leave 0.31 um free on each side of every reserved track centre, so that the chip can route on those tracks.
    * - Liberty (``galangal_rfi_slow.lib``, ``_typ.lib``, ``_fast.lib``)
-     - timing model of the ``func`` mode at one corner each (libraries ``galangal_rfi_slow_1p08V_125C``, ``galangal_rfi_typ_1p20V_25C`` and ``galangal_rfi_fast_1p32V_m40C``), with propagated clocks, so the clock insertion delay is in the arcs. Each is written in a session of its own, on the SPEF of its own corner, without driving cells and without derates, because the chip applies its own. The model leaves out the block's internal path exceptions with ``-through`` or ``-to`` (the reset and FIFO crossing bounds), which do not reach the ports.
+     - timing model of the ``func`` mode at 140 MHz (``clk`` at 7.143 ns) at one corner each (libraries ``galangal_rfi_slow_1p08V_125C``, ``galangal_rfi_typ_1p20V_25C`` and ``galangal_rfi_fast_1p32V_m40C``), with propagated clocks, so the clock insertion delay is in the arcs. Each is written in a session of its own, on the SPEF of its own corner, without driving cells and without derates, because the chip applies its own. The model leaves out the block's internal path exceptions with ``-through`` or ``-to`` (the reset and FIFO crossing bounds), which do not reach the ports.
    * - netlist (``final.v``)
      - Verilog of the routed block, scan chains stitched, spare cells included
    * - SPEF (``galangal_rfi_slow.spef``, ``_typ.spef``, ``_fast.spef``)
@@ -31,6 +33,10 @@ The hand-off of release 1.2 is the layout of the spare ECO. From release 1.3 the
      - the three manufacturability rules (clock layers, padding sites, reserved Metal5 tracks) counted on the final layout, written by ``make signoff``
    * - spare list (``galangal_rfi.spares.csv``)
      - every spare cell with its group, master, place and orientation (section Spare cells)
+   * - mask list (``galangal_rfi.masks.rst``)
+     - every GDS layer and the DEF components against the layer digest of the release 1.3 hand-off, written by ``make mask-list`` (section Release 2.0)
+   * - LEF difference (``galangal_rfi.lef_diff.rst``)
+     - the abstract against the pins and header of the release 1.3 abstract, written by ``make lef-diff`` (section Release 2.0)
 
 ``make check-views`` holds the LEF's pins, size and Metal5 obstructions to the final DEF, each Liberty's pins and clocks to the netlist, each SPEF's corner to its name, and each model's worst input and output setup slack, under the block's port budgets, to sign-off's report of the same layout and corner within 0.06 ns. It also reads every written SDC into a fresh timer session on the final netlist and the corner's SPEF, and fails on a reader warning, a query that matches nothing, a ``source`` or ``-reference_pin``, or clocks, case values and exception counts that differ from the block's constraints. ``make check-views-fault`` damages each view in turn (16 cases) and requires each check to fail for its own reason.
 
@@ -41,9 +47,9 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps over the full height of the block, and they are its supply pins. The block draws nothing on TopMetal2. The chip feeds the block where its horizontal TopMetal2 straps cross those pins. The block's analysis places feed points at every such crossing, assuming a ``VDD`` and a ``VSS`` TopMetal2 strap in every 100 um of the block's height. A chip grid coarser than that needs the block's ir check to be run again with the chip's pitch.
 
-The block holds its own static drop to 3% of each rail, measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
+The block holds its own static drop to 3% of each rail (36 mV at 1.20 V), measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
 
-On the workload of the block's testbench, its worst case, release 1.2 draws 40.21 mW at the typical corner (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with no glitch power counted. Its static drop on that power is 0.23% (2.72 mV). Four blocks draw about 161 mW.
+On the workload of the block's testbench, its worst case, release 2.0 must draw at most 49.5 mW at the typical corner. Trial T4 draws 47.03 mW on it: 7.68 mW in the clock network, 20.03 mW in the registers, 14.79 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.20% (2.37 mV) on the worst rail, ``VDD``, and four blocks draw about 188 mW. Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
 
 Reserved Metal5 tracks
 ======================
@@ -70,69 +76,131 @@ Pins
      - ring ports, ``clk``, ``ring_clk``, resets, test ports
      - Metal2 and Metal4, clocks on Metal4
 
+The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In trial T4 none of the 536 pins differs.
+
 The channelizer sits to the west and the next block to the east. The ring runs from ``ring_out_*`` of one block to ``ring_in_*`` of the next. The master addresses a block by the hop count of its requests and recognises the block that sent a response by the hop with which it arrives.
 
 Clocks and budgets
 ==================
 
-``clk`` is 120 MHz. Its tree inside the block targets an insertion delay of 2.7 ns and a skew of 0.6 ns, so the chip can balance the four blocks and the channelizer against it. ``ring_clk`` is 25 MHz and asynchronous to ``clk``.
+``clk`` is 140 MHz (7.143 ns), where release 1.3 ran at 120 MHz (8.333 ns). Its tree inside the block must keep the insertion delay at or below 2.7 ns and the skew at or below 0.6 ns, so the chip can balance the four blocks and the channelizer against it. ``ring_clk`` is 25 MHz and asynchronous to ``clk``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 14 23 23
 
-   * - ports
-     - budget outside the block (``func``)
+   * - ports (``func``)
+     - clock
+     - budget outside the block, release 2.0
+     - release 1.3
    * - ``snap_*``, ``thru_in``
-     - input delay 3.3 ns
+     - ``clk``
+     - input delay 2.83 ns
+     - 3.3 ns
    * - ``beam_*``, ``thru_out``
-     - output delay 4.2 ns
+     - ``clk``
+     - output delay 3.60 ns
+     - 4.2 ns
    * - ``ring_in_*``, ``ring_out_*``
-     - 16 ns of the 40 ns ring period
-   * - ``scan_*``, ``test_mode``
-     - 20% of the period, and every port in ``shift``
+     - ``ring_clk``
+     - 16 ns of the 40 ns period
+     - 16 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 20% of the period (1.43 ns)
+     - 20% (1.67 ns)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 20% of the period (8 ns)
+     - 20% (8 ns)
 
-The budgets count from the mean clock arrival at the block's port registers. The block is timed with inputs driven by sg13g2_buf_4, clocks by sg13g2_buf_8 and a 20 fF load on every output. Both resets may be asserted at any time and are synchronized inside the block.
+The budgets count from the mean clock arrival at the block's port registers. The ``clk`` port budgets keep the share of the cycle that each interface had at 120 MHz (Galangal-RFI specification, section Budgets). In ``shift`` both clocks run at 50 ns and every port has 20% of the period. The block is timed with inputs driven by sg13g2_buf_4, clocks by sg13g2_buf_8 and a 20 fF load on every output. Both resets may be asserted at any time and are synchronized inside the block.
 
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns target. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F5 (release 1.2), one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is over all sinks, the nine SRAM macro clock pins included. The macros are clocked early on purpose, so that the hold of their inputs is met with fewer delay cells, and the skew among the registers alone is smaller (sign-off's check gives it in the record of run F5). The spare ECO keeps the clock tree, and its spare flops have their clock pins tied low, so they add no load to it.
+The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of trial T4, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 14 17 17 17 17 18
 
    * - corner
      - ``clk`` insertion (ns)
      - mean register arrival (ns)
+     - macro leads (ns)
      - ``clk`` skew with macros (ns)
      - ``ring_clk`` insertion, skew (ns)
    * - slow
-     - 1.860
-     - 1.760
-     - 0.495
-     - 0.860, 0.069
+     - 1.918
+     - 1.754
+     - 0.342 to 0.422
+     - 0.586
+     - 0.853, 0.173
    * - typical
-     - 1.172
-     - 1.111
-     - 0.314
-     - 0.541, 0.048
+     - 1.237
+     - 1.116
+     - 0.217 to 0.261
+     - 0.382
+     - 0.534, 0.108
    * - fast
-     - 0.800
-     - 0.748
-     - 0.223
-     - 0.362, 0.037
+     - 0.851
+     - 0.758
+     - 0.143 to 0.176
+     - 0.269
+     - 0.355, 0.077
    * - specification
      - at most 2.7
      -
+     - 0.3 to 0.5 at slow
      - at most 0.6
      -
+
+The macros are clocked early on purpose. The lead gives the macro reads the room they need in the 7.143 ns cycle, and it meets most of the hold of the macro inputs, so fewer delay cells are needed (Galangal-RFI specification, section Budgets). Each macro clock pin has its own driver, a sg13g2_buf_8 or a delay cell, in the first row past the macro's halo at the pin. The skew with the macros is the largest lead plus the spread of the registers above their mean, so at slow 0.422 ns of the 0.586 ns is lead. The flow's own check at the end of the layout takes the latest register arrival with the derates applied and reads an insertion delay of 2.014 ns at slow, also within the limit.
+
+The lead of each macro is given below from the final stage of the flow on the base layout of trial T4, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macro clock pin
+     - lead at slow (ns)
+     - lead at fast (ns)
+   * - ``u_app.u_app_mem0.u_macro/A_CLK``
+     - 0.399
+     - 0.174
+   * - ``u_app.u_app_mem1.u_macro/A_CLK``
+     - 0.401
+     - 0.174
+   * - ``u_cov.u_cov_mem0.u_macro/A_CLK``
+     - 0.422
+     - 0.160
+   * - ``u_cov.u_cov_mem1.u_macro/A_CLK``
+     - 0.342
+     - 0.143
+   * - ``u_cov.u_cov_mem2.u_macro/A_CLK``
+     - 0.404
+     - 0.165
+   * - ``u_cov.u_cov_mem3.u_macro/A_CLK``
+     - 0.419
+     - 0.162
+   * - ``u_nom.u_nom_mem0.u_macro/A_CLK``
+     - 0.400
+     - 0.166
+   * - ``u_nom.u_nom_mem1.u_macro/A_CLK``
+     - 0.411
+     - 0.168
+   * - ``u_ref.u_ref_mem.u_macro/A_CLK``
+     - 0.403
+     - 0.176
+
+The spare ECO keeps the clock tree. Its 194 spare flops have their clock pins tied low, so they add no load to the tree and the clock report leaves them out.
 
 Scan
 ====
 
-Every flip-flop of the design is on one of eight scan chains. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. In release 1.3 the 16 spare flops that hold ``BYPASSED_UPDATES`` join the ``clk`` chains and the other 178 stay off them (section Release 1.3). Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin, and the order of the flops is in build/pnr/scan_chains.txt.
+Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of trial T4, 7,380 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -143,23 +211,23 @@ Every flip-flop of the design is on one of eight scan chains. The 194 spare flop
      - input
      - output
      - flops
-   * - 0, 2, 3, 4 and 6
+   * - 0, 1, 2, 4, 5 and 6
      - ``clk``
      - ``scan_in[n]``
      - ``scan_out[n]``
-     - 983 each
-   * - 1 and 5
+     - 985 each
+   * - 3
      - ``clk``
-     - ``scan_in[n]``
-     - ``scan_out[n]``
-     - 982 each
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 986
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 484
 
-To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at 20 MHz (50 ns), with ``rst_n`` and ``ring_rst_n`` held at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` routes both resets past their synchronizers, so a reset pin at 0 would clear the chains. A full load takes 983 ``clk`` cycles, and chain 7 needs 484 ``ring_clk`` cycles. Every scan port has 20% of the 50 ns period outside the block. The flow through all eight chains is simulated on the final netlist (``make scan-sim``).
+To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at 20 MHz (50 ns), with ``rst_n`` and ``ring_rst_n`` held at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` routes both resets past their synchronizers, so a reset pin at 0 would clear the chains. A full load takes 986 ``clk`` cycles, and chain 7 needs 484 ``ring_clk`` cycles. The flow through all eight chains is simulated on the final netlist (``make scan-sim``).
 
 Timing the block at the chip
 ============================
@@ -180,7 +248,7 @@ The block can be timed flat or from its model.
      - ``final.v``, ``galangal_rfi_CORNER.spef`` and ``galangal_rfi.shift.CORNER.sdc``
      - none. The models are of ``func`` only, so ``shift`` is timed flat.
 
-In flat timing the chip's own constraints normally take the place of the block's, and the written files serve to time the block alone at the chip's corners or to compare with them. The models include the clock insertion delay in their arcs, because they are written with propagated clocks. The chip's own derates and uncertainty apply on top, since the models are written without them. At each corner a model's worst input and output setup slack under the block's budgets is within 0.04 ns of sign-off's flat figure (``make check-views``).
+In flat timing the chip's own constraints normally take the place of the block's, and the written files serve to time the block alone at the chip's corners or to compare with them. The models include the clock insertion delay in their arcs, because they are written with propagated clocks. The chip's own derates and uncertainty apply on top, since the models are written without them. ``make check-views`` holds each model's port slack to sign-off's flat figure (section Hand-off views).
 
 Fill and density
 ================
@@ -190,12 +258,14 @@ Metal and active density are not checked in the block. The block's rows are fill
 SRAM macros
 ===========
 
-The nine SRAM macros are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (eight) and RM_IHPSG13_1P_256x32_c2_bm_bist (one). DRC and LVS in sign-off treat them as black boxes: their pins are compared and the spacing and shorts of the block's metal to theirs are checked, but their inner layout is taken as the kit's and is not checked. The IR drop analysis draws each macro's Liberty power at its supply pins, so the drop inside a macro is not analysed. The equivalence check compares the macros at their pins. Timing uses their Liberty views at each corner, and the gate-level simulations use the kit's behavioural models.
+The nine SRAM macros are the kit's RM_IHPSG13_1P_512x64_c2_bm_bist (eight) and RM_IHPSG13_1P_256x32_c2_bm_bist (one), in the places of release 1.3. DRC and LVS in sign-off treat them as black boxes. Their pins are compared and the spacing and shorts of the block's metal to theirs are checked, but their inner layout is taken as the kit's and is not checked. The IR drop analysis draws each macro's Liberty power at its supply pins, so the drop inside a macro is not analysed. The equivalence check compares the macros at their pins. Timing uses their Liberty views at each corner, and the gate-level simulations use the kit's behavioural models.
 
 Spare cells
 ===========
 
-The block carries groups of spare cells for logic changes made in metal alone. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group, and because a group no longer spreads, its spare flops are about as near (182.2 um at worst in trial S1). A group holds two scan flops, simple gates, two sg13g2_buf_4 and two antenna diodes. Trial S1 on the RTL of release 1.1 has 97 groups, 3,104 cells in all (run record S1, spare sites in the floorplan), and release 1.1 itself has 102 groups of 3,264 cells placed in free sites.
+The block carries 97 groups of spare cells for logic changes made in metal alone, the groups of release 1.2 in the same sites. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group, and because a group does not spread, its spare flops are about as near (182.2 um at worst in trial S1). A group holds two scan flops, simple gates, two sg13g2_buf_4, two antenna diodes and seven tie cells, 32 cells in all. The block has 3,104 spare cells, 2,425 of them not tie cells.
+
+In trial T4 the spare list is the same as that of release 1.2, cell for cell and place for place, and no spare is used. The spares that release 1.3 used are therefore all free again.
 
 The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
 
@@ -206,7 +276,7 @@ The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a com
    * - column
      - contents
    * - ``group``
-     - the cell's group, ``g001`` upwards (``g097`` is the last in trial S1)
+     - the cell's group, ``g001`` to ``g097``
    * - ``instance``
      - the instance name, ``spare_gNNN_KIND_K`` (for example ``spare_g088_nand2_2``)
    * - ``master``
@@ -218,7 +288,7 @@ The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a com
 
 Every logic input of a spare is tied low by a sg13g2_tielo of its group (``spare_gNNN_low_K``, at most eight inputs a tie), and every output and diode pin is open. The spare flops are held in reset with their clock low and are on no scan chain.
 
-A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way.
+A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way. Note that sign-off gives +0.042 ns of setup slack at the slow corner on the layout of trial T4, short of the 0.10 ns that the spare ECO's goals keep for such a change, so a change on release 2.0 has little room on the block's worst paths.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +307,7 @@ A metal-only change in the block starts from the spare list. Spares of the kinds
    * - drive a spare flop's ``RESET_B``
      - from the design's reset net of its domain, or from a spare inverter whose input stays tied low
    * - untie a spare flop's ``SCE``
-     - not allowed in release 1.2, because the scan chains and their order in build/pnr/scan_chains.txt leave the spare flops out. From release 1.3 a used spare flop joins the nearest chain of its clock, and the ECO writes the new chain order.
+     - not allowed, because the scan chains and their order in build/pnr/scan_chains.txt leave the spare flops out. Release 1.3 departed from this for its 16 counter flops, which joined the nearest ``clk`` chain, and its ECO wrote the new chain order.
    * - route on a reserved Metal5 track
      - not allowed (section Reserved Metal5 tracks)
    * - route a clock net above the leaf buffers on a layer below Metal4
@@ -247,12 +317,10 @@ Unused spares draw leakage only. Their inputs are held at a fixed level and noth
 
 The rule report and the abstract LEF are written from the ECO's layout, so both include the spares. The spare flops are scan flops and are counted in the padding rule like the design's. The abstract's obstructions are drawn from that layout, so they cover the spares and their tie routes. The site reservations (placement blockages and Metal1 and Metal2 obstructions) exist only in the base layout, and the ECO removes them, so neither the abstract nor the hand-off DEF carries them. Pins and outline are those of the base, which the ECO's sign-off keeps frozen.
 
-Release 1.3
+Release 2.0
 ===========
 
-Release 1.3 clears ``SHORT_BURSTS`` and ``UPDATE_DROPS`` on read and adds ``BYPASSED_UPDATES`` at 0x805 (Galangal-RFI interface, section Status counters). The change is made in metal alone on the spare cells of release 1.2, by the ECO stage ``status_counters``, which runs after the spare ECO on the hand-off database of release 1.2 (run F6, commit 5ee98c2). The stage adds, moves, resizes and removes no cell. It rewires spare cells on Metal1 to Metal4 and Via1 to Via3 only, and its sign-off configuration holds Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, with the base layers, placement, pins, pin order and outline (``[frozen]``). The start of the stage is checked against the committed digests of the release 1.2 hand-off (eco/status_counters/base.digest).
-
-The counter is drawn as eight two-bit slices, one in each of the groups g051 to g054 and g065 to g068, and its address decode and control use groups g079 to g081. Each bit's clear of the two base counters is drawn in a named group near its flop (groups g050 to g052, g064 to g066, g078 to g080), and the event buffers sit in g061. The response multiplexing of bits 15:0 (a mux2 and a buf_4 a bit) is placed on the nearest free spares to its loads at the response FIFO. The whole difference is written in spare kinds (eco/status_counters/delta.sv), and sign-off's equivalence check compares the ECO's netlist with the patched RTL; groups g063 and g077, over the base's worst setup path, give it no logic cell (g077 gives one antenna diode). The 16 new flops take their clock from ungated ``clk`` leaf nets with room under the fanout limit and join the nearest ``clk`` scan chain.
+Release 2.0 is a new base layout at 140 MHz on the outline, macro rows, pin order, pin positions and reserved spare sites of release 1.3, with the spare ECO on top. A master sees the ports and registers of release 1.3. Inside, the status counters are ordinary RTL, the divider forms its two steps in one subtraction depth, the capture registers are fixed at the macro pins and every macro clock pin has a driver (Galangal-RFI specification, section Releases). The hand-off is compared with that of release 1.3 through releases/release-1.3.digest (the layer digest of the release 1.3 hand-off) and releases/release-1.3.lef (the pins and header of its abstract), both taken from a rebuild of commit b1b58f7.
 
 What changes for the chip
 -------------------------
@@ -262,42 +330,301 @@ What changes for the chip
    :widths: 22 78
 
    * - item
-     - release 1.3 against release 1.2
+     - release 2.0 against release 1.3
    * - masks
-     - Metal1 to Metal4 and Via1 to Via3 alone can change. The front-end layers and Via4 to TopMetal2 are held (table below).
+     - The layers of the cells and of the routing from the front end to Metal5 and Via4 are new, 19 of the 34 layers in the mask list below, and the DEF components changed. The list shows 15 layers with the shape count and hash of release 1.3, so the supply pins and the top of the grid are as before: TopVia1, TopMetal1 with its pin and text layers, the pin and text layers of Metal2, Metal3 and Metal4, the res layers of Metal1 to Metal3, DigiBnd and SRAM. The block draws nothing on TopVia2 and TopMetal2.
    * - netlist (``final.v``)
-     - New connections on existing spare cells and new nets between them. No instance is added or removed, and every instance and port keeps its name.
+     - New, from a new synthesis and layout. The ports are unchanged. Trial T4 places 54,321 cells with the spares, where release 1.3 placed 52,865.
    * - timing model (Liberty by corner)
-     - Written again at every corner from the ECO layout's SPEF. Ports, pins and clocks are unchanged. The new register read path runs from the counters to the response FIFO on ``clk`` and reaches no port, so it adds no arc. The port and clock arcs can move by the load that the new flops put on their ``clk`` leaves and by the rerouted wires.
-   * - SPEF by corner
-     - Written again. The new nets are added, and the nets whose pins or routes changed on Metal1 to Metal4 are extracted anew.
-   * - written SDC by corner
-     - Written again, from the same constraints.
+     - Written at every corner at 140 MHz (``clk`` at 7.143 ns), from the new layout's SPEF. Library names, pins and clocks are unchanged, and every arc is timed anew.
+   * - SPEF and written SDC by corner
+     - Written again from the new layout. The SDC holds the 140 MHz constraints, with the port budgets of release 2.0 resolved against that corner's arrivals and the FIFO crossings bound by 7.0 ns (8.0 ns in release 1.3).
+   * - port budgets
+     - 2.83 ns outside the block for inputs and 3.60 ns for outputs, 16 ns for the ring and 20% of the period for scan (section Clocks and budgets)
+   * - power
+     - At most 49.5 mW on the workload at the typical corner, which trial T4 meets, and the static drop within 3% of each rail (section Supply and IR drop)
+   * - clock tree
+     - New. Its insertion delay, skew and macro leads at three corners and the lead of each macro are given in section Measured clock tree.
    * - abstract LEF
-     - Written again. The size, the origin, the class and all 536 pins are unchanged, and so are the obstructions on Metal5 and above, since the pins, the outline and those layers are held. The obstructions on Metal1 to Metal4 differ, because the new wires fill gaps between the base's obstruction shapes there: ``make lef-diff`` on run F8's layout, against the LEF of the release 1.2 layout written by the same views script, reads ``lef diff: 4 section layers differ; 0 of 536 pins differ, header unchanged (obstructions on Metal1 to Metal4), read on the layout of trial E10, which F8 rebuilt from the same inputs`` (build/eco/status_counters/views/galangal_rfi.lef_diff.rst). ``make check-views`` holds the LEF to the final DEF as before.
-   * - GDS
-     - Written again. It differs from release 1.2 on the changed layers of the mask list alone.
-   * - spare list
-     - The list of release 1.2 stands. The spares that the change used are listed in build/eco/status_counters/spares_used.csv (below).
+     - Written from the new layout. Size, class and all 536 pins are unchanged and the header is the same. The obstructions follow the new layout (section LEF difference).
+   * - spares
+     - The 97 groups of release 1.2 with the same spare list, and no spare used, so the hand-off has no used list (section Spare cells)
    * - scan chains
-     - The chain file of the ECO (build/eco/status_counters/scan_chains.txt) replaces build/pnr/scan_chains.txt. The chains that take new flops are longer, and the file's header lines give each chain's length.
+     - New chains in build/pnr/scan_chains.txt, which the spare ECO leaves as they are (section Scan)
 
-The mask list is written by ``make mask-list`` from the release 1.3 layout against the digest of the release 1.2 hand-off, into build/eco/status_counters/views/galangal_rfi.masks.rst. It gives every GDS layer with its shape count before and after and its state, and says whether the DEF components changed. The table below states what the ECO may change, and the state of each layer in release 1.3 is the one in the mask list of the release 1.3 sign-off run. In the release 1.3 sign-off run F8 (commit b1b58f7) the list named 7 changed layers, Metal1 to Metal4 and Via1 to Via3 (GDS 8/0, 10/0, 30/0, 50/0, 19/0, 29/0, 49/0), held every other layer and left the DEF components unchanged: ``mask list: 7 layers changed: Metal1.drawing 8/0, Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, Via3.drawing 49/0, Metal4.drawing 50/0, DEF components unchanged``.
+The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of trial T4 against the digest of the release 1.3 hand-off.
+
+Mask list
+---------
+
+.. generated from build/eco/spare_cells/views/galangal_rfi.masks.rst by make mask-list
+
+The layers of build/eco/spare_cells/final.gds and the components of build/eco/spare_cells/final.def against the digest releases/release-1.3.digest. A layer is changed where its flattened shape count or its hash differs from the digest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
 
-   * - layers
-     - in the ECO
-   * - front-end layers and contacts (Activ, GatPoly, Cont and the other layers of the cells)
-     - held, because no cell is added, moved, resized or removed (``base_layers`` and ``placement`` in ``[frozen]``)
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - may change, where spare cells are rewired
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - held (``layers`` in ``[frozen]``), so the chip's routes over the block, the reserved Metal5 tracks, the clock trunks and the power grid are untouched
+   * - layer
+     - GDS layer
+     - state
+     - shapes before
+     - shapes after
+   * - Activ.drawing
+     - 1/0
+     - changed
+     - 9196063
+     - 9196112
+   * - GatPoly.drawing
+     - 5/0
+     - changed
+     - 7174386
+     - 7176406
+   * - Cont.drawing
+     - 6/0
+     - changed
+     - 15682864
+     - 15728999
+   * - Metal1.drawing
+     - 8/0
+     - changed
+     - 15173596
+     - 15183537
+   * - Metal1.pin
+     - 8/2
+     - changed
+     - 1032761
+     - 1035647
+   * - Metal1.text
+     - 8/25
+     - changed
+     - 673332
+     - 676599
+   * - Metal1.res
+     - 8/29
+     - unchanged
+     - 222
+     - 222
+   * - Metal2.drawing
+     - 10/0
+     - changed
+     - 6862549
+     - 6870353
+   * - Metal2.pin
+     - 10/2
+     - unchanged
+     - 6122221
+     - 6122221
+   * - Metal2.text
+     - 10/25
+     - unchanged
+     - 3941581
+     - 3941581
+   * - Metal2.res
+     - 10/29
+     - unchanged
+     - 1081616
+     - 1081616
+   * - pSD.drawing
+     - 14/0
+     - changed
+     - 1818984
+     - 1818039
+   * - DigiBnd.drawing
+     - 16/0
+     - unchanged
+     - 666558
+     - 666558
+   * - Via1.drawing
+     - 19/0
+     - changed
+     - 5828839
+     - 5831107
+   * - SRAM.drawing
+     - 25/0
+     - unchanged
+     - 618048
+     - 618048
+   * - Via2.drawing
+     - 29/0
+     - changed
+     - 2757534
+     - 2758138
+   * - Metal3.drawing
+     - 30/0
+     - changed
+     - 2728696
+     - 2721295
+   * - Metal3.pin
+     - 30/2
+     - unchanged
+     - 2865646
+     - 2865646
+   * - Metal3.text
+     - 30/25
+     - unchanged
+     - 1683118
+     - 1683118
+   * - Metal3.res
+     - 30/29
+     - unchanged
+     - 547200
+     - 547200
+   * - NWell.drawing
+     - 31/0
+     - changed
+     - 1457475
+     - 1456918
+   * - Via3.drawing
+     - 49/0
+     - changed
+     - 1442140
+     - 1441723
+   * - Metal4.drawing
+     - 50/0
+     - changed
+     - 354049
+     - 353410
+   * - Metal4.pin
+     - 50/2
+     - unchanged
+     - 1749
+     - 1749
+   * - Metal4.text
+     - 50/25
+     - unchanged
+     - 1749
+     - 1749
+   * - TEXT.drawing
+     - 63/0
+     - changed
+     - 6571118
+     - 6571130
+   * - Via4.drawing
+     - 66/0
+     - changed
+     - 372389
+     - 373075
+   * - Metal5.drawing
+     - 67/0
+     - changed
+     - 114776
+     - 116237
+   * - Recog.diode
+     - 99/31
+     - changed
+     - 402
+     - 414
+   * - TopVia1.drawing
+     - 125/0
+     - unchanged
+     - 60818
+     - 60818
+   * - TopMetal1.drawing
+     - 126/0
+     - unchanged
+     - 30691
+     - 30691
+   * - TopMetal1.pin
+     - 126/2
+     - unchanged
+     - 141
+     - 141
+   * - TopMetal1.text
+     - 126/25
+     - unchanged
+     - 2
+     - 2
+   * - prBoundary.boundary
+     - 189/4
+     - changed
+     - 237391
+     - 236804
+   * - DEF components
+     -
+     - changed
+     - 236182
+     - 235595
 
-The used list (build/eco/status_counters/spares_used.csv) is a comma-separated file with a header line and one row for each spare that the change used.
+Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6/0, Metal1.drawing 8/0, Metal1.pin 8/2, Metal1.text 8/25, Metal2.drawing 10/0, pSD.drawing 14/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, NWell.drawing 31/0, Via3.drawing 49/0, Metal4.drawing 50/0, TEXT.drawing 63/0, Via4.drawing 66/0, Metal5.drawing 67/0, Recog.diode 99/31, prBoundary.boundary 189/4), and the DEF components are changed.
+
+.. end of generated section
+
+LEF difference
+--------------
+
+``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of trial T4.
+
+.. generated from build/eco/spare_cells/views/galangal_rfi.lef_diff.rst by make lef-diff
+
+Generated by scripts/lef_diff.py from releases/release-1.3.lef and build/eco/spare_cells/views/galangal_rfi.lef.
+
+lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - layer
+     - shapes only before
+     - shapes only after
+   * - obstructions
+     - Metal1
+     - 0
+     - 644
+   * - obstructions
+     - Metal2
+     - 0
+     - 4219
+   * - obstructions
+     - Metal3
+     - 0
+     - 2979
+   * - obstructions
+     - Metal4
+     - 0
+     - 6954
+   * - obstructions
+     - Metal5
+     - 0
+     - 1008
+   * - obstructions
+     - TopMetal1
+     - 0
+     - 5
+
+.. end of generated section
+
+Release 1.3
+===========
+
+Release 1.3 (commit b1b58f7, sign-off run F8) stays the 120 MHz hand-off and is rebuilt from its own commit. It cleared ``SHORT_BURSTS`` and ``UPDATE_DROPS`` on read and added ``BYPASSED_UPDATES`` at 0x805 (Galangal-RFI interface, section Status counters). The change was made in metal alone on the spare cells of release 1.2 by the ECO stage ``status_counters``, which ran after the spare ECO on the hand-off database of release 1.2 (run F6, commit 5ee98c2). Its hand-off was the layout of that stage in build/eco/status_counters/, with the views in build/eco/status_counters/views/.
+
+The stage added, moved, resized and removed no cell. It rewired spare cells on Metal1 to Metal4 and Via1 to Via3 only, and its sign-off held the front-end layers, Via4 to TopMetal2, the placement, the pins, the pin order and the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - release 1.3 against release 1.2
+   * - masks
+     - Metal1 to Metal4 and Via1 to Via3 (GDS 8/0, 10/0, 30/0, 50/0, 19/0, 29/0, 49/0). The mask list of run F8 named these 7 layers alone and left the DEF components unchanged.
+   * - netlist (``final.v``)
+     - New connections on existing spare cells and new nets between them. No instance was added or removed, and every instance and port kept its name.
+   * - Liberty, SPEF and SDC by corner
+     - Written again from the ECO layout. Ports, pins and clocks were unchanged, and the new counter read path reached no port, so it added no arc.
+   * - abstract LEF
+     - Size, origin, class and all 536 pins unchanged, and the obstructions on Metal5 and above too. The obstructions on Metal1 to Metal4 differed, because the new wires filled gaps between those of the base. ``make lef-diff`` against the abstract of the release 1.2 layout read ``4 section layers differ; 0 of 536 pins differ, header unchanged``, on the layout of trial E10, which had the inputs of run F8.
+   * - clock tree
+     - The tree of release 1.2, with the 16 new flops on ungated ``clk`` leaf nets that had room under the fanout limit. The clock report of run F8 read an insertion delay of 1.867 ns and a skew of 0.487 ns with the macros at slow, 1.173 and 0.310 ns at typical, and 0.800 and 0.221 ns at fast.
+   * - power
+     - 40.35 mW on the workload at the typical corner (run F8), with a static drop of 0.23% (2.72 mV)
+   * - scan chains
+     - The 16 spare flops that held ``BYPASSED_UPDATES`` joined the ``clk`` chains, 7,379 flops in all, and the chain file of the ECO (build/eco/status_counters/scan_chains.txt) replaced build/pnr/scan_chains.txt. In a rebuild of commit b1b58f7 all 16 joined chain 4, which grew to 999 flops, so a full load took 999 ``clk`` cycles.
+   * - spares
+     - The spare list of release 1.2, and a used list of the spares that the change used (below)
+
+The used list (build/eco/status_counters/spares_used.csv) is a comma-separated file with a header line and one row for each spare that the change used. The spare check held the unused spares to their ties and the used ones to this list, and the floorplan and scan check and the scan shift simulation took the used flops as chain members.
 
 .. list-table::
    :header-rows: 1
@@ -312,197 +639,4 @@ The used list (build/eco/status_counters/spares_used.csv) is a comma-separated f
    * - ``pins``
      - every connected pin with its net, as ``PIN=net`` separated by spaces
 
-The spare check holds the unused spares to their ties and the used ones to this list, and the floorplan and scan check and the scan shift simulation take the used flops as chain members.
-
-The section below is the output of ``make spares-left`` on the layout of the release 1.3 sign-off run F8 (commit b1b58f7). A group's centre is taken there from its cells' origins, which for the groups g085 to g097 lies within 1 um of the site centres that the specification gives (section Spare cells). In that layout the eight groups of the counter have no free flop left, so the worst row point lies 363.2 um from a group with a free flop, against 184.8 um to any group. A later change that needs a flop near the counter's groups must carry its signals further than the 200 um reach of release 1.2.
-
-Spare cells left
-----------------
-
-.. generated from build/eco/status_counters/spares_left.rst by make spares-left
-
-Generated by ``make spares-left`` from the current build of the ECO stage status_counters: the spare inventory build/eco/spare_cells/spares.csv and the used list build/eco/status_counters/spares_used.csv, with the core from build/eco/status_counters/final.def.
-
-The used list holds 283 of the 2,425 spare cells in 24 of the 97 groups. 73 groups are untouched, 24 are partly used and every group keeps a free cell. Tie cells are left out of every count, because they hold the inputs of the unused spares.
-
-Free cells by kind:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - master
-     - in the spares
-     - used
-     - free
-   * - sg13g2_a21oi_1
-     - 194
-     - 23
-     - 171
-   * - sg13g2_antennanp
-     - 194
-     - 4
-     - 190
-   * - sg13g2_buf_4
-     - 194
-     - 45
-     - 149
-   * - sg13g2_inv_1
-     - 388
-     - 69
-     - 319
-   * - sg13g2_mux2_1
-     - 194
-     - 25
-     - 169
-   * - sg13g2_nand2_1
-     - 388
-     - 43
-     - 345
-   * - sg13g2_nor2_1
-     - 388
-     - 35
-     - 353
-   * - sg13g2_o21ai_1
-     - 194
-     - 13
-     - 181
-   * - sg13g2_sdfrbpq_1
-     - 194
-     - 16
-     - 178
-   * - sg13g2_xor2_1
-     - 97
-     - 10
-     - 87
-   * - all kinds
-     - 2,425
-     - 283
-     - 2,142
-
-Untouched groups, 25 cells each: g001 to g036, g039 to g048, g056 to g062, g069 to g075, g083 to g087, g089, g091 to g097.
-
-Groups that the change uses:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - group
-     - used
-     - free
-     - free flops
-   * - g037
-     - 2
-     - 23
-     - 2
-   * - g038
-     - 1
-     - 24
-     - 2
-   * - g049
-     - 5
-     - 20
-     - 2
-   * - g050
-     - 8
-     - 17
-     - 2
-   * - g051
-     - 19
-     - 6
-     - 0
-   * - g052
-     - 19
-     - 6
-     - 0
-   * - g053
-     - 17
-     - 8
-     - 0
-   * - g054
-     - 16
-     - 9
-     - 0
-   * - g055
-     - 1
-     - 24
-     - 2
-   * - g063
-     - 9
-     - 16
-     - 2
-   * - g064
-     - 18
-     - 7
-     - 2
-   * - g065
-     - 23
-     - 2
-     - 0
-   * - g066
-     - 23
-     - 2
-     - 0
-   * - g067
-     - 18
-     - 7
-     - 0
-   * - g068
-     - 16
-     - 9
-     - 0
-   * - g076
-     - 6
-     - 19
-     - 2
-   * - g077
-     - 10
-     - 15
-     - 2
-   * - g078
-     - 13
-     - 12
-     - 2
-   * - g079
-     - 19
-     - 6
-     - 2
-   * - g080
-     - 18
-     - 7
-     - 2
-   * - g081
-     - 9
-     - 16
-     - 2
-   * - g082
-     - 1
-     - 24
-     - 2
-   * - g088
-     - 6
-     - 19
-     - 2
-   * - g090
-     - 6
-     - 19
-     - 2
-
-89 groups still hold a free flop. The reach below is the largest Manhattan distance from a point of a 10 um grid over the core (the box of the DEF's rows) to the centre of the nearest such group, beside the same figure for every group. A group's centre is taken as the middle of its cells' origins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - grid points
-     - groups with a free flop
-     - every group
-   * - on a row (30,383)
-     - 372.0 um at 2040, 1013 (g039)
-     - 184.8 um at 2689, 1123 (g070)
-   * - anywhere, macros included (44,488)
-     - 377.6 um at 2689, 23 (g014)
-     - 377.6 um at 2689, 23 (g014)
-
-.. end of generated section
+The ECO used 267 of the 2,425 spare cells (tie cells not counted) in 20 of the 97 groups, among them 16 flops and four antenna diodes. The counter took both flops of the groups g051 to g053, g065 to g068 and g082, so 89 groups kept a free flop. Every point on a row lay within 363.2 um of a group with a free flop, against 184.8 um of any group, so a later change on release 1.3 that needs a flop near the counter must carry its signals further than the 200 um reach. These figures are from ``make spares-left`` on a rebuild of commit b1b58f7, whose release 1.2 base passed the committed digest check. An earlier copy of these notes pasted 283 cells and 372.0 um from an older build of the ECO, in which slice 3 of the counter still stood in g054.
