@@ -13,6 +13,8 @@ DESIGN ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+# the grade's clk period, which every bench and workload run takes
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN)"))["clocks"] if c["port"] == "clk"))')
 
 SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
@@ -259,7 +261,7 @@ SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 
 sim:
 	$(SIM) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(addprefix -v ,$(SIM_MODELS)) $(RTL_FILES) $(BENCH_FILES) \
-		--top $(BENCH_TOP) +test=$(TEST)
+		--top $(BENCH_TOP) +test=$(TEST) +period_ns=$(CLK_PERIOD_NS)
 
 clean:
 	rm -rf build/synth build/pnr build/equiv build/stamps build/signoff
