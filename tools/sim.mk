@@ -18,7 +18,7 @@ ACTIVITY_SCOPE := $(BENCH_TOP)/dut
 $(ACTIVITY_SAIF): $(SYNTH_NETLIST) $(BENCH_FILES)
 	@mkdir -p $(ACTIVITY_DIR)
 	$(SIM) -nospecify --threads $(THREADS) --x-initial 0 $(addprefix -v ,$(SIM_CELL_MODELS)) $(SYNTH_NETLIST) \
-		$(BENCH_FILES) --top $(BENCH_TOP) +test=workload --activity $@.new --activity-scope $(subst /,.,$(ACTIVITY_SCOPE)) \
+		$(BENCH_FILES) --top $(BENCH_TOP) +test=workload +period_ns=$(CLK_PERIOD_NS) --activity $@.new --activity-scope $(subst /,.,$(ACTIVITY_SCOPE)) \
 		> $(ACTIVITY_DIR)/workload.log 2>&1 || { tail -n 20 $(ACTIVITY_DIR)/workload.log; rm -f $@.new; exit 1; }
 	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/workload.log || { echo "activity: the workload failed on the netlist"; \
 		tail -n 20 $(ACTIVITY_DIR)/workload.log; rm -f $@.new; exit 1; }
