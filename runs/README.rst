@@ -186,9 +186,53 @@ must remove.
      - 52,865
      - 914,900
      - `release 1.3 <e1-status-counters.rst>`_
+   * - F8
+     - b1b58f7
+     - release 1.3, status_counters ECO on the release 1.2 hand-off, clean checkout; SIGNOFF PASS
+     - +0.372
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 52,865
+     - 914,900
+     - `release 1.3 <e1-status-counters.rst>`_
+   * - T1
+     - 88728f1
+     - release 2.0 trial at 7.143 ns, GDS and spare ECO; sign-off of all but RTL, coverage and mutants
+     - +0.031
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     - 54,389
+     - 931,350
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - T4
+     - b8b4f73
+     - release 2.0 trial, pins as in release 1.3; sign-off slack, clocks, electrical, power and IR drop
+     - +0.042
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 54,321
+     - 931,852
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - F9
+     - 48ad33a
+     - release 2.0 at 140 MHz, clean checkout; SIGNOFF OPEN (the locked bench's early_sync run and the 0.10 ns setup bar pending), make signoff ended 0
+     - +0.042
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 54,321
+     - 931,852
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F7, S1, T1 and T11 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4 and F9 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner.
 
 RTL freeze
