@@ -387,3 +387,9 @@ Open and unchecked
   8.333 ns period; commit 9bee9fd runs it at 7.143 ns, after F9.
 - The engine directed run, the divider proof and the generated-section fault case run in CI and are not
   part of ``make signoff``.
+- Placed cells are given by kind of added cell, not by unit, because the repair and tree buffers carry
+  no unit's name; only the synthesized counts are by unit.
+- Next for the setup margin: the weight register that limits it (``u_app.w_weights[167]``) is an x1 scan
+  flop on the latest leaf of the tree (clock at 1.97 ns) and drives 186 fF to the products, with 1.15 ns
+  from clock to output. Sizing or buffering it at the pin and moving its clock branch earlier were not
+  tried.
