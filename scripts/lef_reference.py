@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the pins and header of an abstract LEF without its obstructions, as the committed reference of a
-released abstract that a later release's pins are compared with (make lef-diff)."""
+"""Write the pins and header of an abstract LEF without its obstructions and comment lines, as the
+committed reference of a released abstract that a later release's pins are compared with (make lef-diff)."""
 import argparse
 import sys
 
@@ -16,6 +16,8 @@ pins = 0
 with open(args.lef) as handle:
     for line in handle:
         words = line.split()
+        if line.startswith("#"):
+            continue
         if words[:1] == ["OBS"]:
             in_obstructions = True
             continue
