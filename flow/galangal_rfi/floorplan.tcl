@@ -167,7 +167,7 @@ reserve_spare_sites
 
 # Registers that a macro output feeds are fixed in the rows at its pins before any placement, so that
 # each read path is the macro's own delay and a short wire (release 2.0 plan, G1).
-place_capture_registers $capture_band $capture_room $capture_strength
+place_capture_registers $capture_band $capture_room
 
 report_cell_figures floorplan
 save_stage 1_floorplan

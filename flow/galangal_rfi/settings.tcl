@@ -52,9 +52,6 @@ set guide_width 250.0
 set capture_band 40.0
 # sites left free beside each of them, for a repair that sizes it up (sdfrbpq_1 to _2 takes 5)
 set capture_room 5
-# drive suffix of the capture registers, whose loads lie far from the pin rows: the weight register drove
-# 186 fF at 1.15 ns from clock to output as an x1 flop (run F9)
-set capture_strength _2
 
 # pins
 set west_middle_pins {snap_*}

@@ -207,7 +207,7 @@ proc nearest_free_x {row_x0 row_x1 site occupied x width} {
 # delay and a short wire. Rows nearer the edge cost less; a row costs its distance from the edge three
 # times over, since a register across the row spans its pin's neighbours. Each keeps room beside it to
 # be sized up by the repairs (room sites), since a fixed cell cannot move aside for its neighbour.
-proc place_capture_registers {band room {strong ""}} {
+proc place_capture_registers {band room} {
   set block [ord::get_db_block]
   set depth [ord::microns_to_dbu $band]
   set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
@@ -247,13 +247,6 @@ proc place_capture_registers {band room {strong ""}} {
       lassign $item register pin_x
       if {[$register getPlacementStatus] eq "FIRM"} {
         continue
-      }
-      # a capture register drives its loads far from the pin rows, so it takes the strong flop
-      if {$strong ne ""} {
-        set master [[ord::get_db] findMaster [regsub {_1$} [[$register getMaster] getName] $strong]]
-        if {$master ne "NULL" && $master ne [$register getMaster]} {
-          $register swapMaster $master
-        }
       }
       set site_width [[[lindex $rows 0 1] getSite] getWidth]
       set width [expr {[[$register getMaster] getWidth] + $room * $site_width}]
