@@ -72,7 +72,7 @@ where their loads pulled them. The fixes, in the order in which the trials showe
 Trials
 ------
 
-Figures of the flow after the final stage (func, setup at slow, hold at fast) and, where run, of
+T5 was run after F9 and is not part of the release. Figures of the flow after the final stage (func, setup at slow, hold at fast) and, where run, of
 sign-off on the same layout (``--only slack`` and parts of the rest).
 
 .. list-table::
@@ -113,6 +113,13 @@ sign-off on the same layout (``--only slack`` and parts of the rest).
      - 0.586
      - 0.342 to 0.422
      - +0.042, +0.070
+   * - T5
+     - capture registers as x2 flops (commit e013481, taken back in 32693c0)
+     - +0.092
+     - not read
+     - 0.644
+     - 0.376 to 0.440
+     - not run
 
 T1's sign-off run of every check but the RTL check, coverage and mutants (DRC in a run of its own)
 passed 24 checks, DRC among them, with power 47.58 mW on the workload against at most 49.5 mW. It
@@ -389,7 +396,9 @@ Open and unchecked
   part of ``make signoff``.
 - Placed cells are given by kind of added cell, not by unit, because the repair and tree buffers carry
   no unit's name; only the synthesized counts are by unit.
-- Next for the setup margin: the weight register that limits it (``u_app.w_weights[167]``) is an x1 scan
-  flop on the latest leaf of the tree (clock at 1.97 ns) and drives 186 fF to the products, with 1.15 ns
-  from clock to output. Sizing or buffering it at the pin and moving its clock branch earlier were not
-  tried.
+- The weight register that limits the setup margin (``u_app.w_weights[167]``) is an x1 scan flop on
+  the latest leaf of the tree (clock at 1.97 ns) and drives 186 fF to the products, with 1.15 ns from
+  clock to output. Trial T5, after F9, made every capture register an x2 flop: the flow's setup at slow
+  rose from +0.081 to +0.092 ns, but the larger clock pins of the 578 capture flops put the skew with
+  the macros at 0.644 ns and the insertion at 2.281 ns, so it was taken back. Buffering the weight
+  register's output at the pin, or sizing only the weight register, was not tried.
