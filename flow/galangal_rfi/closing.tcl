@@ -457,3 +457,161 @@ proc tune_macro_leads {parasitics aim lead_low lead_high} {
       [$inst getName] $master [$net getName] $driver_master [llength $below] $lead]
   }
 }
+
+# capture register outputs
+# A capture register stands at its macro's pins, often far from the logic that it feeds, and an x1 flop
+# driving that wire was the slowest launch of release 2.0's first layouts (the weight register into
+# beamformer stage 6: 186 fF, 1.15 ns from clock to output at slow). A capture register whose output load
+# passes the given capacitance gets a buffer at its output pin, which drives the wire instead.
+proc buffer_capture_outputs {load master} {
+  set buffered 0
+  set seen {}
+  foreach inst [block_macros] {
+    foreach item [lindex [capture_registers $inst] 0] {
+      set register [lindex $item 0]
+      if {[dict exists $seen $register]} {
+        continue
+      }
+      dict set seen $register 1
+      set output [$register findITerm Q]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets [[$output getNet] getName]]
+      if {[get_property $net capacitance] <= $load} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      insert_buffer -buffer_cell $master -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name capture_output -net_name capture_output
+      incr buffered
+    }
+  }
+  puts "capture outputs: $buffered buffered at the register"
+  return $buffered
+}
+
+# later clocks for the capture registers
+# The skew with the macros runs from the earliest macro clock pin to the latest register, and the macro
+# leads are set on the mean register arrival, so a capture register on an early leaf gives its read less
+# lead than the skew limit allows. In release 2.0's first layouts the applied store's capture registers
+# were 0.10 to 0.16 ns ahead of the latest register, and their reads set the setup margin. Each clock net
+# that clocks capture registers with a read under the target gets a delay cell at its driver's input,
+# the slowest of the given cells that keeps every register on the net at least the skew margin ahead of
+# the latest register and leaves the paths that those registers launch the launch margin of slack.
+proc capture_read_slack {registers} {
+  set pins {}
+  foreach register $registers {
+    lappend pins [get_pins [$register getName]/D]
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc launch_slack {clock_pins} {
+  set worst 1e9
+  foreach path [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc latest_arrival {scene pins} {
+  set latest -1e9
+  dict for {clock arrivals} [sink_latencies $scene $pins] {
+    dict for {pin times} $arrivals {
+      set latest [expr {max($latest, [tcl::mathop::+ {*}$times] / 2.0)}]
+    }
+  }
+  return $latest
+}
+
+proc delay_capture_clocks {parasitics read_target launch_margin skew_margin masters} {
+  global timing_corner macro_clock_pin
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [block_macros] {
+    foreach item [lindex [capture_registers $inst] 0] {
+      set register [lindex $item 0]
+      set net [[$register findITerm CLK] getNet]
+      if {![dict exists $nets $net] || [lsearch -exact [dict get $nets $net] $register] < 0} {
+        dict lappend nets $net $register
+      }
+    }
+  }
+  set registers {}
+  foreach pin [clock_sinks] {
+    if {![string match */$macro_clock_pin [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  set latest [latest_arrival $timing_corner $registers]
+  set delayed 0
+  dict for {net captures} $nets {
+    set driver [net_driver $net]
+    if {![string match *dbITerm* $driver]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm [expr {[is_clock_gate $driver_inst] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || !([is_buffer $driver_inst] || [is_clock_gate $driver_inst])} {
+      continue
+    }
+    set read [capture_read_slack $captures]
+    if {$read >= $read_target} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set before [latest_arrival $timing_corner $sinks]
+    set launch [launch_slack $sinks]
+    set room [expr {min($latest - $skew_margin - $before, $launch - $launch_margin, $read_target - $read)}]
+    if {$room <= 0.0} {
+      puts [format "capture clock: %s read %.3f ns, no room (latest %.3f, net %.3f, launch %.3f)" [$net getName] $read \
+        $latest $before $launch]
+      continue
+    }
+    set above [$input getNet]
+    set name [regsub -all {[^A-Za-z0-9]} [$net getName] _]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] capture_clock_delay_$name]
+    set between [odb::dbNet_create $block capture_clock_$name]
+    $between setSigType CLOCK
+    $cell setLocation {*}[$driver_inst getLocation]
+    $cell setPlacementStatus PLACED
+    $input disconnect
+    [$cell findITerm A] connect $above
+    [$cell findITerm X] connect $between
+    $input connect $between
+    set kept ""
+    foreach master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics $parasitics
+      set after [latest_arrival $timing_corner $sinks]
+      if {$after - $before <= $room} {
+        set kept $master
+        break
+      }
+    }
+    if {$kept eq ""} {
+      $input disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $between
+      $input connect $above
+      estimate_parasitics $parasitics
+      puts [format "capture clock: %s read %.3f ns, room %.3f ns, no cell fits" [$net getName] $read $room]
+      continue
+    }
+    incr delayed
+    puts [format "capture clock: %s read %.3f ns, %d capture registers, a %s moves them %.3f ns later (room %.3f, launch %.3f)" \
+      [$net getName] $read [llength $captures] $kept [expr {$after - $before}] $room $launch]
+  }
+  puts "capture clock: $delayed of [dict size $nets] capture clock nets delayed"
+  return $delayed
+}

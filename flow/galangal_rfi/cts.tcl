@@ -58,6 +58,12 @@ estimate_parasitics -placement
 # macro clock lead
 tune_macro_leads -placement $macro_clock_lead {*}$macro_clock_lead_range
 estimate_parasitics -placement
+
+# capture registers: a buffer on each long output, and later clocks for the reads that need them
+buffer_capture_outputs $capture_output_load $capture_output_buffer
+estimate_parasitics -placement
+delay_capture_clocks -placement $capture_read_target $capture_launch_margin $capture_skew_margin $capture_clock_delays
+estimate_parasitics -placement
 report_clock_arrivals
 report_scene_timing tree
 

@@ -126,6 +126,15 @@ set macro_clock_lead_range {0.3 0.5}
 # on the global routes, from which the detailed routes and the repair on them add 0.02 to 0.07 ns
 set macro_clock_lead_routed 0.38
 set macro_clock_lead_band {0.35 0.42}
+# Capture registers whose output load passes this (pF) drive it through a buffer at the register.
+set capture_output_load 0.06
+set capture_output_buffer sg13g2_buf_8
+# Capture registers whose reads have less slack than the target at the tree get a later clock, up to
+# the skew margin ahead of the latest register, as long as what they launch keeps the launch margin.
+set capture_read_target 0.25
+set capture_launch_margin 0.3
+set capture_skew_margin 0.03
+set capture_clock_delays {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 set setup_margin 0.2
 set hold_margin 0.1
 # The macros' Liberty gives this output load limit in the wrong unit, so the repairs see none.
