@@ -59,10 +59,8 @@ estimate_parasitics -placement
 tune_macro_leads -placement $macro_clock_lead {*}$macro_clock_lead_range
 estimate_parasitics -placement
 
-# capture registers: a buffer on each long output, and later clocks for the reads that need them
+# a buffer on each long capture register output
 buffer_capture_outputs $capture_output_load $capture_output_buffer
-estimate_parasitics -placement
-delay_capture_clocks -placement $capture_read_target $capture_launch_margin $capture_skew_margin $capture_clock_delays
 estimate_parasitics -placement
 report_clock_arrivals
 report_scene_timing tree
@@ -87,6 +85,7 @@ foreach inst [block_macros] {
 }
 puts "macro outputs: $buffered buffered at the pin"
 estimate_parasitics -placement
+puts "read nets: [read_nets_dont_touch 1] kept from the timing repairs"
 
 # timing repair in both modes at both corners, then legal places again with the padding
 repair_tree_timing

@@ -36,7 +36,13 @@ report_scene_timing global_route
 # timing and antennas on the global routes
 global_route -start_incremental
 tune_macro_leads -global_routing $macro_clock_lead_routed {*}$macro_clock_lead_band
+# Later clocks for the reads that need them, only here: at the tree the registers lay within 0.13 ns of
+# each other, and the routes of the longest gated branch set the latest register (trial T6).
+estimate_parasitics -global_routing
+delay_capture_clocks -global_routing $capture_read_target $capture_launch_margin $capture_skew_margin $capture_clock_delays
 repair_global_route_timing
+# the read nets open to the antenna repair
+release_read_nets
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 pad_dense_cells $padding_sites $padding_min_signal_pins
 detailed_placement

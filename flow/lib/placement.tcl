@@ -300,11 +300,21 @@ proc place_capture_registers {band room} {
 
 # the read nets free again for the repairs after placement
 proc release_read_nets {} {
+  read_nets_dont_touch 0
+}
+
+# The read nets kept from the timing repairs: each runs from a macro pin to its capture register beside it,
+# where a buffer can only add delay, and in trial T6 the repair at the tree put a buf_1 on many of them
+# (+0.31 ns on the reads at the routed layout).
+proc read_nets_dont_touch {value} {
+  set count 0
   foreach inst [block_macros] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch 0
+        [$iterm getNet] setDoNotTouch $value
+        incr count
       }
     }
   }
+  return $count
 }
