@@ -48,7 +48,7 @@ FINAL_GDS ?= build/pnr/final.gds
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py
 
 .PHONY: all synth test check check-bench check-model check-placed check-equiv check-equiv-synth \
-	check-early check-floorplan check-configs signoff sim clean size-report size-report-fault worst-paths \
+	check-early check-floorplan check-configs coverage-8333 signoff sim clean size-report size-report-fault worst-paths \
 	check-floorplan-final check-floorplan-final-fault FORCE
 
 all: synth
@@ -140,9 +140,19 @@ check-equiv-synth: $(EQUIV_DIR)/in/ref.v $(SYNTH_NETLIST)
 check-bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
+# The coverage and mutant figures of the RTL at the bench's 8.333 ns, where every run of the locked bench
+# passes (signoff/galangal_rfi_140.bench_8333.toml says why); no sign-off of the grade.
+BENCH_8333_CONFIG := signoff/$(GRADE).bench_8333.toml
+build/bench_8333/design.json: design.json
+	@mkdir -p $(@D)
+	python3 scripts/design_at_period.py --port clk --period 8.333 design.json $@
+
+coverage-8333: build/bench_8333/design.json
+	signoff run $(BENCH_8333_CONFIG) --only bench,coverage,mutants --out build/signoff/bench_8333 -j 6
+
 # every sign-off configuration, the ECOs' too, reads without error
 check-configs:
-	@for config in $(CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(GRADE).$(name).toml); do \
+	@for config in $(CONFIG) $(BENCH_8333_CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(GRADE).$(name).toml); do \
 		echo "$$config: $$(signoff validate $$config)" | grep -F "are valid" || { signoff validate $$config; exit 1; }; \
 	done
 
