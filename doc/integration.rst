@@ -352,7 +352,7 @@ What changes for the chip
    * - scan chains
      - New chains in build/pnr/scan_chains.txt, which the spare ECO leaves as they are (section Scan)
 
-The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of run F9 against the digest of the release 1.3 hand-off.
+The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of trial T7 (commit cd3ea85) against the digest of the release 1.3 hand-off; the release run rebuilds that layout, and ``make check-generated`` in it compares the section with its own build.
 
 Mask list
 ---------
@@ -373,32 +373,32 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 1/0
      - changed
      - 9196063
-     - 9196112
+     - 9198278
    * - GatPoly.drawing
      - 5/0
      - changed
      - 7174386
-     - 7176406
+     - 7177130
    * - Cont.drawing
      - 6/0
      - changed
      - 15682864
-     - 15728999
+     - 15747325
    * - Metal1.drawing
      - 8/0
      - changed
      - 15173596
-     - 15183537
+     - 15185697
    * - Metal1.pin
      - 8/2
      - changed
      - 1032761
-     - 1035647
+     - 1037204
    * - Metal1.text
      - 8/25
      - changed
      - 673332
-     - 676599
+     - 678129
    * - Metal1.res
      - 8/29
      - unchanged
@@ -408,7 +408,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 10/0
      - changed
      - 6862549
-     - 6870353
+     - 6875434
    * - Metal2.pin
      - 10/2
      - unchanged
@@ -428,7 +428,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 14/0
      - changed
      - 1818984
-     - 1818039
+     - 1819441
    * - DigiBnd.drawing
      - 16/0
      - unchanged
@@ -438,7 +438,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 19/0
      - changed
      - 5828839
-     - 5831107
+     - 5833305
    * - SRAM.drawing
      - 25/0
      - unchanged
@@ -448,12 +448,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 29/0
      - changed
      - 2757534
-     - 2758138
+     - 2759917
    * - Metal3.drawing
      - 30/0
      - changed
      - 2728696
-     - 2721295
+     - 2733653
    * - Metal3.pin
      - 30/2
      - unchanged
@@ -473,17 +473,17 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 31/0
      - changed
      - 1457475
-     - 1456918
+     - 1457614
    * - Via3.drawing
      - 49/0
      - changed
      - 1442140
-     - 1441723
+     - 1441937
    * - Metal4.drawing
      - 50/0
      - changed
      - 354049
-     - 353410
+     - 355762
    * - Metal4.pin
      - 50/2
      - unchanged
@@ -498,22 +498,22 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 63/0
      - changed
      - 6571118
-     - 6571130
+     - 6571126
    * - Via4.drawing
      - 66/0
      - changed
      - 372389
-     - 373075
+     - 373815
    * - Metal5.drawing
      - 67/0
      - changed
      - 114776
-     - 116237
+     - 117575
    * - Recog.diode
      - 99/31
      - changed
      - 402
-     - 414
+     - 410
    * - TopVia1.drawing
      - 125/0
      - unchanged
@@ -538,12 +538,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 189/4
      - changed
      - 237391
-     - 236804
+     - 237496
    * - DEF components
      -
      - changed
      - 236182
-     - 235595
+     - 236287
 
 Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6/0, Metal1.drawing 8/0, Metal1.pin 8/2, Metal1.text 8/25, Metal2.drawing 10/0, pSD.drawing 14/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, NWell.drawing 31/0, Via3.drawing 49/0, Metal4.drawing 50/0, TEXT.drawing 63/0, Via4.drawing 66/0, Metal5.drawing 67/0, Recog.diode 99/31, prBoundary.boundary 189/4), and the DEF components are changed.
 
@@ -552,7 +552,7 @@ Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6
 LEF difference
 --------------
 
-``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of run F9.
+``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of trial T7, compared with the release run's build in the same way.
 
 .. generated from build/eco/spare_cells/views/galangal_rfi.lef_diff.rst by make lef-diff
 
@@ -570,19 +570,19 @@ lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged.
    * - obstructions
      - Metal1
      - 0
-     - 644
+     - 691
    * - obstructions
      - Metal2
      - 0
-     - 4219
+     - 4221
    * - obstructions
      - Metal3
      - 0
-     - 2979
+     - 2911
    * - obstructions
      - Metal4
      - 0
-     - 6954
+     - 7217
    * - obstructions
      - Metal5
      - 0
