@@ -188,12 +188,12 @@ G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade w
    * - G1
      - Release 1.3's worst read, ``u_app_mem1`` ``A_DOUT[45]`` to ``u_app.word0_capture1[45]``, takes about 8.05 ns at slow with a lead of about 0.33 ns. At 6.667 ns it needs a lead of about 1.75 ns, which puts the mean register arrival over the 2.7 ns insertion limit.
      - high
-     - The grade is 140 MHz (7.143 ns), set by the reads. Every register that a macro output feeds is fixed before placement in the rows at the output's pin, the read net is kept free of buffers until placement ends, and each macro clock pin has a driver at the pin, since a slow edge there lengthens the read. The leads stay within 0.3 to 0.5 ns. Each read path was measured at the first placement (run record, section Macro reads).
+     - The grade is 140 MHz (7.143 ns), set by the reads. Every register that a macro output feeds is fixed before placement in the rows at the output's pin, the read net is kept free of buffers until placement ends, and each macro clock pin has a driver at the pin, since a slow edge there lengthens the read. The leads stay within 0.3 to 0.5 ns. Each read path was measured at the first placement (run record, section Macro reads). From trial T7 on, the read nets stay free of buffers through the timing repairs as well, and each capture clock net whose reads have under 0.25 ns at the global route takes a delay cell, up to 0.03 ns short of the latest register, so that the skew with the macros does not grow (run record, section Trials T6 and T7).
      - ``make place`` (``capture registers`` lines), the path classes of each stage (``scripts/path_classes.py``), sign-off's slack check at slow and the project's clock report at three corners (skew with the macros, insertion, each macro's lead)
    * - G2
      - The weight register loads word 1 straight from the applied macros, so it is a capture register. Moving it beside the beamformer's products puts about 1 mm of wire into a read path that already misses, and the beam latency of exactly 7 leaves no stage to add.
      - high
-     - ``w_weights`` is fixed at the applied macros' pins with ``word0_capture``, and the placer puts the products and first adder levels beside it. No stage is added.
+     - ``w_weights`` is fixed at the applied macros' pins with ``word0_capture``, and the placer puts the products and first adder levels beside it. No stage is added. From trial T7 on, each capture register whose output load passes 60 fF drives it through a buffer at the register, since the x1 flop took 1.15 ns to drive the 186 fF of ``w_weights[167]``.
      - sign-off's slack check at slow on the reads and on stage 6, every bench run (beam latency 7)
    * - G3
      - The divider does two restoring steps per cycle. Split into one step per cycle it needs about 20 cycles a dump, and at block length 1 a dump comes every 16 cycles.

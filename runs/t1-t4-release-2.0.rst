@@ -1,5 +1,5 @@
-Trials T1 to T4 and run F9: release 2.0 at 140 MHz
-==================================================
+Trials T1 to T7 and runs F9 and F10: release 2.0 at 140 MHz
+===========================================================
 
 Release 2.0 is a 140 MHz grade of the block (``clk`` at 7.143 ns) with release 1.3's function, port
 cycle timing, pins, outline and macros, on a new base layout with the spare ECO on top. The trials T1 to
@@ -128,6 +128,92 @@ sign-off the worst setup path runs from the weight register to beamformer stage 
 to ``u_beam.s6_sum_im[1][17]``, +0.042 ns), and the worst read follows at +0.075 ns (``u_app_mem1``
 to ``u_app.word0_capture1[20]``). The weight register is a capture register of the applied macros, so
 their pins fix its place, and at 7.143 ns the reads and that path set the margin together.
+
+Trials T6 and T7: the weight register and the applied store's reads
+--------------------------------------------------------------------
+
+After F9 the setup margin at slow was set by two classes, read on F9's sign-off SPEF in a session of
+its own (all endpoints within 0.4 ns): the weight register into beamformer stage 6 (3 endpoints under
+0.10 ns, worst +0.042 ns) and the reads of the applied store (76 endpoints under 0.10 ns: 48 of the 48
+``word0_capture1`` reads of ``u_app_mem1``, +0.074 to +0.099 ns, and 28 of ``u_app_mem0``). Every
+other class had at least 0.126 ns. The causes, from the paths:
+
+- ``u_app.w_weights[167]`` drives 186 fF at 1.17 ns of slew from an x1 flop (1.15 ns from clock to
+  output), and the inverter after it takes another 0.50 ns on that slew.
+- The applied store's ``word0_capture`` registers sat at 1.769 to 1.790 ns (middle of early and late
+  arrival at slow) while the latest register was at 1.905 ns, so their reads had 0.12 ns less lead than
+  the 0.6 ns skew with the macros allows. Paths launched from them had 4.8 ns of slack. At the tree the
+  registers lay within 1.669 to 1.801 ns; the spread comes with the routes of the weight register's
+  gated branch, which spans both macros' north edges.
+
+T6 (commit 203c6b5) put a buffer (``sg13g2_buf_8``) at the output of each capture register whose load
+passes 60 fF (272 of 578) and a delay cell above each capture clock net whose reads had under 0.25 ns,
+as late as the latest register less 0.03 ns allows, at the tree. No net had room at the tree (0.001 to
+0.045 ns, no cell that small), and the repair after the tree put a ``buf_1`` on many read nets, which
+the routed layout read at -0.303 ns (``u_cov_mem0`` to ``u_cov.g_bank[0].captured[1]``, 0.327 ns in
+the buffer). T6 was not routed further.
+
+T7 (commit cd3ea85) keeps the read nets from the timing repairs from the tree until the antenna repair,
+and places the delay cells at the global route, where the routed branches show the latest register:
+51 of 105 capture clock nets took a ``sg13g2_buf_1`` (0.094 to 0.099 ns later). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - F9 (T4's layout)
+     - T7
+   * - flow setup at slow, hold at fast
+     - +0.081, +0.069 ns
+     - +0.119, +0.069 ns
+   * - sign-off setup at slow, hold at fast (base)
+     - +0.042, +0.070 ns
+     - +0.113, +0.067 ns
+   * - sign-off setup, hold on the spare ECO's hand-off
+     - +0.042, +0.070 ns
+     - +0.113, +0.067 ns
+   * - skew with the macros at slow, typical, fast
+     - 0.586, 0.382, 0.269 ns
+     - 0.588, 0.395, 0.279 ns
+   * - insertion at slow
+     - 1.918 ns
+     - 1.942 ns
+   * - macro leads at slow
+     - 0.342 to 0.422 ns
+     - 0.344 to 0.431 ns
+
+T7's worst paths in the flow are a read of ``u_cov_mem1`` (the smallest lead, +0.119 ns) and the
+weight register ``w_weights[94]`` into stage 6 (+0.122 ns). The sign-off runs on T7 were ``--only
+slack,clocks`` on the base and ``--only slack,clocks,frozen`` on the spare ECO's hand-off, all passed.
+
+Run F10
+-------
+
+F10 is ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` from a clean clone of commit eefa589
+(trial T7's flow, the spare ECO's goal windows from T7) with an empty build folder and ``HOME``, beside
+the locked specification, in about 70 minutes. Its base and hand-off DEFs are byte for byte those of
+trial T7. Verdict lines from its log:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1643 s
+   PASS  clocks       16 of 16 items passed, 2322 s
+   PASS  power        4 of 4 items passed, 2640 s
+   PASS  drc          3 of 3 items passed, 3456 s
+   PASS  rtl          7 of 7 items passed, 3526 s
+   PASS  goals        16 of 16 items passed, 0 s
+   figures: ... wire_length_um=3.836e+06 power_mw=47.148 period_ns=7.143 setup_slack_ns=0.11268 hold_slack_ns=0.066821 ...
+   SIGNOFF OPEN galangal_rfi_140 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+   figures: power_mw=47.139 period_ns=7.143 setup_slack_ns=0.11268 hold_slack_ns=0.066767   (the base's own run)
+   size-table: instance capture_clock_delay_clknet_leaf_0__00556_ (sg13g2_buf_1) fits no known kind
+   make signoff exit 2
+
+The goals passed, the 0.10 ns setup bar among them (+0.113 ns at slow). What stays open is the locked
+bench's run ``test=early_sync`` and the checks that need it (signoff/pending). ``make signoff`` ended 2,
+a listed miss of F10: ``make size-report`` did not know the names of T7's new cells. Commit after eefa589
+adds the two kinds to scripts/size_table.py; run on F10's build it then passes, but ``make signoff`` was
+not run again. The other project checks in the same call passed as in F9 (spare and spare-site checks,
+the generated sections, the mask list and LEF difference: 0 of 536 pins differ).
 
 Run F9
 ------

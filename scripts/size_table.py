@@ -30,6 +30,8 @@ ADDED = [
     ("macro_clock_buffer", "clock tree buffers"),
     ("macro_clock_driver", "clock tree buffers"),
     ("ring_clk_gates", "clock tree buffers"),
+    ("capture_clock_delay", "clock tree buffers"),
+    ("capture_output", "capture register output buffers"),
     ("scan_enable", "scan enable tree"),
     ("reset_tree", "reset tree"),
     ("fanout", "fanout and slew repair buffers"),
