@@ -39,6 +39,7 @@ include flow/digest.mk
 include flow/generated.mk
 include proofs/proofs.mk
 include tests/engine/engine.mk
+include tb/mends/bench_mend.mk
 
 # layouts that the flow leaves
 PLACED_DEF ?= build/pnr/3_place.def
@@ -145,14 +146,14 @@ check-bench:
 BENCH_8333_CONFIG := signoff/$(GRADE).bench_8333.toml
 build/bench_8333/design.json: design.json
 	@mkdir -p $(@D)
-	python3 scripts/design_at_period.py --port clk --period 8.333 design.json $@
+	python3 scripts/design_variant.py --period 8.333 design.json $@
 
 coverage-8333: build/bench_8333/design.json
 	signoff run $(BENCH_8333_CONFIG) --only bench,coverage,mutants --out build/signoff/bench_8333 -j 6
 
 # every sign-off configuration, the ECOs' too, reads without error
 check-configs:
-	@for config in $(CONFIG) $(BENCH_8333_CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(GRADE).$(name).toml); do \
+	@for config in $(CONFIG) $(BENCH_8333_CONFIG) $(MEND_CONFIG) $(foreach name,$(ECO_NAMES),signoff/$(GRADE).$(name).toml); do \
 		echo "$$config: $$(signoff validate $$config)" | grep -F "are valid" || { signoff validate $$config; exit 1; }; \
 	done
 

@@ -7,7 +7,11 @@
 # the grade's sign-off and signs nothing off; its figures describe the tests' reach on the new RTL.
 include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
 name = "galangal_rfi_140_bench_8333"
-design = "build/bench_8333/design.json"
+design = "$design_file"
+
+# make bench-mend-8333 sets design_file to a copy with the mended bench
+[vars]
+design_file = "build/bench_8333/design.json"
 
 [files]
 synth = "build/synth/galangal_rfi.v"
