@@ -13,7 +13,7 @@
 #   make bench-mend-table     the table of all runs above that have a report, for the run record
 
 MEND_PATCH ?= tb/mends/early_sync_settle.patch
-MEND_DIR := build/bench_mend
+MEND_DIR ?= build/bench_mend
 MEND_TB := $(MEND_DIR)/tb/galangal_tb.sv
 MEND_CONFIG := signoff/$(GRADE).bench_mend.toml
 MEND_JOBS ?= $(THREADS)
@@ -28,10 +28,14 @@ MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.
 
 # Rewritten on every call, from the locked bench and the patch; a patch that does not apply exactly
 # (no fuzz, no offset beyond patch's own search) stops here.
+# The copy is made beside the old one and replaces it only when it differs, so that runs of several
+# targets side by side never see it missing.
 bench-mend-tb:
-	@rm -rf $(MEND_DIR)/tb && mkdir -p $(MEND_DIR)/tb && cp tb/galangal_tb.sv $(MEND_TB)
-	@patch --fuzz=0 --silent --reject-file=- --no-backup-if-mismatch -p1 -d $(MEND_DIR) < $(MEND_PATCH) || \
-		{ echo "bench-mend: $(MEND_PATCH) does not apply to tb/galangal_tb.sv"; rm -f $(MEND_TB); exit 1; }
+	@rm -rf $(MEND_DIR)/tb.new && mkdir -p $(MEND_DIR)/tb.new/tb && cp tb/galangal_tb.sv $(MEND_DIR)/tb.new/tb/
+	@patch --fuzz=0 --silent --reject-file=- --no-backup-if-mismatch -p1 -d $(MEND_DIR)/tb.new < $(MEND_PATCH) || \
+		{ echo "bench-mend: $(MEND_PATCH) does not apply to tb/galangal_tb.sv"; rm -rf $(MEND_DIR)/tb.new $(MEND_TB); exit 1; }
+	@mkdir -p $(MEND_DIR)/tb && { cmp -s $(MEND_DIR)/tb.new/tb/galangal_tb.sv $(MEND_TB) || \
+		mv -f $(MEND_DIR)/tb.new/tb/galangal_tb.sv $(MEND_TB); } && rm -rf $(MEND_DIR)/tb.new
 	@echo "bench-mend: $(MEND_TB) is tb/galangal_tb.sv with $(MEND_PATCH)"
 
 bench-mend: bench-mend-tb
@@ -109,7 +113,7 @@ bench-mend-fault:
 	@mkdir -p $(MEND_DIR)/fault
 	@sed 's/^ \(    load_nominal(0, 8, 0);\)$$/ \1 \/\/ damaged/' $(MEND_PATCH) > $(MEND_DIR)/fault/damaged.patch
 	@! cmp -s $(MEND_PATCH) $(MEND_DIR)/fault/damaged.patch || { echo "bench-mend-fault: the damage found no line"; exit 1; }
-	@if $(MAKE) --no-print-directory bench-mend-tb MEND_PATCH=$(MEND_DIR)/fault/damaged.patch; then \
+	@if $(MAKE) --no-print-directory bench-mend-tb MEND_PATCH=$(MEND_DIR)/fault/damaged.patch MEND_DIR=$(MEND_DIR)/fault; then \
 		echo "bench-mend-fault: the damaged patch was taken"; exit 1; \
 	else echo "bench-mend-fault: the damaged patch was refused, as it must be"; fi
 
