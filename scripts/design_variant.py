@@ -7,6 +7,7 @@ Every replacement must match a file that the design file names, and every kept t
 renamed file cannot leave a copy silently unused."""
 import argparse
 import json
+import os
 import sys
 
 
@@ -55,6 +56,7 @@ def main():
         runs = [f"{run} +seed={args.seed}" for run in runs]
     design["bench"]["plusargs"] = runs
 
+    os.makedirs(os.path.dirname(args.target) or ".", exist_ok=True)
     with open(args.target, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
