@@ -27,16 +27,16 @@ MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.
 	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table
 
 # Rewritten on every call, from the locked bench and the patch; a patch that does not apply exactly
-# (no fuzz, no offset beyond patch's own search) stops here.
+# (no fuzz) stops here.
 # The copy is made beside the old one and replaces it only when it differs, so that runs of several
 # targets side by side never see it missing.
 bench-mend-tb:
-	@rm -rf $(MEND_DIR)/tb.new && mkdir -p $(MEND_DIR)/tb.new/tb && cp tb/galangal_tb.sv $(MEND_DIR)/tb.new/tb/
-	@patch --fuzz=0 --silent --reject-file=- --no-backup-if-mismatch -p1 -d $(MEND_DIR)/tb.new < $(MEND_PATCH) || \
-		{ echo "bench-mend: $(MEND_PATCH) does not apply to tb/galangal_tb.sv"; rm -rf $(MEND_DIR)/tb.new $(MEND_TB); exit 1; }
-	@mkdir -p $(MEND_DIR)/tb && { cmp -s $(MEND_DIR)/tb.new/tb/galangal_tb.sv $(MEND_TB) || \
-		mv -f $(MEND_DIR)/tb.new/tb/galangal_tb.sv $(MEND_TB); } && rm -rf $(MEND_DIR)/tb.new
-	@echo "bench-mend: $(MEND_TB) is tb/galangal_tb.sv with $(MEND_PATCH)"
+	@work=$(MEND_DIR)/tb.new.$$$$; rm -rf $$work && mkdir -p $$work/tb && cp tb/galangal_tb.sv $$work/tb/ && \
+	if ! patch --fuzz=0 --silent --reject-file=- --no-backup-if-mismatch -p1 -d $$work < $(MEND_PATCH); then \
+		echo "bench-mend: $(MEND_PATCH) does not apply to tb/galangal_tb.sv"; rm -rf $$work $(MEND_TB); exit 1; \
+	fi; \
+	mkdir -p $(MEND_DIR)/tb && { cmp -s $$work/tb/galangal_tb.sv $(MEND_TB) || mv -f $$work/tb/galangal_tb.sv $(MEND_TB); } && \
+	rm -rf $$work && echo "bench-mend: $(MEND_TB) is tb/galangal_tb.sv with $(MEND_PATCH)"
 
 bench-mend: bench-mend-tb
 	python3 scripts/design_variant.py --replace tb/galangal_tb.sv=$(MEND_TB) design.json $(MEND_DIR)/design.json
