@@ -174,7 +174,7 @@ Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the
      - The release 1.2 base is fixed by committed text digests (eco/status_counters/base.digest, each layer of the hand-off GDS and the DEF's components). The ECO stage stops when its start differs, and the mask list is computed against the digests.
      - ``make base-digest-check`` in the ECO stage with ``base-digest-check-fault``, ``make mask-list`` with ``mask-list-fault``, sign-off's frozen check against the release 1.2 hand-off
 
-G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record). The release run F9 (commit 48ad33a) ran every check named below, and each passed: slack at every corner (worst setup +0.042 ns at slow, on the G2 path), the exceptions check (no multicycle path), the project's clock report at three corners (skew 0.586 ns at slow with the macros, insertion 1.918 ns), the gate-level simulation of every run but ``test=early_sync``, whose failure is the locked bench's own (signoff/pending), and the bench runs ``test=workload`` and ``test=model_vectors`` at 7.143 ns. The engine directed run and the divider proof run in CI.
+G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record). The release run F10 (commit eefa589) ran every check named below, and each passed: slack at every corner (worst setup +0.113 ns at slow, on a read of ``u_cov_mem1`` and on the G2 path alike), the exceptions check (no multicycle path), the project's clock report at three corners (skew 0.588 ns at slow with the macros, insertion 1.942 ns), the gate-level simulation of every run but ``test=early_sync``, whose failure is the locked bench's own (signoff/pending), and the bench runs ``test=workload`` and ``test=model_vectors`` at 7.143 ns. The engine directed run and the divider proof run in CI.
 
 .. list-table::
    :header-rows: 1

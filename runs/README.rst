@@ -230,10 +230,44 @@ must remove.
      - 54,321
      - 931,852
      - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - T6
+     - 203c6b5
+     - release 2.0 trial, a buffer at each capture register output over 60 fF and capture clock delay cells at the tree; routed, flow timing only, not carried further
+     - -0.303 (flow)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - T7
+     - cd3ea85
+     - release 2.0 trial, read nets kept from the timing repairs until the antenna repair, capture clock delay cells at the global route; sign-off slack and clocks on the base, slack, clocks and frozen on the hand-off
+     - +0.113
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 54,402
+     - 935,855
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - F10
+     - eefa589
+     - release 2.0 at 140 MHz on T7's layout, clean checkout; SIGNOFF OPEN (the locked bench's early_sync run pending), make signoff ended 2 on the size report's unknown cell names
+     - +0.113
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 54,402
+     - 935,855
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4 and F9 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
-hold, with 1.12 times the capacitance at the slow corner.
+nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7 and F10 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
+hold, with 1.12 times the capacitance at the slow corner. T6 of release 2.0 gives the flow's own setup
+on its routed layout.
 
 RTL freeze
 ----------

@@ -155,7 +155,10 @@ the buffer). T6 was not routed further.
 
 T7 (commit cd3ea85) keeps the read nets from the timing repairs from the tree until the antenna repair,
 and places the delay cells at the global route, where the routed branches show the latest register:
-51 of 105 capture clock nets took a ``sg13g2_buf_1`` (0.094 to 0.099 ns later). Its figures:
+51 of 105 capture clock nets took a ``sg13g2_buf_1`` (0.094 to 0.099 ns later). The repair in the
+tree stage resizes the capture output buffers that it inserts: in the tree's DEF of F10 (T7's flow) 232
+of the 272 are ``sg13g2_buf_8``, 38 ``sg13g2_buf_1`` and 2 ``sg13g2_buf_2``, and the hand-off keeps them.
+Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -163,23 +166,30 @@ and places the delay cells at the global route, where the routed branches show t
    * - figure
      - F9 (T4's layout)
      - T7
+     - F10 (T7's layout)
    * - flow setup at slow, hold at fast
      - +0.081, +0.069 ns
+     - +0.119, +0.069 ns
      - +0.119, +0.069 ns
    * - sign-off setup at slow, hold at fast (base)
      - +0.042, +0.070 ns
      - +0.113, +0.067 ns
+     - +0.113, +0.067 ns
    * - sign-off setup, hold on the spare ECO's hand-off
      - +0.042, +0.070 ns
+     - +0.113, +0.067 ns
      - +0.113, +0.067 ns
    * - skew with the macros at slow, typical, fast
      - 0.586, 0.382, 0.269 ns
      - 0.588, 0.395, 0.279 ns
+     - 0.588, 0.394, 0.279 ns
    * - insertion at slow
      - 1.918 ns
      - 1.942 ns
+     - 1.942 ns
    * - macro leads at slow
      - 0.342 to 0.422 ns
+     - 0.344 to 0.431 ns
      - 0.344 to 0.431 ns
 
 T7's worst paths in the flow are a read of ``u_cov_mem1`` (the smallest lead, +0.119 ns) and the
@@ -474,17 +484,22 @@ Open and unchecked
   the RTL run and on both gate-level netlists, and coverage and mutants, which need every run to pass,
   did not run. Release 1.3's RTL fails the same run at 7.143 ns and passes it at 8.333 ns, so the
   bench's own traffic, not the design, leaves the run open. These are listed pending and the bench is
-  not changed. No coverage figure of the release 2.0 RTL exists.
-- The 0.10 ns setup bar for a later metal-only change is missed at +0.042 ns (pending).
-- The flow's own power estimate in F9 used the workload's activity simulated at the bench's default
-  8.333 ns period; commit 9bee9fd runs it at 7.143 ns, after F9.
+  not changed. No coverage figure of the release 2.0 RTL exists at 7.143 ns. At the bench's 8.333 ns
+  (``make coverage-8333``) the same runs reach 99.41% of lines and 98.56% of branches.
+- The 0.10 ns setup bar for a later metal-only change is met at +0.113 ns in F10, and its row has left
+  the pending list. The margin over the bar is 0.013 ns, set by the reads of ``u_cov_mem1`` and the
+  weight register into stage 6 together.
+- The flow's own power estimate in F10, with the workload's activity simulated at 7.143 ns, read
+  40.87 mW against the base sign-off's 47.14 mW. The registers make up nearly all of the difference
+  (13.98 against 20.06 mW), as in earlier releases. F9's estimate still used activity at 8.333 ns.
 - The engine directed run, the divider proof and the generated-section fault case run in CI and are not
   part of ``make signoff``.
 - Placed cells are given by kind of added cell, not by unit, because the repair and tree buffers carry
   no unit's name; only the synthesized counts are by unit.
-- The weight register that limits the setup margin (``u_app.w_weights[167]``) is an x1 scan flop on
-  the latest leaf of the tree (clock at 1.97 ns) and drives 186 fF to the products, with 1.15 ns from
-  clock to output. Trial T5, after F9, made every capture register an x2 flop: the flow's setup at slow
-  rose from +0.081 to +0.092 ns, but the larger clock pins of the 578 capture flops put the skew with
-  the macros at 0.644 ns and the insertion at 2.281 ns, so it was taken back. Buffering the weight
-  register's output at the pin, or sizing only the weight register, was not tried.
+- The weight register (``u_app.w_weights``) stays an x1 scan flop on the latest leaf of the tree. In
+  F9 ``w_weights[167]`` drove 186 fF to the products itself, with 1.15 ns from clock to output. From
+  trial T6 on, each capture register whose load passes 60 fF drives it through a buffer at the register
+  (272 in F10's layout, ``w_weights[167]`` among them). In F10 the worst stage 6 path
+  (``u_app.w_weights[94]`` to ``u_beam.s6_sum_re[0][17]``) has +0.113 ns, level with the worst read.
+  Trial T5's x2 capture flops were taken back, because their larger clock pins put the skew with the
+  macros at 0.644 ns.
