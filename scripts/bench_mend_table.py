@@ -24,6 +24,8 @@ EXPECTED = {
 for seed in (1, 2, 3):
     for bench in ("locked", "mended"):
         EXPECTED[f"bench_mend_seed{seed}_{bench}"] = ["bench"]
+for period in ("7.5", "8.0"):
+    EXPECTED[f"bench_mend_period{period}"] = ["bench"]
 for plant in ("beam_zero_dropped", "control_load_ignored"):
     EXPECTED[f"bench_mend_plant_{plant}"] = ["bench"]
 

@@ -4,6 +4,7 @@
 #   make bench-mend           the mended copy at the grade's 7.143 ns: design, bench, coverage, mutants
 #   make bench-mend-8333      the mended copy with clk at 8.333 ns: design, bench
 #   make bench-mend-locked    the locked bench at 7.143 ns (the failing case): design, bench
+#   make bench-mend-periods   the mended copy with clk at periods between the two (MEND_PERIODS): bench
 #   make bench-mend-seeds     all 12 runs at 7.143 ns with +seed=1, 2, 3, locked and mended bench
 #   make bench-mend-rel13     release 1.3's RTL (commit b1b58f7 with its status counter patch) on the
 #                             mended bench at 7.143 and 8.333 ns; needs the commit in the clone's history
@@ -19,12 +20,13 @@ MEND_CONFIG := signoff/$(GRADE).bench_mend.toml
 MEND_JOBS ?= $(THREADS)
 MEND_LAYOUT ?= build
 MEND_SEEDS := 1 2 3
+MEND_PERIODS ?= 7.5 8.0
 MEND_REL13 := b1b58f7
 MEND_PLANTS := $(sort $(wildcard tb/mends/plants/*.patch))
 MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 .PHONY: bench-mend bench-mend-tb bench-mend-8333 bench-mend-locked bench-mend-seeds bench-mend-rel13 \
-	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table
+	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table bench-mend-periods
 
 # Rewritten on every call, from the locked bench and the patch; a patch that does not apply exactly
 # (no fuzz) stops here.
@@ -46,6 +48,14 @@ bench-mend-8333: bench-mend-tb
 	python3 scripts/design_variant.py --period 8.333 --replace tb/galangal_tb.sv=$(MEND_TB) design.json $(MEND_DIR)/p8333/design.json
 	signoff run $(BENCH_8333_CONFIG) -D design_file=$(MEND_DIR)/p8333/design.json --only design,bench \
 		--out build/signoff/bench_mend_8333 -j $(MEND_JOBS)
+
+bench-mend-periods: bench-mend-tb
+	@status=0; for period in $(MEND_PERIODS); do \
+		python3 scripts/design_variant.py --period $$period --replace tb/galangal_tb.sv=$(MEND_TB) design.json \
+			$(MEND_DIR)/period$$period/design.json && \
+		signoff run $(MEND_CONFIG) -D design_file=$(MEND_DIR)/period$$period/design.json --only bench \
+			--out build/signoff/bench_mend_period$$period -j $(MEND_JOBS) || status=1; \
+	done; exit $$status
 
 # expected to fail on run test=early_sync: the failing case of the patch's header
 bench-mend-locked:
