@@ -30,6 +30,7 @@ for plant in ("beam_zero_dropped", "control_load_ignored"):
     EXPECTED[f"bench_mend_plant_{plant}"] = ["bench"]
 
 SEE = re.compile(r"see (\S+\.log)")
+SUMMARY = re.compile(r"BENCH FAIL \d+ errors")
 
 
 def fail_lines(text):
@@ -86,7 +87,12 @@ def main():
                         errors += 1
                         continue
                     for line in lines:
-                        kind = "construction" if "test construction" in line else "check"
+                        if "test construction" in line:
+                            kind = "construction"
+                        elif SUMMARY.match(line.strip()):
+                            kind = "summary"
+                        else:
+                            kind = "check"
                         print(f"      [{kind}] {line}")
             for note in entry.get("notes", []):
                 print(f"    note: {note}")
