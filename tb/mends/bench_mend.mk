@@ -11,6 +11,8 @@
 #   make bench-mend-gatesim   run test=early_sync, mended, on the netlists of the build in MEND_LAYOUT
 #   make bench-mend-plants    two planted RTL faults, each of which must fail run test=early_sync, mended
 #   make bench-mend-fault     a damaged copy of the patch, which bench-mend-tb must refuse
+#   make bench-mend-sweep     every run in the project's simulator at clk periods from 7.143 to 8.333 ns
+#                             (MEND_SWEEP_STEP apart), locked and mended bench
 #   make bench-mend-table     the table of all runs above that have a report, for the run record
 
 MEND_PATCH ?= tb/mends/early_sync_settle.patch
@@ -21,12 +23,13 @@ MEND_JOBS ?= $(THREADS)
 MEND_LAYOUT ?= build
 MEND_SEEDS := 1 2 3
 MEND_PERIODS ?= 7.5 8.0
+MEND_SWEEP_STEP ?= 0.02
 MEND_REL13 := b1b58f7
 MEND_PLANTS := $(sort $(wildcard tb/mends/plants/*.patch))
 MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 .PHONY: bench-mend bench-mend-tb bench-mend-8333 bench-mend-locked bench-mend-seeds bench-mend-rel13 \
-	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table bench-mend-periods
+	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table bench-mend-periods bench-mend-sweep
 
 # Rewritten on every call, from the locked bench and the patch; a patch that does not apply exactly
 # (no fuzz) stops here.
@@ -126,6 +129,11 @@ bench-mend-fault:
 	@if $(MAKE) --no-print-directory bench-mend-tb MEND_PATCH=$(MEND_DIR)/fault/damaged.patch MEND_DIR=$(MEND_DIR)/fault; then \
 		echo "bench-mend-fault: the damaged patch was taken"; exit 1; \
 	else echo "bench-mend-fault: the damaged patch was refused, as it must be"; fi
+
+bench-mend-sweep: bench-mend-tb
+	python3 scripts/period_sweep.py --step $(MEND_SWEEP_STEP) --jobs $(THREADS) --out $(MEND_DIR)/sweep/locked
+	python3 scripts/period_sweep.py --step $(MEND_SWEEP_STEP) --jobs $(THREADS) --bench-file $(MEND_TB) \
+		--out $(MEND_DIR)/sweep/mended
 
 bench-mend-table:
 	python3 scripts/bench_mend_table.py build/signoff
