@@ -174,7 +174,7 @@ Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the
      - The release 1.2 base is fixed by committed text digests (eco/status_counters/base.digest, each layer of the hand-off GDS and the DEF's components). The ECO stage stops when its start differs, and the mask list is computed against the digests.
      - ``make base-digest-check`` in the ECO stage with ``base-digest-check-fault``, ``make mask-list`` with ``mask-list-fault``, sign-off's frozen check against the release 1.2 hand-off
 
-G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record). The release run F10 (commit eefa589) ran every check named below, and each passed: slack at every corner (worst setup +0.113 ns at slow, on a read of ``u_cov_mem1`` and on the G2 path alike), the exceptions check (no multicycle path), the project's clock report at three corners (skew 0.588 ns at slow with the macros, insertion 1.942 ns), the gate-level simulation of every run but ``test=early_sync``, whose failure is the locked bench's own (signoff/pending), and the bench runs ``test=workload`` and ``test=model_vectors`` at 7.143 ns. The engine directed run and the divider proof run in CI.
+G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early, and G6 from run F10. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record). The release run F10 (commit eefa589) ran every check named below, and each passed: slack at every corner (worst setup +0.113 ns at slow, on a read of ``u_cov_mem1`` and on the G2 path alike), the exceptions check (no multicycle path), the project's clock report at three corners (skew 0.588 ns at slow with the macros, insertion 1.942 ns), the gate-level simulation of every run but ``test=early_sync``, whose failure is the locked bench's own (signoff/pending), and the bench runs ``test=workload`` and ``test=model_vectors`` at 7.143 ns. The engine directed run and the divider proof run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +210,11 @@ G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade w
      - medium
      - No macro takes a two-cycle read in release 2.0, because every read meets one cycle with the capture registers at the pins, so no multicycle path and no wrapper assertion were added. A macro that needed one would get the rule (no access in the cycle after such a read) as an assertion in its wrapper's RTL and the reason above the exception in the SDC.
      - sign-off's exceptions check (no multicycle path in either mode) and slack check (every read met in one cycle)
+   * - G6
+     - ``test=early_sync`` writes CONTROL straight behind ``load_nominal(0, 8, 0)`` under background traffic. At 7.143 ns a dump of channel 7 falls after CONTROL's write is accepted and before the bench counts channel 7's nominal writes as settled (1,000 ns, or a confirming read), so the run stops on eight test-construction lines at 8,790.692 ns. Release 1.3's RTL fails it the same way at 7.143 ns. ``test=workload`` has the same order behind ``load_nominal(0, 256, 0)``.
+     - high
+     - A confirming read (``ring_sync``) between the nominal writes and the CONTROL write in both tests, proposed as tb/mends/early_sync_settle.patch for the locked bench to take. No check, bound, expected value or model call changes, and the bench in tb/ stays the locked one until then (run record V1).
+     - ``make bench-mend`` (design, bench, coverage and mutants at 7.143 ns on the mended copy, in CI) with ``bench-mend-fault``; in run V1, every run at 7.143 and 8.333 ns on release 2.0's and release 1.3's RTL, ``test=early_sync`` at 61 periods from 7.143 to 8.333 ns (``make bench-mend-sweep``), three further seeds per run with and without the mend, the gate-level runs of ``test=early_sync`` on both netlists of run F10, and two planted faults that the mended run catches
 
 Mutants that change no output
 =============================

@@ -109,6 +109,17 @@ must remove.
      - not run
      - not run
      - `survivor proofs <m1-survivor-proofs.rst>`_
+   * - V1
+     - 1d3d19d to 9ca091f
+     - the bench mend for test=early_sync at 7.143 ns on a patched copy of the locked bench, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `bench mend <v1-bench-mend.rst>`_
    * - S1
      - 47e85ae
      - trial, base with spare sites and the spare ECO, frozen and slack

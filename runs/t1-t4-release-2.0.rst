@@ -6,7 +6,8 @@ cycle timing, pins, outline and macros, on a new base layout with the spare ECO 
 T4 of this record are release 2.0's own (the T1 and T11 of the runs table are release 1.2's). Each is
 the flow to GDS and the spare ECO with the same synthesis: T1 on commit 88728f1, T2 and T3 on working
 trees of which T3's became commit 5cfc572 (T2's delay-cell drivers stayed, its taps did not), and T4 on
-commit b8b4f73. T1 and T4 also had sign-off runs of parts of the configuration. F9 is the release run.
+commit b8b4f73. T1 and T4 also had sign-off runs of parts of the configuration. F9 and F10 are release runs, and F10
+(trial T7's layout) is the latest.
 The fault cases of the project's checks (flow timing, flow power, views, scan shift, mask list, LEF
 difference, generated sections, spare and spare site checks, size report) ran and passed in F9 too.
 
@@ -301,7 +302,8 @@ The project's own checks in the same make call, on the hand-off (lines from the 
 Before and after
 ----------------
 
-Release 1.3 (F8, 8.333 ns, the metal-only ECO on release 1.2's layout) against release 2.0 (F9, 7.143 ns).
+Release 1.3 (F8, 8.333 ns, the metal-only ECO on release 1.2's layout) against release 2.0 (F9 and F10,
+7.143 ns).
 Timing is sign-off's, func unless named, setup at each corner and hold at each corner; the clock figures
 are the project's clock report on the hand-off SPEF.
 
@@ -311,54 +313,71 @@ are the project's clock report on the hand-off SPEF.
    * - figure
      - F8, release 1.3
      - F9, release 2.0
+     - F10, release 2.0
    * - ``clk`` period
      - 8.333 ns
+     - 7.143 ns
      - 7.143 ns
    * - setup slack slow, typical, fast
      - +0.372, +1.965, +2.737 ns
      - +0.042, +1.915, +2.447 ns
+     - +0.113, +1.782, +2.385 ns
    * - hold slack slow, typical, fast
      - +0.251, +0.151, +0.080 ns
      - +0.232, +0.132, +0.070 ns
+     - +0.234, +0.136, +0.067 ns
    * - shift setup at slow, hold at fast
      - +4.909, +0.080 ns
      - +3.795, +0.070 ns
+     - +3.607, +0.067 ns
    * - snapshot and through-bus inputs, setup and hold
      - +3.008, +0.130 ns (3.3 ns outside)
      - +2.452, +0.088 ns (2.83 ns outside)
+     - +2.427, +0.088 ns
    * - beam and through-bus outputs, setup and hold
      - +0.589, +0.188 ns (4.2 ns outside)
      - +0.970, +0.184 ns (3.60 ns outside)
+     - +0.718, +0.188 ns
    * - ring inputs and outputs, setup
      - +18.184, +22.900 ns
      - +18.845, +23.008 ns
+     - +18.711, +23.024 ns
    * - skew with the macros at slow
      - 0.487 ns
      - 0.586 ns (0.382 typical, 0.269 fast)
+     - 0.588 ns (0.394 typical, 0.279 fast)
    * - register skew in sign-off
      - 0.182 ns
      - 0.238 ns
+     - 0.248 ns
    * - insertion at slow
      - 1.867 ns
      - 1.918 ns
+     - 1.942 ns
    * - macro leads at slow
      - up to 0.386 ns (per macro not recorded)
      - 0.342 to 0.422 ns, each macro in the Galangal-RFI integration notes, section Measured clock tree
+     - 0.344 to 0.431 ns
    * - power on the workload
      - 40.35 mW (clock 6.53, registers 17.43, logic 12.44, macros 3.95)
      - 47.03 mW (clock 7.68, registers 20.03, logic 14.79, macros 4.52)
+     - 47.15 mW (clock 7.73, registers 20.06, logic 14.84, macros 4.52)
    * - static IR drop
      - 0.23% (2.72 mV)
      - 0.20% (2.37 mV)
+     - 0.22% (2.68 mV)
    * - cells after synthesis
      - 39,717 (the release 1.2 RTL; its counters are spare cells)
+     - 41,355
      - 41,355
    * - placed cells with the spares, cell area
      - 52,865, 914,900 um2
      - 54,321, 931,852 um2
+     - 54,402, 935,855 um2
    * - wire length
      - 3,871,170 um
      - 3,807,216 um
+     - 3,835,988 um
 
 Cells by unit after synthesis (``make size-report``; release 1.3's from a rebuild of commit b1b58f7,
 whose RTL is release 1.2's, since its counters were drawn on spare cells):
@@ -476,6 +495,13 @@ enable tree +1,056, reset tree +1,053, fanout and slew repair +342, port buffers
 and 942 hold cells). The flow's power estimate on the final layout read 36.64 mW against sign-off's
 47.02 mW (``make flow-power-signoff``), low by the scan flops' internal power, as in earlier releases,
 and by the workload's activity at 8.333 ns (section Open and unchecked).
+
+Cells that the layout adds in F10, from ``make size-report`` on a build of commit 4092d70 that holds
+F10's layout: setup repair +3,968 buffers and +190 rebuilt cells, hold repair +914, clock tree +2,060,
+capture register output buffers +272, scan enable tree +1,056, reset tree +1,053, fanout and slew
+repair +212, port buffers +528, antenna diodes +11, spare cells +3,104, for 54,402 placed cells. The
+flow's power estimate on the final layout read 40.87 mW against the base sign-off's 47.14 mW, with
+the workload's activity at 7.143 ns.
 
 Open and unchecked
 ------------------

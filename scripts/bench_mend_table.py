@@ -53,6 +53,7 @@ def main():
     args = parser.parse_args()
     errors = 0
     found = 0
+    print(f"bench_mend_table: sign-off reports of the bench-mend targets under {args.root}")
     for name, checks in EXPECTED.items():
         folder = os.path.join(args.root, name)
         report_path = os.path.join(folder, "report.json")
