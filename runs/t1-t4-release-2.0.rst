@@ -226,6 +226,21 @@ adds the two kinds to scripts/size_table.py; run on F10's build it then passes, 
 not run again. The other project checks in the same call passed as in F9 (spare and spare-site checks,
 the generated sections, the mask list and LEF difference: 0 of 536 pins differ).
 
+After F10, ``make size-report size-report-fault SIZE_DEF=build/eco/spare_cells/final.def`` and ``make
+check-generated`` ran in a clean clone of commit 4092d70 whose build folder held a copy of F10's. No
+stage was redone, since no input of the synthesis or the layout had changed. Both passed. Lines of the
+size report (table rows written on one line each) and of the generated-section check:
+
+.. code-block:: text
+
+   Flat netlist: 41,355 cells. Units kept: 41,555 cells (+0.5%).
+   capture register output buffers      +272
+   spare cells of the spare ECO       +3,104
+   placed cells, without fill and macros  54,402
+   size-table: module thru_pipe is not in the report     (the fault case, which must fail)
+   PASS doc/integration.rst Mask list
+   PASS doc/integration.rst build/eco/spare_cells/views/galangal_rfi.lef_diff.rst
+
 Run F9
 ------
 
