@@ -263,7 +263,8 @@ with the locked bench at 8.333 ns:
      - 98.56% (342 of 347)
      - 98.56% (342 of 347)
    * - mutants, all modules
-     - 29 of 30 caught (2 proved equivalent, 1 set aside)
+     - 29 of 30 caught (2 proved equivalent, 1 set aside); 30 of 30 (3 proved equivalent, 2 set aside)
+       in CI at commit 526c71c
      - 30 of 30 caught (3 proved equivalent, 2 set aside)
    * - mutants, control logic
      - 19 of 20 caught (2 set aside)
@@ -277,7 +278,10 @@ of ``weight_clamp`` (lines 10 and 12) and the rounding case at rtl/weight_round.
 - ``u_ref.old_power`` never reset (rtl/ref_power.sv line 161), mutant 2 of the draw. At 8.333 ns the
   checker set it aside by rule as a change to reads that no output uses. At 7.143 ns the same mutant
   was reported as a survivor. The report does not say why; that analysis may not finish on a large
-  design, and this run shared the machine with other runs. ``make
+  design, and this run shared the machine with other runs. In the CI runs of commits 0be8ec2 and 526c71c
+  (``make test``, which includes ``make bench-mend``) the same check set mutants 2 and 14 aside by rule
+  and named ``u_engine.tag_for_d`` as its only survivor (526c71c: 30 of 30 caught, 3 proved equivalent,
+  2 set aside; 19 of 20 in control logic), so the verdict on this mutant varies from run to run. ``make
   prove-survivors`` proves the unit with this mutant equivalent to the unit, with its reader ``u_cov``
   (run M1). It was run again on this RTL at commit 4092d70 (``old_power_unreset is equivalent``), and
   ``prove-survivors-fault`` saw its control mutant differ.
