@@ -274,6 +274,17 @@ must remove.
      - 54,402
      - 935,855
      - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - F11
+     - 526c71c
+     - release 2.0 at 140 MHz, clean checkout, DEFs identical to F10's; SIGNOFF OPEN (the locked bench's early_sync run pending), make signoff ended 0
+     - +0.113
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 54,402
+     - 935,855
+     - `release 2.0 <t1-t4-release-2.0.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
 nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7 and F10 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for

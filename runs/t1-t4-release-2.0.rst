@@ -1,13 +1,13 @@
-Trials T1 to T7 and runs F9 and F10: release 2.0 at 140 MHz
-===========================================================
+Trials T1 to T7 and runs F9 to F11: release 2.0 at 140 MHz
+==========================================================
 
 Release 2.0 is a 140 MHz grade of the block (``clk`` at 7.143 ns) with release 1.3's function, port
 cycle timing, pins, outline and macros, on a new base layout with the spare ECO on top. The trials T1 to
 T4 of this record are release 2.0's own (the T1 and T11 of the runs table are release 1.2's). Each is
 the flow to GDS and the spare ECO with the same synthesis: T1 on commit 88728f1, T2 and T3 on working
 trees of which T3's became commit 5cfc572 (T2's delay-cell drivers stayed, its taps did not), and T4 on
-commit b8b4f73. T1 and T4 also had sign-off runs of parts of the configuration. F9 and F10 are release runs, and F10
-(trial T7's layout) is the latest.
+commit b8b4f73. T1 and T4 also had sign-off runs of parts of the configuration. F9, F10 and F11 are release runs; F10 and
+F11 build trial T7's layout, and F11 is the latest.
 The fault cases of the project's checks (flow timing, flow power, views, scan shift, mask list, LEF
 difference, generated sections, spare and spare site checks, size report) ran and passed in F9 too.
 
@@ -196,6 +196,36 @@ Its figures:
 T7's worst paths in the flow are a read of ``u_cov_mem1`` (the smallest lead, +0.119 ns) and the
 weight register ``w_weights[94]`` into stage 6 (+0.122 ns). The sign-off runs on T7 were ``--only
 slack,clocks`` on the base and ``--only slack,clocks,frozen`` on the spare ECO's hand-off, all passed.
+
+Run F11
+-------
+
+F11 is ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` from a clean clone of commit 526c71c
+(the flow of F10 with the size report's new cell names, and the bench mend targets of run V1) with an
+empty build folder and ``HOME``, beside the locked specification, in 82 minutes. Its base and hand-off
+DEFs are byte for byte F10's. The hand-off GDS differs from F10's in 1,704 bytes; the first of them lie
+in the date fields of the library and cell header records, and the rest were not read one by one.
+runs/signoff.csv did not change. Lines from its log:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 1207 s
+   OPEN  bench        15 of 16 items passed, 1930 s
+   PASS  drc          3 of 3 items passed, 4187 s
+   PASS  goals        16 of 16 items passed, 0 s
+   figures: ... wire_length_um=3.836e+06 power_mw=47.148 period_ns=7.143 setup_slack_ns=0.11268 hold_slack_ns=0.066821
+   SIGNOFF OPEN galangal_rfi_140 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+   figures: power_mw=47.139 period_ns=7.143 setup_slack_ns=0.11268 hold_slack_ns=0.066767   (the base's own run)
+   rule report: PASS, violations rule 1 0, rule 2 0, rule 3 0 (11 s)
+   lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged
+   PASS doc/integration.rst Mask list
+   PASS doc/integration.rst build/eco/spare_cells/views/galangal_rfi.lef_diff.rst
+   spare check: PASS
+   make signoff exit 0
+
+F11 closes F10's listed miss (``make signoff`` ending 2). What stays open is the same as in F10: the
+locked bench's run ``test=early_sync`` and the checks that need it, for which run V1 proposes a mend.
 
 Run F10
 -------
