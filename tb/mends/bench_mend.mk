@@ -14,6 +14,8 @@
 #   make bench-mend-sweep     every run in the project's simulator at clk periods from 7.143 to 8.333 ns
 #                             (MEND_SWEEP_STEP apart), locked and mended bench
 #   make bench-mend-table     the table of all runs above that have a report, for the run record
+#   make bench-mend-probe     the probe tb/mends/probes/quiet_ring_edge.patch on a copy of the locked bench:
+#                             test=counter_clear at 8.0 ns (no quiet ring edge) and at 7.143 ns (one found)
 
 MEND_PATCH ?= tb/mends/early_sync_settle.patch
 MEND_DIR ?= build/bench_mend
@@ -29,7 +31,8 @@ MEND_PLANTS := $(sort $(wildcard tb/mends/plants/*.patch))
 MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 .PHONY: bench-mend bench-mend-tb bench-mend-8333 bench-mend-locked bench-mend-seeds bench-mend-rel13 \
-	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table bench-mend-periods bench-mend-sweep
+	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table bench-mend-periods bench-mend-sweep \
+	bench-mend-probe
 
 # Rewritten on every call, from the locked bench and the patch; a patch that does not apply exactly
 # (no fuzz) stops here.
@@ -137,3 +140,20 @@ bench-mend-sweep: bench-mend-tb
 
 bench-mend-table:
 	python3 scripts/bench_mend_table.py build/signoff
+
+# The bench's own failure at 8.0 ns: with the probe's print, test=counter_clear must report a clear
+# trial that found no quiet ring edge and stop on the construction line at 8.0 ns, and must find one
+# every time and pass at 7.143 ns. The target fails when either run does otherwise.
+MEND_PROBE := tb/mends/probes/quiet_ring_edge.patch
+bench-mend-probe:
+	@dir=$(MEND_DIR)/probe; rm -rf $$dir && mkdir -p $$dir/tb && cp tb/galangal_tb.sv $$dir/tb/ && \
+	patch --fuzz=0 --silent --no-backup-if-mismatch -p1 -d $$dir < $(MEND_PROBE) || { echo "bench-mend-probe: $(MEND_PROBE) does not apply"; exit 1; }; \
+	for period in 8.0 7.143; do \
+		$(MAKE) --no-print-directory sim TEST=counter_clear CLK_PERIOD_NS=$$period BENCH_FILES=$$dir/tb/galangal_tb.sv \
+			> $$dir/counter_clear_$$period.log 2>&1; \
+		echo "bench-mend-probe: clk $$period ns: $$(grep -c '^PROBE quiet_ring_edge' $$dir/counter_clear_$$period.log) trials found no quiet ring edge; $$(grep -m 1 '^BENCH' $$dir/counter_clear_$$period.log)"; \
+	done; \
+	grep -q '^PROBE quiet_ring_edge' $$dir/counter_clear_8.0.log && \
+		grep -q '^BENCH FAIL .*test construction: SHORT_BURSTS read took an event' $$dir/counter_clear_8.0.log && \
+		! grep -q '^PROBE' $$dir/counter_clear_7.143.log && grep -qx 'BENCH PASS' $$dir/counter_clear_7.143.log || \
+		{ echo "bench-mend-probe: the runs do not show the traced cause (logs in $$dir)"; exit 1; }
