@@ -20,6 +20,7 @@ EXPECTED = {
     "bench_mend_rel13_7143": ["design", "bench"],
     "bench_mend_rel13_8333": ["design", "bench"],
     "bench_mend_gatesim": ["design", "gatesim"],
+    "bench_mend_gatesim_workload": ["design", "gatesim"],
 }
 for seed in (1, 2, 3):
     for bench in ("locked", "mended"):

@@ -9,6 +9,7 @@
 #   make bench-mend-rel13     release 1.3's RTL (commit b1b58f7 with its status counter patch) on the
 #                             mended bench at 7.143 and 8.333 ns; needs the commit in the clone's history
 #   make bench-mend-gatesim   run test=early_sync, mended, on the netlists of the build in MEND_LAYOUT
+#   make bench-mend-gatesim-workload   the same for run test=workload
 #   make bench-mend-plants    two planted RTL faults, each of which must fail run test=early_sync, mended
 #   make bench-mend-fault     a damaged copy of the patch, which bench-mend-tb must refuse
 #   make bench-mend-sweep     every run in the project's simulator at clk periods from 7.143 to 8.333 ns
@@ -32,7 +33,7 @@ MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.
 
 .PHONY: bench-mend bench-mend-tb bench-mend-8333 bench-mend-locked bench-mend-seeds bench-mend-rel13 \
 	bench-mend-gatesim bench-mend-plants bench-mend-fault bench-mend-table bench-mend-periods bench-mend-sweep \
-	bench-mend-probe
+	bench-mend-probe bench-mend-gatesim-workload
 
 # Rewritten on every call, from the locked bench and the patch; a patch that does not apply exactly
 # (no fuzz) stops here.
@@ -102,6 +103,12 @@ bench-mend-gatesim: bench-mend-tb
 	python3 scripts/design_variant.py --test early_sync --replace tb/galangal_tb.sv=$(MEND_TB) design.json $(MEND_DIR)/gatesim/design.json
 	signoff run $(MEND_CONFIG) -D design_file=$(MEND_DIR)/gatesim/design.json -D layout=$(MEND_LAYOUT) --only design,gatesim \
 		--out build/signoff/bench_mend_gatesim -j $(MEND_JOBS)
+
+# the other run that the mend changes, test=workload, on the same two netlists
+bench-mend-gatesim-workload: bench-mend-tb
+	python3 scripts/design_variant.py --test workload --replace tb/galangal_tb.sv=$(MEND_TB) design.json $(MEND_DIR)/gatesim_workload/design.json
+	signoff run $(MEND_CONFIG) -D design_file=$(MEND_DIR)/gatesim_workload/design.json -D layout=$(MEND_LAYOUT) --only design,gatesim \
+		--out build/signoff/bench_mend_gatesim_workload -j $(MEND_JOBS)
 
 # Each plant is a patch to the RTL; the mended run test=early_sync must fail on it, and not on the
 # bench's own construction check.
