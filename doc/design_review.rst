@@ -214,7 +214,7 @@ G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade w
      - ``test=early_sync`` writes CONTROL straight behind ``load_nominal(0, 8, 0)`` under background traffic. At 7.143 ns a dump of channel 7 falls after CONTROL's write is accepted and before the bench counts channel 7's nominal writes as settled (1,000 ns, or a confirming read), so the run stops on eight test-construction lines at 8,790.692 ns. Release 1.3's RTL fails it the same way at 7.143 ns. ``test=workload`` has the same order behind ``load_nominal(0, 256, 0)``.
      - high
      - A confirming read (``ring_sync``) between the nominal writes and the CONTROL write in both tests, proposed as tb/mends/early_sync_settle.patch for the locked bench to take. No check, bound, expected value or model call changes, and the bench in tb/ stays the locked one until then (run record V1).
-     - ``make bench-mend`` (design, bench, coverage and mutants at 7.143 ns on the mended copy, in CI) with ``bench-mend-fault``; in run V1, every run at 7.143 and 8.333 ns on release 2.0's and release 1.3's RTL, ``test=early_sync`` at 61 periods from 7.143 to 8.333 ns (``make bench-mend-sweep``), three further seeds per run with and without the mend, the gate-level runs of ``test=early_sync`` on both netlists of run F10, and two planted faults that the mended run catches
+     - ``make bench-mend`` (design, bench, coverage and mutants at 7.143 ns on the mended copy, in CI) with ``bench-mend-fault``; in run V1, every run at 7.143 and 8.333 ns on release 2.0's and release 1.3's RTL, ``test=early_sync`` at 61 periods from 7.143 to 8.333 ns (``make bench-mend-sweep``), three further seeds per run with and without the mend, the gate-level runs of ``test=early_sync`` on both netlists of run F10 and of ``test=workload`` on both netlists of a rebuild of that layout, and two planted faults that the mended run catches
 
 Mutants that change no output
 =============================

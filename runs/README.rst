@@ -110,7 +110,7 @@ must remove.
      - not run
      - `survivor proofs <m1-survivor-proofs.rst>`_
    * - V1
-     - 1d3d19d to 9ca091f
+     - 1d3d19d to a193d8b
      - the bench mend for test=early_sync at 7.143 ns on a patched copy of the locked bench, no layout
      - not run
      - not run

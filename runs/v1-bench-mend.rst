@@ -77,7 +77,8 @@ sign-off builds, with the runs and plusargs of design.json. The RTL is release 2
 commit named) unless the row says release 1.3. Release 1.3's RTL is commit b1b58f7's rtl/ with its
 status counter patch (eco/status_counters/rtl.patch of that commit), which ``make bench-mend-rel13``
 takes from the clone's history. Commit 1d3d19d adds the patch and the targets, and the commits after it
-up to 9ca091f change only how the targets run side by side, and add the period runs and the sweep. The
+up to 9ca091f change only how the targets run side by side, and add the period runs and the sweep;
+d48b74b adds the probe of section Period sweep and a193d8b the gate-level run of ``test=workload``. The
 patch, the bench and the RTL are the same in all of them. runs/v1-bench-mend-table.txt is the output
 of ``make bench-mend-table`` (scripts/bench_mend_table.py) on these runs' build, with every run's
 status and every BENCH FAIL line of a failed run.
@@ -131,6 +132,11 @@ status and every BENCH FAIL line of a failed run.
    * - ``make bench-mend-gatesim``
      - mended, ``test=early_sync`` alone, 7.143 ns, both netlists of trial T7's flow
      - 22151f0
+     - PARTIAL, 2 passed
+     - passes on both netlists from seed1, seed2, seed3 and ones
+   * - ``make bench-mend-gatesim-workload``
+     - mended, ``test=workload`` alone, 7.143 ns, both netlists of trial T7's flow (rebuilt)
+     - a193d8b
      - PARTIAL, 2 passed
      - passes on both netlists from seed1, seed2, seed3 and ones
    * - ``make bench-mend-plants``
@@ -205,7 +211,15 @@ edge exactly, and each passes 0.01 ns either side. They are outside the mend and
    * - 8.00 ns
      - ``short_bursts,counter_clear,counter_saturation``
      - ``test construction: SHORT_BURSTS read took an event 30 cycles behind it``. At 8.0 ns every ring
-       edge meets a clk edge (5 clk cycles per ring cycle). Not traced further; 7.99 and 8.01 ns pass.
+       edge meets a clk edge (5 clk cycles per ring cycle; clk rises at 4 + 8k ns and ring_clk at 20 +
+       40k ns). ``quiet_ring_edge`` looks for a ring edge whose phase behind the last clk edge lies
+       between 3.4 and 4.93 ns, finds none in 400 edges (phase 0.0 each time) and returns -1.0, which
+       ``clear_trial`` does not test for: the read is launched at no ring edge and the bisection of the
+       clear cycle stops on its own construction check. ``make bench-mend-probe`` (commit d48b74b)
+       shows it with one added print (tb/mends/probes/quiet_ring_edge.patch): at
+       8.0 ns 35 clear trials of ``test=counter_clear`` found no quiet ring edge, the first two before the
+       same line at 7,360.000 ns; at 7.143 ns none did, and the run passed. A copy of the probe with
+       its print renamed made the target fail. 7.99 and 8.01 ns pass.
 
 The grade's 7.143 ns and the bench's 8.333 ns are clear of all six. They are weaknesses of the locked
 bench at other periods, not of the design, and the patch does not address them.
@@ -305,8 +319,23 @@ synthesized netlist from /var/cache/f10-build/synth. The check took 1,185 s:
    pass  synth/test=early_sync: passes from seed1, seed2, seed3, ones
    pass  final/test=early_sync: passes from seed1, seed2, seed3, ones
 
-F10's own gate-level runs of the other eleven runs passed on the same netlists with the locked bench,
-and ``test=workload``, which the mend also changes, was not run at gate level with the mend.
+F10's own gate-level runs of the other eleven runs passed on the same netlists with the locked bench.
+
+``test=workload``, the other run that the mend changes, ran at gate level with the mend by ``make
+bench-mend-gatesim-workload MEND_LAYOUT=/var/cache/gl-build``, run in a working copy of commit
+d48b74b that held the target's lines as commit a193d8b commits them. The layout was rebuilt for it by ``make ecos
+THREADS=8`` in a clean clone of commit de370fa: no layout input (rtl, constraints, flow, eco, tools,
+design.json) differs from F10's commit eefa589, and run F11 showed that the flow rebuilds F10's DEFs byte
+for byte. The rebuilt files hash (SHA-256) to 57e474a8... (eco/spare_cells/final.def), 7a8cf063...
+(synth/galangal_rfi.v) and b1b55ec6... (eco/spare_cells/final.v); F10's build was not kept, so the
+hashes were not compared with it. The check took 1,737 s:
+
+.. code-block:: text
+
+   pass  synth/test=workload: passes from seed1, seed2, seed3, ones
+   pass  final/test=workload: passes from seed1, seed2, seed3, ones
+
+Each of the eight runs reported throughput 100%, beam latency 7 cycles and through-bus latency 3 cycles.
 
 Planted faults
 --------------
@@ -349,7 +378,7 @@ Open and unchecked
   between the sampled periods rests on the argument in section The mend.
 - The locked bench has six period-dependent failures of its own outside ``test=early_sync`` (section
   Period sweep), at 7.22, 7.40, 7.48, 7.50, 7.96 and 8.00 ns. The grade's period is clear of them and
-  the mend does not touch them. The one at 8.0 ns was not traced to its line.
-- ``test=workload``, which the mend also changes, was not run at gate level with the mend.
+  the mend does not touch them. The one at 8.0 ns is traced to ``quiet_ring_edge`` returning -1.0
+  (``make bench-mend-probe``).
 - The ``u_ref.old_power`` survivor at 7.143 ns rests on the proof of run M1, and ``u_engine.tag_for_d``
   on the design review's argument.
