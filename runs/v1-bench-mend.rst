@@ -277,8 +277,8 @@ with the locked bench at 8.333 ns:
      - 98.56% (342 of 347)
      - 98.56% (342 of 347)
    * - mutants, all modules
-     - 29 of 30 caught (2 proved equivalent, 1 set aside); 30 of 30 (3 proved equivalent, 2 set aside)
-       in CI at commit 526c71c
+     - 29 of 30 caught (2 proved equivalent, 1 set aside), the same in CI at commit a435a0e; 30 of 30
+       (3 proved equivalent, 2 set aside) in CI at commit 526c71c
      - 30 of 30 caught (3 proved equivalent, 2 set aside)
    * - mutants, control logic
      - 19 of 20 caught (2 set aside)
@@ -295,7 +295,10 @@ of ``weight_clamp`` (lines 10 and 12) and the rounding case at rtl/weight_round.
   design, and this run shared the machine with other runs. In the CI runs of commits 0be8ec2 and 526c71c
   (``make test``, which includes ``make bench-mend``) the same check set mutants 2 and 14 aside by rule
   and named ``u_engine.tag_for_d`` as its only survivor (526c71c: 30 of 30 caught, 3 proved equivalent,
-  2 set aside; 19 of 20 in control logic), so the verdict on this mutant varies from run to run. ``make
+  2 set aside; 19 of 20 in control logic). In the CI run of commit a435a0e (clean clone, empty ``HOME``,
+  no other run on the machine) it was again reported as a survivor, with mutant 14 set aside (29 of 30
+  caught, 2 proved equivalent, 1 set aside; 19 of 20 in control logic), so the verdict on this mutant
+  varies from run to run, and not only when the machine is shared. ``make
   prove-survivors`` proves the unit with this mutant equivalent to the unit, with its reader ``u_cov``
   (run M1). It was run again on this RTL at commit 4092d70 (``old_power_unreset is equivalent``), and
   ``prove-survivors-fault`` saw its control mutant differ.
