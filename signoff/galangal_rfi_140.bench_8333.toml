@@ -1,15 +1,13 @@
-# The release 2.0 RTL under the bench's 120 MHz timing, for the coverage and mutant figures only.
-#
-# The locked bench's run test=early_sync ends on its own construction error at the grade's 7.143 ns
-# (signoff/pending), and the coverage and mutant checks need every run to pass, so under
-# galangal_rfi_140 they give no figure. This configuration runs the same RTL, bench and runs with clk at
-# 8.333 ns, the period of release 1.x's limits, where every run passes: `make coverage-8333`. It is not
-# the grade's sign-off and signs nothing off; its figures describe the tests' reach on the new RTL.
+# The release 2.0 RTL under the bench's 120 MHz timing, for the coverage and mutant figures at 8.333 ns,
+# the period of release 1.x's limits, beside the grade's own at 7.143 ns (make check-bench):
+# `make coverage-8333`. Before the lock took the mend tb/mends/early_sync_settle.patch, this was the only
+# period at which the release 2.0 RTL had these figures. It is not the grade's sign-off and signs nothing
+# off; its figures describe the tests' reach on the new RTL.
 include = ["signoff/galangal_rfi.limits.toml", "signoff/galangal_rfi.power.toml"]
 name = "galangal_rfi_140_bench_8333"
 design = "$design_file"
 
-# make bench-mend-8333 sets design_file to a copy with the mended bench
+# make bench-rel13 sets design_file to a copy with release 1.3's RTL
 [vars]
 design_file = "build/bench_8333/design.json"
 

@@ -1,11 +1,8 @@
-# The release 2.0 design at the grade's 7.143 ns with the bench mend proposed in
-# tb/mends/early_sync_settle.patch, for the evidence that the locked bench may take it.
-#
-# The grade's own sign-off (galangal_rfi_140) runs the locked bench, whose run test=early_sync ends on
-# its own construction error at 7.143 ns (signoff/pending). This configuration names a design file that
-# make bench-mend writes under build/bench_mend, whose bench is a patched copy of the locked one; the
-# other bench-mend targets set design_file to copies with other RTL, seeds or runs, and layout to a
-# build whose netlists the gate-level runs read. It is not the grade's sign-off and signs nothing off.
+# Variants of the release 2.0 design at the grade's 7.143 ns, for the runs of tb/mends/bench_mend.mk: the
+# bench before the lock took the mend tb/mends/early_sync_settle.patch (the pre-mend bench, rebuilt by
+# make bench-mend-record), other seeds and periods, release 1.3's RTL, and planted RTL faults. Each target
+# sets design_file to a design file that it writes under build/bench_mend. The grade's own sign-off is
+# galangal_rfi_140; this configuration is not, and signs nothing off.
 include = ["signoff/galangal_rfi_140.limits.toml", "signoff/galangal_rfi.power.toml"]
 name = "galangal_rfi_140_bench_mend"
 design = "$design_file"

@@ -2192,6 +2192,7 @@ module galangal_tb;
       background_traffic(0, 256, 0, 1'b0);
     join_none
     load_nominal(0, 256, 0);
+    ring_sync();
     ring_write(CONTROL_ADDRESS, 1);
     ring_sync();
 
@@ -3049,6 +3050,7 @@ module galangal_tb;
     require(count_dumps >= 30, "dumps before the weights are loaded");
     require(count_weighted == 0 && count_zero_checked > 600, "zero beam before the weights are loaded");
     load_nominal(0, 8, 0);
+    ring_sync();
     ring_write(CONTROL_ADDRESS, 1);
     ring_sync();
     wait_cycles(10 * 128);
