@@ -46,7 +46,8 @@ def fail_lines(text):
 
 def expect_construction(name, items, test):
     """The failing case of the mend: run test=TEST fails, on construction lines alone, and every other
-    run passes. Returns the number of departures, each printed."""
+    bench item (the other runs, the clocks, the reset) passes. Returns the number of departures, each
+    printed."""
     errors = 0
     wanted = f"run/test={test}"
     if not any(item["name"] == wanted for item in items):
@@ -74,7 +75,7 @@ def expect_construction(name, items, test):
             continue
         count = sum("test construction" in line for line in lines)
         print(f"  expect: {name}: {wanted} fails on {count} construction lines alone, "
-              f"and the {len(items) - 1} other runs pass")
+              f"and the {len(items) - 1} other bench items pass")
     return errors
 
 
@@ -86,7 +87,7 @@ def main():
                         help="tabulate only these folders of EXPECTED, each of which must be there")
     parser.add_argument("--expect-construction", metavar="TEST",
                         help="require, in each folder tabulated, that bench run test=TEST fails on the bench's "
-                             "construction lines alone and that every other bench run passes")
+                             "construction lines alone and that every other bench item passes")
     args = parser.parse_args()
     for name in args.only:
         if name not in EXPECTED:

@@ -8,6 +8,8 @@
 #   make bench-mend-record-fault  a damaged copy of the patch, which bench-mend-record must refuse
 #   make bench-premend            the pre-mend bench at the grade's 7.143 ns (design, bench): must fail in
 #                                 run test=early_sync on its construction lines and pass every other run
+#   make bench-premend-fault      the expectation of bench-premend on made-up reports, which must refuse
+#                                 three wrong cases
 #   make bench-periods            the bench with clk at periods between 7.143 and 8.333 ns (MEND_PERIODS)
 #   make bench-seeds              all 12 runs at 7.143 ns with +seed=1, 2, 3, on the bench (must pass) and
 #                                 on the pre-mend bench (reported only)
@@ -37,7 +39,7 @@ MEND_REL13 := b1b58f7
 MEND_PLANTS := $(sort $(wildcard tb/mends/plants/*.patch))
 MEND_RTL := $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-.PHONY: bench-mend-record bench-mend-record-fault bench-premend bench-periods bench-seeds bench-rel13 \
+.PHONY: bench-mend-record bench-mend-record-fault bench-premend bench-premend-fault bench-periods bench-seeds bench-rel13 \
 	bench-plants bench-sweep bench-probe bench-mend-table
 
 # Rewritten on every call. The patch must reverse exactly on tb/galangal_tb.sv, and applied again to the
@@ -73,6 +75,19 @@ bench-premend: bench-mend-record
 	signoff run $(MEND_CONFIG) -D design_file=$(MEND_DIR)/premend/design.json --only design,bench \
 		--out build/signoff/bench_premend -j $(MEND_JOBS); echo "bench-premend: signoff ended $$?"
 	python3 scripts/bench_mend_table.py build/signoff --only bench_premend --expect-construction early_sync
+
+# The expectation of bench-premend on made-up reports (scripts/bench_expect_cases.py): the failing case
+# must be accepted, and a report where test=early_sync passes, fails on a check of the test, or comes
+# with another failing run, must be refused.
+bench-premend-fault:
+	@dir=$(MEND_DIR)/expect_fault; rm -rf $$dir && python3 scripts/bench_expect_cases.py $$dir || exit 1; \
+	python3 scripts/bench_mend_table.py $$dir/good --only bench_premend --expect-construction early_sync > $$dir/good.log 2>&1 \
+		|| { echo "bench-premend-fault: the failing case was refused"; cat $$dir/good.log; exit 1; }; \
+	for case in passes check other; do \
+		if python3 scripts/bench_mend_table.py $$dir/$$case --only bench_premend --expect-construction early_sync \
+			> $$dir/$$case.log 2>&1; then echo "bench-premend-fault: the case '$$case' was accepted"; exit 1; fi; \
+		echo "bench-premend-fault: the case '$$case' was refused: $$(grep -m 1 '^  expect:' $$dir/$$case.log)"; \
+	done
 
 bench-periods:
 	@status=0; for period in $(MEND_PERIODS); do \
