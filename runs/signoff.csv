@@ -28,7 +28,7 @@ galangal_rfi_140,exceptions,16
 galangal_rfi_140,hold_slack_ns,0.066821
 galangal_rfi_140,max_delays_ns,7
 galangal_rfi_140,period_ns,7.143
-galangal_rfi_140,power_mw,47.148
+galangal_rfi_140,power_mw,47.1469
 galangal_rfi_140,setup_slack_ns,0.11268
 galangal_rfi_140,synth_cells,41355
 galangal_rfi_140,timed_endpoints,46388
