@@ -174,7 +174,7 @@ Q1 to Q5 come from a review of the first plan for release 1.3, which cleared the
      - The release 1.2 base is fixed by committed text digests (eco/status_counters/base.digest, each layer of the hand-off GDS and the DEF's components). The ECO stage stops when its start differs, and the mask list is computed against the digests.
      - ``make base-digest-check`` in the ECO stage with ``base-digest-check-fault``, ``make mask-list`` with ``mask-list-fault``, sign-off's frozen check against the release 1.2 hand-off
 
-G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early, and G6 from run F10. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record). The release run F10 (commit eefa589) ran every check named below, and each passed: slack at every corner (worst setup +0.113 ns at slow, on a read of ``u_cov_mem1`` and on the G2 path alike), the exceptions check (no multicycle path), the project's clock report at three corners (skew 0.588 ns at slow with the macros, insertion 1.942 ns), the gate-level simulation of every run but ``test=early_sync``, whose failure is the locked bench's own (signoff/pending), and the bench runs ``test=workload`` and ``test=model_vectors`` at 7.143 ns. The engine directed run and the divider proof run in CI.
+G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade with the macros clocked about 1.0 ns early, and G6 from run F10. The fixes made the grade 140 MHz and are part of the Galangal-RFI specification (sections Memories, Update engine, Clocks and Budgets). The sign-off checks named below are those of the configuration ``galangal_rfi_140`` on the layout of the spare ECO, and the project's own checks of that layout. The layout trial that first showed each figure is trial T1 (the release 2.0 run record). The release run F12 (commit fe60c26, SIGNOFF PASS) ran every check named below, and each passed: slack at every corner (worst setup +0.113 ns at slow, on a read of ``u_cov_mem1`` and on the G2 path alike), the exceptions check (no multicycle path), the project's clock report at three corners (skew 0.588 ns at slow with the macros, insertion 1.942 ns), the gate-level simulation of all 12 runs on both netlists, and every bench run at 7.143 ns. F12's layout is byte for byte that of run F10, which ran the same checks with the locked bench of its time. The engine directed run and the divider proof run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +213,15 @@ G1 to G5 come from a review of the first plan for release 2.0, a 150 MHz grade w
    * - G6
      - ``test=early_sync`` writes CONTROL straight behind ``load_nominal(0, 8, 0)`` under background traffic. At 7.143 ns a dump of channel 7 falls after CONTROL's write is accepted and before the bench counts channel 7's nominal writes as settled (1,000 ns, or a confirming read), so the run stops on eight test-construction lines at 8,790.692 ns. Release 1.3's RTL fails it the same way at 7.143 ns. ``test=workload`` has the same order behind ``load_nominal(0, 256, 0)``.
      - high
-     - A confirming read (``ring_sync``) between the nominal writes and the CONTROL write in both tests, proposed as tb/mends/early_sync_settle.patch for the locked bench to take. No check, bound, expected value or model call changes, and the bench in tb/ stays the locked one until then (run record V1).
-     - ``make bench-mend`` (design, bench, coverage and mutants at 7.143 ns on the mended copy, in CI) with ``bench-mend-fault``; in run V1, every run at 7.143 and 8.333 ns on release 2.0's and release 1.3's RTL, ``test=early_sync`` at 61 periods from 7.143 to 8.333 ns (``make bench-mend-sweep``), three further seeds per run with and without the mend, the gate-level runs of ``test=early_sync`` on both netlists of run F10 and of ``test=workload`` on both netlists of a rebuild of that layout, and two planted faults that the mended run catches
+     - A confirming read (``ring_sync``) between the nominal writes and the CONTROL write in both tests, proposed as tb/mends/early_sync_settle.patch and taken by the locked testbench for release 2.0 exactly as proposed. No check, bound, expected value or model call changes (run record V1). tb/galangal_tb.sv equals the locked bench with the mend, and the patch is kept as the record of the change.
+     - Closing runs: the release run F12 (commit fe60c26, clean clone, the locked bench with the mend) ended with SIGNOFF PASS under ``galangal_rfi_140``: all 12 bench runs pass at 7.143 ns, ``test=early_sync`` among them, coverage 99.41% of lines and 98.56% of branches, mutants 29 of 30 and 19 of 20 in control logic, and the 24 gate-level runs on the synthesized and final netlists. ``make check-bench`` runs the bench, coverage and mutants at 7.143 ns in CI, with ``make bench-mend-record`` (the bench is the pre-mend bench with exactly the patch) and its fault case. ``make bench-premend`` (commit fe60c26) rebuilt the pre-mend bench by reversing the patch and reproduced the failing case: ``test=early_sync`` fails on its eight construction lines at 8,790.692 ns and every other bench item passes. The evidence before the lock took the mend is in run V1 (release 1.3's RTL, three further seeds, 61 periods, gate-level runs and planted faults). The sweep's six failures of the bench's own schedule, at 7.22, 7.40, 7.48, 7.50, 7.96 and 8.00 ns, stay weaknesses of the locked bench; neither grade runs at those periods.
 
 Mutants that change no output
 =============================
 
 The mutation check keeps a mutant as a survivor when its proof does not finish in time. The survivors below were seen with seeds 0 to 3 or in the CI draw. All but the last cannot change any output in any mode, so no test can catch them. The last differs only under a reset that the Galangal-RFI interface excludes from functional operation.
 
-Two of them are also settled by a sequential equivalence proof of the mutant unit against the unit (``make prove-survivors``, run M1). The build makes the mutant from the current RTL and stops if the text that it changes is not found exactly once. Both designs start from ``rst_n`` at 0 for one ``clk`` edge, take the same inputs in every cycle after it with ``scan_en`` at 0, and must agree at every output and macro pin in every cycle. A register that the mutant leaves without reset may power up to any value. ``make prove-survivors-fault`` runs the same proofs on a control mutant of each unit that changes an output, and passes only if each of them ends with a difference at an output. An undecided proof fails both targets.
+Two of them are also settled by a sequential equivalence proof of the mutant unit against the unit (``make prove-survivors``, run M1), and ``u_engine.tag_for_d`` by the two-part proof of ``make prove-tag-for-d`` (its row below). The build makes the mutant from the current RTL and stops if the text that it changes is not found exactly once. Both designs start from ``rst_n`` at 0 for one ``clk`` edge, take the same inputs in every cycle after it with ``scan_en`` at 0, and must agree at every output and macro pin in every cycle. A register that the mutant leaves without reset may power up to any value. ``make prove-survivors-fault`` runs the same proofs on a control mutant of each unit that changes an output, and passes only if each of them ends with a difference at an output. An undecided proof fails both targets.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Two of them are also settled by a sequential equivalence proof of the mutant uni
      - Each is used only while a valid bit that is reset is 1, and is loaded before that bit rises.
    * - ``u_ref.old_power`` without reset
      - It is loaded at step 2 of every read-modify-write and read only at step 3 of the same one (the sum written back) and by the covariance unit while ``old_power_valid``, which is reset and rises after that load. The step register is reset, so no step 3 comes without its step 2. Proved in run M1 on ``u_ref`` together with its only reader ``u_cov`` (``proofs/ref_power_reader.sv``), with the dump bus and the pins of all five macros compared. On ``u_ref`` alone the port ``old_power`` differs from the first cycle after reset until the first step 2, which the covariance unit never reads.
-   * - ``u_engine.tag_for_d`` without reset (a survivor of the release 1.2 RTL, in the draw on its engine)
-     - The three stages carry the D flag of each product down the lane, next to ``tag_valid`` and ``tag_work``, which are reset. Every read of ``tag_for_d[2]`` is gated by one of them (the sums' enable by ``tag_work[2]``, ``sums_done`` by ``tag_valid[2]``), and each stage is loaded in every cycle, so three cycles after reset the mutant holds the original's values. The equivalence checker left the proof on the engine undecided (``make proof-tag_for_d_unreset``, exit 2: the unreset stage has no partner of its own in the original), so this is argued, not proved, and stays a listed miss.
+   * - ``u_engine.tag_for_d`` without reset (a survivor of the release 1.2 RTL, in the draw on its engine, and in run F12's control draw)
+     - The three stages carry the D flag of each product down the lane, next to ``tag_valid`` and ``tag_work``, which are reset. Every read of ``tag_for_d[2]`` is gated by one of them (the sums' enable by ``tag_work[2]``, ``sums_done`` by ``tag_valid[2]``), and each stage is loaded in every cycle. The equivalence checker leaves the proof on the engine undecided (``make proof-tag_for_d_unreset``, exit 2, and again with its two other settings for registers that no reset sets), so it is proved with the open tools instead, in two parts (``make prove-tag-for-d``, in CI): the engine and the mutant side by side from reset, the mutant's register starting free, every clock gate modelled as latch and AND and ``clk`` changing at every step. First, the mutant's two reads of the register, the D sums' gate enable and ``sums_done``, equal the engine's at every step (ABC's pdr: Property proved). Second, with those two reads taken from the engine's, the mutant's register has no path left to any output (Yosys drops it from the model, which then keeps no free start bit). The mutant differs from the RTL only in this register's reset, so every output equals the engine's. ``make prove-tag-for-d-fault`` requires a control with ``tag_valid``, ``tag_for_d`` and ``tag_last`` unreset to give a counterexample in the first part, and a control with ``upd_valid`` unreset to keep its free start bit in the second. A direct comparison of every output with ABC (scorr, then pdr) stayed undecided after 600 s and is not claimed.
    * - ``u_engine.upd_valid`` without reset
      - With ``test_mode`` at 0 every core reset reaches the engine through ``reset_sync``, which holds it over at least the two ``clk`` edges of its release, and at those edges the register loads ``finish && update_loaded``, which the reset holds at 0. Only with ``test_mode`` at 1, where the reset bypasses the synchronizer, can a ``rst_n`` pulse that spans no ``clk`` edge leave it set, and the engine then writes one update after the reset. The interface holds ``test_mode`` at 0 in ``func`` (Galangal-RFI interface, section Ports), and in scan test the register's value is loaded by the shift, so no functional test can show the difference. It is a real difference under that excluded reset, not an equivalent mutant.

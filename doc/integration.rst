@@ -4,7 +4,7 @@ Galangal-RFI integration notes
 
 These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in the Galangal-RFI interface and the design in the Galangal-RFI specification.
 
-The notes describe release 2.0, the 140 MHz grade of the block. It is a new base layout with the function, port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). The figures of release 2.0 are those of its release run F10 (``make signoff`` from a clean clone of commit eefa589), whose hand-off DEF is byte for byte that of trial T7 (release 2.0 run record).
+The notes describe release 2.0, the 140 MHz grade of the block. It is a new base layout with the function, port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.0 is signed off: its release run F12 (``make signoff`` from a clean clone of commit fe60c26, beside the locked specification with the mended testbench) ended with SIGNOFF PASS. The figures of release 2.0 are F12's. Its layout is byte for byte that of runs F10 and F11 and trial T7 (release 2.0 run record, run F12).
 
 Hand-off views
 ==============
@@ -49,7 +49,7 @@ Supply and IR drop
 
 The block holds its own static drop to 3% of each rail (36 mV at 1.20 V), measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
 
-On the workload of the block's testbench, its worst case, release 2.0 must draw at most 49.5 mW at the typical corner. Run F10 draws 47.15 mW on it: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.22% (2.68 mV) on the worst rail, ``VSS``, and four blocks draw about 189 mW. Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
+On the workload of the block's testbench, its worst case, release 2.0 must draw at most 49.5 mW at the typical corner. Run F12 draws 47.15 mW on it: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.22% (2.68 mV) on the worst rail, ``VSS``, and four blocks draw about 189 mW. Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
 
 Reserved Metal5 tracks
 ======================
@@ -76,7 +76,7 @@ Pins
      - ring ports, ``clk``, ``ring_clk``, resets, test ports
      - Metal2 and Metal4, clocks on Metal4
 
-The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In run F10 none of the 536 pins differs.
+The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In run F12 none of the 536 pins differs.
 
 The channelizer sits to the west and the next block to the east. The ring runs from ``ring_out_*`` of one block to ``ring_in_*`` of the next. The master addresses a block by the hop count of its requests and recognises the block that sent a response by the hop with which it arrives.
 
@@ -119,7 +119,7 @@ The budgets count from the mean clock arrival at the block's port registers. The
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F10, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
+The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F12, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ The chip balances against the measured insertion delay, not the 2.7 ns limit. Th
 
 The macros are clocked early on purpose. The lead gives the macro reads the room they need in the 7.143 ns cycle, and it meets most of the hold of the macro inputs, so fewer delay cells are needed (Galangal-RFI specification, section Budgets). Each macro clock pin has its own driver, a sg13g2_buf_8 or a delay cell, in the first row past the macro's halo at the pin. The skew with the macros is the largest lead plus the spread of the registers above their mean, so at slow 0.431 ns of the 0.588 ns is lead. The flow's own check at the end of the layout takes the latest register arrival with the derates applied and reads an insertion delay of 2.039 ns at slow, also within the limit.
 
-The lead of each macro is given below from the final stage of the flow on the base layout of run F10, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
+The lead of each macro is given below from the final stage of the flow on the base layout of run F12, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ The spare ECO keeps the clock tree. Its 194 spare flops have their clock pins ti
 Scan
 ====
 
-Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of run F10, 7,380 flops in all.
+Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of run F12, 7,380 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ Spare cells
 
 The block carries 97 groups of spare cells for logic changes made in metal alone, the groups of release 1.2 in the same sites. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group, and because a group does not spread, its spare flops are about as near (182.2 um at worst in trial S1). A group holds two scan flops, simple gates, two sg13g2_buf_4, two antenna diodes and seven tie cells, 32 cells in all. The block has 3,104 spare cells, 2,425 of them not tie cells.
 
-In run F10 no spare is used, and the spare check finds the 3,104 listed cells in their places. The list is the same as that of release 1.2, cell for cell and place for place (run F9). The spares that release 1.3 used are therefore all free again.
+In run F12 no spare is used, and the spare check finds the 3,104 listed cells in their places. The list is the same as that of release 1.2, cell for cell and place for place (run F9). The spares that release 1.3 used are therefore all free again.
 
 The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
 
@@ -288,7 +288,7 @@ The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a com
 
 Every logic input of a spare is tied low by a sg13g2_tielo of its group (``spare_gNNN_low_K``, at most eight inputs a tie), and every output and diode pin is open. The spare flops are held in reset with their clock low and are on no scan chain.
 
-A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way. Sign-off gives +0.113 ns of setup slack at the slow corner on the layout of run F10, which meets the 0.10 ns that the spare ECO's goals keep for such a change. Note that this leaves 0.013 ns over the bar on the block's worst paths (the reads of ``u_cov_mem1`` and the weight register into beamformer stage 6), so a change near them has little room.
+A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way. Sign-off gives +0.113 ns of setup slack at the slow corner on the layout of run F12, which meets the 0.10 ns that the spare ECO's goals keep for such a change. Note that this leaves 0.013 ns over the bar on the block's worst paths (the reads of ``u_cov_mem1`` and the weight register into beamformer stage 6), so a change near them has little room. Such a change is compared with release 2.0's hand-off, not release 1.3's: releases/release-2.0.digest holds the layer digest of F12's hand-off and releases/release-2.0.lef its abstract's pins and header, for ``make mask-list RELEASE_DIGEST=releases/release-2.0.digest`` and ``make lef-diff RELEASE_LEF=releases/release-2.0.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ What changes for the chip
    * - masks
      - The layers of the cells and of the routing from the front end to Metal5 and Via4 are new, 19 of the 34 layers in the mask list below, and the DEF components changed. The list shows 15 layers with the shape count and hash of release 1.3, so the supply pins and the top of the grid are as before: TopVia1, TopMetal1 with its pin and text layers, the pin and text layers of Metal2, Metal3 and Metal4, the res layers of Metal1 to Metal3, DigiBnd and SRAM. The block draws nothing on TopVia2 and TopMetal2.
    * - netlist (``final.v``)
-     - New, from a new synthesis and layout. The ports are unchanged. Run F10 places 54,402 cells with the spares, where release 1.3 placed 52,865.
+     - New, from a new synthesis and layout. The ports are unchanged. Run F12 places 54,402 cells with the spares, where release 1.3 placed 52,865.
    * - timing model (Liberty by corner)
      - Written at every corner at 140 MHz (``clk`` at 7.143 ns), from the new layout's SPEF. Library names, pins and clocks are unchanged, and every arc is timed anew.
    * - SPEF and written SDC by corner
@@ -342,7 +342,7 @@ What changes for the chip
    * - port budgets
      - 2.83 ns outside the block for inputs and 3.60 ns for outputs, 16 ns for the ring and 20% of the period for scan (section Clocks and budgets)
    * - power
-     - At most 49.5 mW on the workload at the typical corner, which run F10 meets, and the static drop within 3% of each rail (section Supply and IR drop)
+     - At most 49.5 mW on the workload at the typical corner, which run F12 meets, and the static drop within 3% of each rail (section Supply and IR drop)
    * - clock tree
      - New. Its insertion delay, skew and macro leads at three corners and the lead of each macro are given in section Measured clock tree.
    * - abstract LEF

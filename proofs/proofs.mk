@@ -81,8 +81,8 @@ prove-divider-fault: proof-divider_control
 	else echo "prove-divider-fault: the control was not shown to differ (exit $$code)"; exit 1; fi
 
 # The survivor u_engine.tag_for_d without reset, proved with the open tools (Yosys and its ABC), since the
-# equivalence checker left it undecided (proof-tag_for_d_unreset above, exit 2, and again with
-# unset_registers set to unseen and to coupled). The engine and the mutant run side by side
+# equivalence checker left it undecided (proof-tag_for_d_unreset above, exit 2, and again with its two
+# other settings for registers that no reset sets; tools/eqcheck/tag_for_d_trials.log). The engine and the mutant run side by side
 # (proofs/engine_pair.sv) from reset, with every clock gate modelled as latch and AND
 # (proofs/clock_gate_cell.sv) and clk changing at every step (proofs/engine_pair_top.v). A register that no
 # reset sets (a flip-flop without asynchronous reset, with or without an enable, or one whose asynchronous

@@ -285,9 +285,20 @@ must remove.
      - 54,402
      - 935,855
      - `release 2.0 <t1-t4-release-2.0.rst>`_
+   * - F12
+     - fe60c26
+     - release 2.0 at 140 MHz, clean checkout beside the lock with the mended bench, DEFs identical to F10's; SIGNOFF PASS, make signoff ended 0 (8,159 s)
+     - +0.113
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 54,402
+     - 935,855
+     - `release 2.0 <f12-release-2.0.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7 and F10 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner. T6 of release 2.0 gives the flow's own setup
 on its routed layout.
 

@@ -64,10 +64,54 @@ design review is therefore not proved for the block. The control mutant holds bi
    * - ``u_ref.old_power`` without reset
      - argued in the design review
      - equivalent with its reader ``u_cov``; differs at ``old_power`` on ``u_ref`` alone
+   * - ``u_engine.tag_for_d`` without reset
+     - argued in the design review
+     - equivalent from reset on the engine, in two parts (``make prove-tag-for-d``, release 2.0)
    * - ``u_engine.magnitude_or`` bit 0 stuck at 1
      - argued in the design review
      - differs on the engine alone (a dump that starts with word 8); undecided in 900 s with
        ``u_snap``, ``u_ref`` and ``u_cov`` in front
+
+The engine's register tag_for_d without reset (release 2.0)
+-----------------------------------------------------------
+
+The survivor ``u_engine.tag_for_d`` without reset was argued in the design review until release 2.0.
+``make proof-tag_for_d_unreset THREADS=4`` (the equivalence checker on the engine alone, 900 s) ended
+undecided (exit 2) at commit fe60c26, and so did the same job with each of the checker's two other
+settings for registers that no reset sets, run by hand from that job file with the one setting added
+(the log lines are in tools/eqcheck/tag_for_d_trials.log). The setting that the checker's message
+suggests lets the start value be chosen to suit, which is a weaker claim, so it was not taken.
+
+``make prove-tag-for-d`` proves it with the open tools instead (commit 2efa3b0, 1 min 42 s for both
+targets):
+
+.. code-block:: text
+
+   pair: tag_for_d_unreset.mutant part readers: 243 inputs, 4 of them free start bits of unreset registers, 8087 registers
+   pair: build/proofs/pair/tag_readers: proved; Property proved.  Time =     0.06 sec
+   pair: tag_for_d_unreset.mutant part isolation: 239 inputs, 0 of them free start bits of unreset registers, 8067 registers
+   prove-tag-for-d: u_engine.tag_for_d without reset is equivalent to the engine from reset: its two reads equal the engine's (pdr), and it reaches no output otherwise (isolation)
+   pair: tag_power_up_control.mutant part readers: 251 inputs, 12 of them free start bits of unreset registers, 8096 registers
+   pair: build/proofs/pair/control_readers: differs; Output 0 of miter "model" was asserted in frame 3.  Time =     0.02 sec
+   pair: upd_valid_power_up_control.mutant part isolation: 240 inputs, 1 of them free start bits of unreset registers, 8068 registers
+   prove-tag-for-d-fault: the readers control differs, as it must
+   prove-tag-for-d-fault: the isolation control keeps 1 free start bit(s), as it must
+
+The model (proofs/engine_pair.sv and proofs/engine_pair_top.v) holds the engine and the mutant on the
+same inputs. Its clock changes at every step, the reset is held until the first rising edge and then
+follows a free input that may pulse between edges, and every clock gate is a latch and an AND
+(proofs/clock_gate_cell.sv, written from the cell's function). The mutant's register starts free (its
+four bits, one of them unused, are the 4 free start bits); every other register starts at 0, which the
+first reset overrides. The first part shows that the mutant's two reads of the register, the D sums'
+gate enable and ``sums_done``, equal the engine's at every step; the second that, with those reads
+driven from the engine's, nothing of the register is left in the model. The first control (three tag
+registers unreset) differs three steps after the start; the second (``upd_valid`` unreset) shows that
+the second part sees a register that reaches an output by another way. Scan mode is not covered:
+``scan_en`` is 0.
+
+A direct comparison of every output, the mutant's reads left as they are, was tried with ABC: its
+register correspondence (``&scorr``) merged only about 70% of the registers, even for two identical
+copies of the engine in this model, and pdr ended undecided after 600 s. It is not claimed.
 
 Not checked
 -----------

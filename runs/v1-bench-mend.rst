@@ -7,6 +7,11 @@ of ``galangal_rfi_140`` stay open (signoff/pending, design review G6). This reco
 the project proposes for the locked bench and the runs that support it. No RTL, constraint, flow or
 layout changed, and tb/galangal_tb.sv stays equal to the locked bench.
 
+Status: the locked testbench took the patch, exactly as proposed here, for release 2.0, and run F12
+signed release 2.0 off on it (release 2.0 run record, run F12). The sections from Cause to Planted
+faults are the record of the proposal as it stood; the targets they name are those of commit a193d8b.
+Section After the lock took the mend gives what stands for each of them now.
+
 Cause
 -----
 
@@ -367,21 +372,124 @@ The damaged patch (one context line of the early_sync hunk changed) was refused:
    bench-mend: build/bench_mend/fault/damaged.patch does not apply to tb/galangal_tb.sv
    bench-mend-fault: the damaged patch was refused, as it must be
 
+After the lock took the mend
+----------------------------
+
+tb/galangal_tb.sv now equals the locked bench, which holds the mend, so the targets that patched a copy
+of the old bench no longer apply (the patch does not apply twice). tb/mends/bench_mend.mk was rewritten
+at commit fe60c26: the pre-mend bench is rebuilt from the bench by reversing the patch exactly
+(``make bench-mend-record``), and each target either runs on the bench itself or on that rebuilt copy,
+or is taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - target until a193d8b
+     - last run before the lock took the mend
+     - now
+   * - ``bench-mend``
+     - 1d3d19d, 12 of 12 runs, coverage 99.41% and 98.56%, mutants 29 of 30 and 19 of 20; in CI at
+       a435a0e (29 of 30)
+     - taken out: ``make check-bench`` runs the bench, coverage and mutants on tb/galangal_tb.sv at
+       7.143 ns, in CI; the grade's own figures are run F12's
+   * - ``bench-mend-fault``
+     - in CI at a435a0e, the damaged patch refused
+     - ``make bench-mend-record-fault``: a damaged copy of the patch must be refused by the reversal;
+       in CI
+   * - ``bench-mend-locked``
+     - 444af1c, FAIL, ``test=early_sync`` on 8 construction lines at 8,790.692 ns
+     - ``make bench-premend``: the pre-mend bench at 7.143 ns, which must fail in ``test=early_sync``
+       on construction lines alone with every other bench item passing; ``make bench-premend-fault``
+       checks that expectation on made-up reports, in CI
+   * - ``bench-mend-8333``
+     - 444af1c, 12 of 12 runs
+     - taken out: ``make coverage-8333`` runs the bench itself at 8.333 ns, with coverage and mutants
+   * - ``bench-mend-periods``
+     - 429f63c, ``test=early_sync`` passes at 7.5 and 8.0 ns; the bench's own failures there
+     - ``make bench-periods``, on the bench
+   * - ``bench-mend-rel13``
+     - 22151f0, 12 of 12 runs at 7.143 and 8.333 ns
+     - ``make bench-rel13``, on the bench
+   * - ``bench-mend-seeds``
+     - 22151f0, mended 12 of 12 with each seed; locked fails ``test=early_sync`` alone
+     - ``make bench-seeds``, on the bench and on the pre-mend bench
+   * - ``bench-mend-gatesim``
+     - 22151f0, ``test=early_sync`` passes on both netlists of F10's flow
+     - taken out: sign-off's gate-level check runs all 12 runs on both netlists (F12: 24 of 24)
+   * - ``bench-mend-gatesim-workload``
+     - a193d8b, ``test=workload`` passes on both netlists of a rebuild of F10's layout
+     - taken out, as above
+   * - ``bench-mend-plants``
+     - 1d3d19d, both plants fail ``test=early_sync`` on a check of the test
+     - ``make bench-plants``, on the bench
+   * - ``bench-mend-sweep``
+     - 9ca091f, section Period sweep
+     - ``make bench-sweep``, on the bench and on the pre-mend bench
+   * - ``bench-mend-probe``
+     - d48b74b, 35 trials without a quiet ring edge at 8.0 ns, none at 7.143 ns
+     - ``make bench-probe``, on the bench
+   * - ``bench-mend-table``
+     - a193d8b, runs/v1-bench-mend-table.txt (written by scripts/bench_mend_table.py of that commit)
+     - ``make bench-mend-table`` lists the reports of the targets above
+
+Runs of the rewritten targets in a working copy of the project (the targets as at commit fe60c26, and
+2efa3b0 for ``bench-premend-fault``; later commits change no target), on a machine busy with other runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - result
+   * - ``bench-mend-record``
+     - tb/galangal_tb.sv is the rebuilt pre-mend bench with tb/mends/early_sync_settle.patch, and nothing
+       else; the rebuilt copy equals the bench of commit d5e989b byte for byte
+   * - ``bench-mend-record-fault``
+     - ``1 out of 2 hunks FAILED``; the damaged patch was refused, as it must be
+   * - ``bench-premend``
+     - SIGNOFF FAIL as required, 1,012 s: ``test=early_sync`` fails on 8 construction lines alone
+       (``dump of channel 7 with nominal weight E not settled``, E = 0 to 7, at 8,790.692 ns), and the
+       15 other bench items pass
+   * - ``bench-premend-fault``
+     - the cases where ``test=early_sync`` passes, fails on a check of the test, or comes with another
+       failing run are refused, and the failing case is accepted
+   * - ``bench-rel13``
+     - 1,851 s: release 1.3's RTL, 12 of 12 runs at 7.143 ns and 12 of 12 at 8.333 ns
+   * - ``bench-periods``
+     - 1,860 s: ``test=early_sync`` passes at 7.5 and 8.0 ns; ``test=core_reset`` fails at 7.5 ns (the
+       watchdog) and ``test=short_bursts,counter_clear,counter_saturation`` at 8.0 ns (its construction
+       line), the bench's own failures of section Period sweep; the target ends 2 on them
+   * - ``bench-plants``
+     - both plants fail ``test=early_sync`` on checks of the test: ``beam_zero_dropped`` on ``beam
+       channel 0 snapshot cycle 976: got (6373,-2693) expected (0,0)``, ``control_load_ignored`` on
+       ``read of 802 returned 00000000, expected 00000001``
+   * - ``bench-sweep``
+     - the bench: 732 runs at 61 periods, 6 failed, every run passed at 55 periods; the six are those of
+       section Period sweep (7.22, 7.40, 7.48, 7.50, 7.96 and 8.00 ns), with the same messages;
+       the pre-mend bench: 49 failed, every run passed at 17 periods: ``test=early_sync`` at 43 periods
+       (7.143 to 7.98 ns) and the same six; 2,509 s for both
+   * - ``bench-probe``
+     - at 8.0 ns 35 trials found no quiet ring edge and the run stopped on ``SHORT_BURSTS read took an
+       event 30 cycles behind it``; at 7.143 ns none, and BENCH PASS
+   * - ``bench-seeds``
+     - not run after the rewrite; it takes six sign-off bench runs (about 90 minutes here). Its last run,
+       at 22151f0 (section Seeds), found every mended run passing with each seed
+
 Open and unchecked
 ------------------
 
-- The lock has not taken the mend, so the grade's own bench, coverage, mutant and gate-level checks
-  stay open (signoff/pending). Release 2.0 is cut by a clean-clone ``make signoff`` after the lock
-  takes it.
-- ``make bench-mend`` and ``make bench-mend-fault`` run in CI. The seeds, periods, release 1.3, gate-
-  level, plant and sweep targets do not: each sign-off target builds its simulator again (about 10
-  minutes), and the sweep takes 14 minutes.
+- Resolved: the lock took the mend, and run F12 signed release 2.0 off with the grade's own bench,
+  coverage, mutant and gate-level checks passing.
+- ``make bench-mend-record``, its fault case and ``make bench-premend-fault`` run in CI. The
+  pre-mend, seeds, periods, release 1.3, plant, sweep and probe targets do not: each sign-off target
+  builds its simulator again (about 10 minutes), and the sweep takes 14 minutes.
 - With the mend, ``test=early_sync`` passed at 61 periods from 7.143 to 8.333 ns in the project's
   simulator and at 7.143, 7.5, 8.0 and 8.333 ns in sign-off's. That no dump can read an unsettled weight
   between the sampled periods rests on the argument in section The mend.
 - The locked bench has six period-dependent failures of its own outside ``test=early_sync`` (section
-  Period sweep), at 7.22, 7.40, 7.48, 7.50, 7.96 and 8.00 ns. The grade's period is clear of them and
-  the mend does not touch them. The one at 8.0 ns is traced to ``quiet_ring_edge`` returning -1.0
-  (``make bench-mend-probe``).
-- The ``u_ref.old_power`` survivor at 7.143 ns rests on the proof of run M1, and ``u_engine.tag_for_d``
-  on the design review's argument.
+  Period sweep), at 7.22, 7.40, 7.48, 7.50, 7.96 and 8.00 ns. Neither grade runs at those periods and
+  the mend does not touch them. They stay weaknesses of the locked bench. The one at 8.0 ns is traced to
+  ``quiet_ring_edge`` returning -1.0 (``make bench-probe``).
+- The ``u_ref.old_power`` survivor rests on the proof of run M1, and ``u_engine.tag_for_d`` on the
+  two-part proof of ``make prove-tag-for-d`` (design review, section Mutants that change no output).
