@@ -295,7 +295,7 @@ must remove.
      - 0
      - 54,402
      - 935,855
-     - `release 2.0 <f12-release-2.0.rst>`_
+     - `release 2.0 sign-off <f12-release-2.0.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
 nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
