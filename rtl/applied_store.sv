@@ -2,7 +2,6 @@ module applied_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         s1_burst_start,
   input  logic         s2_burst_start,
   input  logic [7:0]   s2_channel,
   input  logic         upd_valid,
@@ -24,8 +23,10 @@ module applied_store (
   logic [49:0] buffer_word [4];
   logic [7:0]  buffer_channel;
   logic        buffer_full;
-  logic        write_second;
-  logic        write_start;
+  logic        word1_due;
+  logic        read_same;
+  logic        write_word0;
+  logic        write_word1;
   logic        accept;
   logic        drop;
 
@@ -63,18 +64,24 @@ module applied_store (
     end
   end
 
-  // write pairs fit between read pairs
-  assign write_start = buffer_full & ~write_second & ~read_word1 & ~s1_burst_start & ~s2_burst_start;
+  // A write pair is word 0 and then word 1. Each write takes a cycle with no applied-store read, and
+  // word 1 may also go in the word 1 read of a burst of the buffer's channel, which the macro then reads
+  // through (write and read enabled together). A burst that reads word 0 after the pair's first write
+  // therefore takes the new word 1 as well, and every burst reads the old or the new words whole.
+  assign write_word0 = buffer_full & ~word1_due & ~s2_burst_start & ~read_word1;
+  assign write_word1 = word1_due & ~s2_burst_start & (~read_word1 | read_same);
   assign accept = upd_valid & ~buffer_full;
   assign drop = upd_valid & buffer_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= 1'b0;
-      write_second <= 1'b0;
+      word1_due <= 1'b0;
+      read_same <= 1'b0;
     end else begin
-      buffer_full <= accept | (buffer_full & ~write_second);
-      write_second <= write_start;
+      buffer_full <= accept | (buffer_full & ~write_word1);
+      word1_due <= write_word0 | (word1_due & ~write_word1);
+      read_same <= s2_burst_start & (s2_channel == buffer_channel);
     end
   end
 
@@ -84,7 +91,7 @@ module applied_store (
       hold_addr <= '0;
     end else if (s2_burst_start) begin
       hold_addr <= {s2_channel, 1'b1};
-    end else if (write_start) begin
+    end else if (write_word0 | (word1_due & ~write_word1)) begin
       hold_addr <= {buffer_channel, 1'b1};
     end else if (accept) begin
       hold_addr <= {upd_channel, 1'b0};
@@ -95,11 +102,11 @@ module applied_store (
 
   // macro ports
   assign mem_read = s2_burst_start | read_word1;
-  assign mem_write = write_start | write_second;
+  assign mem_write = write_word0 | write_word1;
   assign mem_enable = mem_read | mem_write;
   assign mem_addr = s2_burst_start ? {s2_channel, 1'b0} : hold_addr;
-  assign mem_wdata0 = {14'd0, write_second ? buffer_word[1] : buffer_word[0]};
-  assign mem_wdata1 = {14'd0, write_second ? buffer_word[3] : buffer_word[2]};
+  assign mem_wdata0 = {14'd0, word1_due ? buffer_word[1] : buffer_word[0]};
+  assign mem_wdata1 = {14'd0, word1_due ? buffer_word[3] : buffer_word[2]};
 
   sram_512x64 u_app_mem0 (
     .clk   (clk),
@@ -150,7 +157,7 @@ module applied_store (
   // valid bits, set with the second write
   clock_gate u_valid_gate (
     .clk        (clk),
-    .enable     (write_second),
+    .enable     (write_word1),
     .test_enable(scan_en),
     .gated_clk  (valid_clk)
   );

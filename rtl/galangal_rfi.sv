@@ -197,7 +197,6 @@ module galangal_rfi #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .s1_burst_start(s1_burst_start),
     .s2_burst_start(s2_burst_start),
     .s2_channel    (s2_channel),
     .upd_valid     (upd_valid),
