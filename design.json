@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_cross.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/snap_input.sv",

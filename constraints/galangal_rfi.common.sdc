@@ -33,6 +33,13 @@ set_max_delay 7.0 -ignore_clock_latency -from $read_pointers -to $read_pointer_s
 # the two clocks have no phase relation, so hold on the pointer means nothing
 set_false_path -hold -from $read_pointers -to $read_pointer_syncs
 
+# request FIFO words, cleared with the clk ends
+# The clear and its release come from the last flop of u_fifo_core_reset on clk. No word is written while
+# it changes, because the ring side takes a request only two ring_clk edges after the core-ready flag has
+# risen, so the bound only keeps the clear within one clk period, and hold does not apply.
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_cdc.u_fifo_core_reset.stage2*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells u_cdc.u_fifo_core_reset.stage2*] -to [get_clocks ring_clk]
+
 # request FIFO words, ring_clk to clk
 # A word is read only after the synchronised write pointer shows it, two clk edges after it was written,
 # so it only has to settle within one clk period.
@@ -49,7 +56,7 @@ set_false_path -hold -from [get_cells u_cdc.u_rsp_fifo.g_word*] -to [get_clocks 
 
 # core side ready flag, clk to ring_clk
 set ready_flag [get_cells u_cdc.core_ready*]
-set ready_sync [get_pins u_cdc.u_core_ready_sync.stage1*/D]
+set ready_sync [get_pins u_cdc.ready_stage1*/D]
 # It rises once, after the core end of the FIFOs leaves reset, and only sync_2ff samples it.
 set_max_delay 7.0 -ignore_clock_latency -from $ready_flag -to $ready_sync
 # a level that changes once per reset has no hold relation to ring_clk

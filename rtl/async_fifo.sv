@@ -3,6 +3,8 @@ module async_fifo #(
   parameter int ADDR_BITS = 3
 ) (
   input  logic             scan_en,
+  // the storage has a reset of its own (ring_cdc gives it the reset of the clk ends)
+  input  logic             store_rst_n,
 
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -82,8 +84,8 @@ module async_fifo #(
       .gated_clk  (word_clk)
     );
 
-    always_ff @(posedge word_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
+    always_ff @(posedge word_clk or negedge store_rst_n) begin
+      if (!store_rst_n) begin
         word <= '0;
       end else begin
         word <= wr_data;

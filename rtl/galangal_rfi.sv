@@ -241,6 +241,7 @@ module galangal_rfi #(
   // register ring
   logic        fifo_core_rst_n;
   logic        fifo_ring_rst_n;
+  logic        core_catch;
   logic        req_push;
   logic [44:0] req_data;
   logic        req_full;
@@ -259,6 +260,8 @@ module galangal_rfi #(
     .ring_clk      (ring_clk),
     .rst_n         (ring_stage_rst_n),
     .fifo_rst_n    (fifo_ring_rst_n),
+    .core_catch    (core_catch),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
@@ -282,6 +285,7 @@ module galangal_rfi #(
     .scan_en        (scan_en),
     .fifo_core_rst_n(fifo_core_rst_n),
     .fifo_ring_rst_n(fifo_ring_rst_n),
+    .core_catch     (core_catch),
     .req_push       (req_push),
     .req_data       (req_data),
     .req_full       (req_full),

@@ -8,6 +8,7 @@ module ring_cdc (
 
   output logic        fifo_core_rst_n,
   output logic        fifo_ring_rst_n,
+  output logic        core_catch,
 
   input  logic        req_push,
   input  logic [44:0] req_data,
@@ -27,40 +28,93 @@ module ring_cdc (
 
   logic fifo_rst_n;
   logic core_ready;
+  logic core_ready_rst_n;
+  logic ring_test_rst_n;
+  logic ready_stage1;
+  logic ready_stage2;
 
-  // fifo end resets
-  // either reset clears both ends of both FIFOs, and each end leaves reset in its own domain
+  // FIFO end resets
+  // The core end and the executor are cleared at once by the core reset. The ring reset reaches them at
+  // clk edges through reset_cross, and the core reset reaches the ring end at ring_clk edges. The ring end
+  // takes the ring reset at its edges too, because the request FIFO's words, which only the core end's
+  // reset clears, are written from the ring end's pointers and req_ready, and none of these may change
+  // asynchronously to ring_clk. Both ends are released in their own domain.
   assign fifo_rst_n = rst_n & ring_rst_n;
 
-  reset_sync u_fifo_core_reset (
-    .clk      (clk),
-    .rst_in_n (fifo_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(fifo_core_rst_n)
+  reset_cross u_fifo_core_reset (
+    .clk       (clk),
+    .near_rst_n(rst_n),
+    .far_rst_n (ring_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fifo_core_rst_n)
   );
 
-  reset_sync u_fifo_ring_reset (
-    .clk      (ring_clk),
-    .rst_in_n (fifo_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(fifo_ring_rst_n)
+  // the ring end's flops have a reset of their own only in test
+  sg13g2_mux2_1 u_ring_test_reset (
+    .A0(1'b1),
+    .A1(fifo_rst_n),
+    .S (test_mode),
+    .X (ring_test_rst_n)
+  );
+
+  reset_cross u_fifo_ring_reset (
+    .clk       (ring_clk),
+    .near_rst_n(ring_test_rst_n),
+    .far_rst_n (fifo_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (fifo_ring_rst_n)
   );
 
   // core side ready
-  always_ff @(posedge clk or negedge fifo_core_rst_n) begin
-    if (!fifo_core_rst_n) begin
+  // Either reset clears the flag at once, also with clk stopped, and it is set at the third clk edge after
+  // the release, the edge at which the core ends of the FIFOs leave reset. Only the ring side's
+  // synchronizer reads it.
+  reset_sync u_core_ready_reset (
+    .clk      (clk),
+    .rst_in_n (fifo_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_ready_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge core_ready_rst_n) begin
+    if (!core_ready_rst_n) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= 1'b1;
     end
   end
 
-  sync_2ff u_core_ready_sync (
-    .clk  (ring_clk),
-    .rst_n(fifo_ring_rst_n),
-    .d    (core_ready),
-    .q    (req_ready)
-  );
+  // core reset seen on the ring side
+  // Cleared at once by either reset and set at the next ring_clk edge, it tells the ring stage that a core
+  // reset has come since the last edge (u_ring.core_up).
+  always_ff @(posedge ring_clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      core_catch <= 1'b0;
+    end else begin
+      core_catch <= 1'b1;
+    end
+  end
+
+  // The core-ready flag crosses in two ring_clk flops. The first follows the flag alone, and the second is
+  // cleared with the ring end, so a request is taken no earlier than the second ring_clk edge after the
+  // ring end leaves reset.
+  always_ff @(posedge ring_clk or negedge ring_test_rst_n) begin
+    if (!ring_test_rst_n) begin
+      ready_stage1 <= 1'b0;
+    end else begin
+      ready_stage1 <= core_ready;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge fifo_ring_rst_n) begin
+    if (!fifo_ring_rst_n) begin
+      ready_stage2 <= 1'b0;
+    end else begin
+      ready_stage2 <= ready_stage1;
+    end
+  end
+
+  assign req_ready = ready_stage2;
 
   // requests, ring to core
   async_fifo #(
@@ -68,6 +122,7 @@ module ring_cdc (
     .ADDR_BITS(3)
   ) u_req_fifo (
     .scan_en (scan_en),
+    .store_rst_n(fifo_core_rst_n),
     .wr_clk  (ring_clk),
     .wr_rst_n(fifo_ring_rst_n),
     .wr_push (req_push),
@@ -86,6 +141,7 @@ module ring_cdc (
     .ADDR_BITS(3)
   ) u_rsp_fifo (
     .scan_en (scan_en),
+    .store_rst_n(fifo_core_rst_n),
     .wr_clk  (clk),
     .wr_rst_n(fifo_core_rst_n),
     .wr_push (rsp_push),

@@ -71,7 +71,7 @@ reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each into 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.core_ready"]
-reason = "core side ready flag, set once the core end of the FIFOs leaves reset, into a sync_2ff on ring_clk"
+reason = "core side ready flag, set at the clk edge at which the core ends of the FIFOs leave reset, into two ring_clk flops (ready_stage1, ready_stage2)"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,10 +79,15 @@ from = ["u_cdc.u_req_fifo.g_word*", "u_cdc.u_rsp_fifo.g_word*"]
 reason = "FIFO words are read only at slots that the synchronised write pointer shows as written, so they are stable when sampled"
 
 [[crossing]]
+scheme = "other"
+from = ["u_cdc.u_fifo_core_reset.stage2"]
+reason = "clear of the request FIFO's words, taken from the reset of the FIFO's clk end so that a ring reset never changes a word that the clk end may still read; no word is written while the clear changes, because the ring side takes a request only two ring_clk edges after the core-ready flag rises, at the release, and none while the flag is low"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync in each clock domain"
+reason = "each reset acts at once in its own clock domain and is released there through a two-flop chain; into the other domain it reaches only the first flop of a chain (the catch flop of reset_cross, the core-ready flag's reset_sync, core_catch ahead of u_ring.core_up), so no register outside a chain is cleared asynchronously to its clock by the other domain's reset"
 
 [[crossing]]
 scheme = "other"
