@@ -206,6 +206,101 @@ proc clock_trunks {} {
   return $trunks
 }
 
+# routed shapes of a net as {layer xMin yMin xMax yMax via}
+proc net_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL"} {
+      lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape isViaBox]]
+    }
+  }
+  return $shapes
+}
+
+# Wire of the clock trunks below the clock layers, as {trunks access stray nets}: the trunks counted, the
+# length of such wire in the ways into pins (dbu), and the shapes farther from every pin than the reach,
+# with the nets that hold them.
+proc stray_clock_wire {} {
+  global clock_layers clock_access_reach
+  lassign [split $clock_layers -] clock_bottom
+  set tech [[ord::get_db] getTech]
+  set bottom_level [[$tech findLayer $clock_bottom] getRoutingLevel]
+  set reach [ord::microns_to_dbu $clock_access_reach]
+  set trunks [clock_trunks]
+  set stray 0
+  set stray_nets {}
+  set access 0
+  foreach net $trunks {
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach shape [net_shapes $net] {
+      lassign $shape layer_name x0 y0 x1 y1 via
+      set layer [$tech findLayer $layer_name]
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $bottom_level} {
+        continue
+      }
+      if {!$via} {
+        set access [expr {$access + max($x1 - $x0, $y1 - $y0)}]
+      }
+      set near 0
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        incr stray
+        dict set stray_nets [$net getName] 1
+      }
+    }
+  }
+  return [list [llength $trunks] $access $stray [dict keys $stray_nets]]
+}
+
+# The detailed router cures an antenna violation on a clock trunk by routing the net again below the clock
+# layers (trial L2, clknet_3_0__f_clk). Such a net is routed again on its layers without that cure, and the
+# antenna repair then gives it diodes, before a last route that connects them.
+proc mend_clock_layers {} {
+  global antenna_cell
+  set nets [lindex [stray_clock_wire] 3]
+  puts "clock layers: [llength $nets] clock nets below the clock layers[expr {[llength $nets] ? ", [join $nets {, }]" : ""}]"
+  if {[llength $nets] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  assign_clock_layers
+  global_route -start_incremental
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -skip_antennas -verbose 0
+  set diodes [repair_antennas $antenna_cell -diode_only]
+  puts "clock layers: [llength $diodes] diodes after the route on the clock layers"
+  detailed_route -verbose 0
+  set left [lindex [stray_clock_wire] 3]
+  if {[llength $left] > 0} {
+    error "clock layers: still below the clock layers after the mend: [join $left {, }]"
+  }
+}
+
 # rising clock arrival at a pin, the middle of its early and late arrival
 proc clock_arrival {scene pin} {
   with_output_to_variable text {report_arrival -scene $scene -digits 5 $pin}

@@ -15,8 +15,13 @@ source_hooks
 load_stage 5_route
 load_wire_model
 load_modes_after_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set faults {}
+
+# A session of its own, because in the route's session the router kept such a net off the clock layers
+# on the second route too (trial L3).
+mend_clock_layers
 
 # fill
 filler_placement $filler_cells
@@ -26,71 +31,12 @@ if {[catch {check_placement -verbose} message]} {
   lappend faults placement
 }
 
-# routed shapes of a net as {layer xMin yMin xMax yMax via}
-proc net_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL"} {
-      lappend shapes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape isViaBox]]
-    }
-  }
-  return $shapes
-}
-
 # rule: clock nets above the leaves on the clock layers, but for the short ways into their pins
+lassign [stray_clock_wire] trunk_count access stray stray_nets
 lassign [split $clock_layers -] clock_bottom
-set bottom_level [[[[ord::get_db] getTech] findLayer $clock_bottom] getRoutingLevel]
-set reach [ord::microns_to_dbu $clock_access_reach]
-set trunks [clock_trunks]
-set stray 0
-set stray_nets {}
-set access 0
-foreach net $trunks {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  foreach shape [net_shapes $net] {
-    lassign $shape layer_name x0 y0 x1 y1 via
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $bottom_level} {
-      continue
-    }
-    if {!$via} {
-      set access [expr {$access + max($x1 - $x0, $y1 - $y0)}]
-    }
-    set near 0
-    foreach pin $pins {
-      lassign $pin px0 py0 px1 py1
-      if {$x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      incr stray
-      dict set stray_nets [$net getName] 1
-    }
-  }
-}
 puts [format "rule clock layers: %d clock nets above the leaves, %.1f um of wire below %s in the ways into their pins, %d shapes farther than %.2f um from a pin%s" \
-  [llength $trunks] [ord::dbu_to_microns $access] $clock_bottom $stray $clock_access_reach \
-  [expr {$stray ? " on [dict size $stray_nets] nets such as [lindex [dict keys $stray_nets] 0]" : ""}]]
+  $trunk_count [ord::dbu_to_microns $access] $clock_bottom $stray $clock_access_reach \
+  [expr {$stray ? " on [llength $stray_nets] nets such as [lindex $stray_nets 0]" : ""}]]
 if {$stray > 0} {
   lappend faults "clock layers"
 }
