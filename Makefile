@@ -227,7 +227,7 @@ signoff: handoff-views
 	done; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-fault POWER_RUN=$(HANDOFF_SIGNOFF) || status=1; \
 	$(HANDOFF_MAKE) check-views check-views-fault || status=1; \
-	$(HANDOFF_MAKE) scan-sim scan-sim-fault reset-x CHECK_NETLIST=$(HANDOFF_DIR)/final.v || status=1; \
+	$(HANDOFF_MAKE) scan-sim scan-sim-fault reset-x check-reset-domains-netlist CHECK_NETLIST=$(HANDOFF_DIR)/final.v || status=1; \
 	$(HANDOFF_MAKE) clock-report rule-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-final-fault || status=1; \
 	$(if $(ECO_LAST),$(MAKE) --no-print-directory eco-timing eco-timing-fault || status=1;) \

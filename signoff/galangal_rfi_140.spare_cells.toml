@@ -13,18 +13,18 @@ keep = ["placement", "clock_tree", "ports", "pins", "outline"]
 except = ["spare_*"]
 reason = "the spare flops are new registers with clock and reset tied low, not on the clock tree; their sites are left empty in the base, so no filler is replaced"
 
-# The ECO keeps the base's timing: the base layout's own sign-off run on the layout of trial T7, which the
-# release run rebuilds, gave setup +0.113 ns at slow and hold +0.067 ns at fast, and the spares may move
+# The ECO keeps the base's timing: the base layout's own sign-off run on the layout of trial L4, which the
+# release run rebuilds, gave setup +0.129 ns at slow and hold +0.074 ns at fast, and the spares may move
 # each by 10 ps at most.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.103
-max = 0.123
+min = 0.119
+max = 0.139
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.057
-max = 0.077
+min = 0.064
+max = 0.084
 
 # the setup bar at slow kept for a later metal-only change since release 1.2
 [[goal]]
