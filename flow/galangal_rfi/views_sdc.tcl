@@ -151,6 +151,44 @@ foreach command $keyed_commands {
   }]
 }
 
+# The writer joins exceptions that differ only in their -from objects into one line. Such a line stands for
+# the commands whose -from objects together make up its own, each a part of it.
+proc merged_sources {key} {
+  global sources
+  lassign $key command flags values objects
+  set from [lsearch -exact $objects -from]
+  if {$from < 0} {
+    return {}
+  }
+  set rest [lreplace $objects $from+1 $from+1]
+  set wanted [lindex $objects $from+1]
+  set parts {}
+  set covered {}
+  foreach source [dict keys $sources] {
+    lassign $source source_command source_flags source_values source_objects
+    if {$source_command ne $command || $source_flags ne $flags || $source_values ne $values
+        || [lsearch -exact $source_objects -from] != $from || [lreplace $source_objects $from+1 $from+1] ne $rest} {
+      continue
+    }
+    set names [lindex $source_objects $from+1]
+    set inside 1
+    foreach name $names {
+      if {$name ni $wanted} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      lappend parts $source
+      lappend covered {*}$names
+    }
+  }
+  if {[lsort -unique $covered] ne $wanted} {
+    return {}
+  }
+  return $parts
+}
+
 # port delays
 proc port_delay {direction arguments} {
   set options {}
@@ -287,16 +325,23 @@ if {$view eq "sdc"} {
       continue
     }
     set key [uplevel #0 $text]
-    if {![dict exists $sources $key]} {
-      error "views: line $number of the written constraints comes from no command of $mode_sdc"
+    if {[dict exists $sources $key]} {
+      set keys [list $key]
+    } else {
+      set keys [merged_sources $key]
+      if {[llength $keys] < 2} {
+        error "views: line $number of the written constraints comes from no command of $mode_sdc"
+      }
     }
-    set found [dict get $sources $key]
-    set site [lindex $found [expr {[dict exists $paired $key] ? [dict get $paired $key] : 0}]]
-    dict incr paired $key
-    lassign $site file line
-    lassign [reason $file $line] label because
-    lappend exception_notes [format "line %d %s: %s:%d, %s" $number [lindex $key 0] [relative $file] $line \
-      [join [lsearch -all -inline -not -exact [list $label $because] ""] ". "]]
+    foreach key $keys {
+      set found [dict get $sources $key]
+      set site [lindex $found [expr {[dict exists $paired $key] ? [dict get $paired $key] : 0}]]
+      dict incr paired $key
+      lassign $site file line
+      lassign [reason $file $line] label because
+      lappend exception_notes [format "line %d %s: %s:%d, %s" $number [lindex $key 0] [relative $file] $line \
+        [join [lsearch -all -inline -not -exact [list $label $because] ""] ". "]]
+    }
   }
   set pairing 0
   dict for {key sites} $sources {
