@@ -114,7 +114,7 @@ Clocks and budgets
      - 20% of the period (8 ns)
      - 20% (8 ns)
 
-The budgets count from the mean clock arrival at the block's port registers. The ``clk`` port budgets keep the share of the cycle that each interface had at 120 MHz (Galangal-RFI specification, section Budgets). In ``shift`` both clocks run at 50 ns and every port has 20% of the period. The block is timed with inputs driven by sg13g2_buf_4, clocks by sg13g2_buf_8 and a 20 fF load on every output. Both resets may be asserted at any time and are synchronized inside the block.
+The budgets count from the mean clock arrival at the block's port registers. The ``clk`` port budgets keep the share of the cycle that each interface had at 120 MHz (Galangal-RFI specification, section Budgets). In ``shift`` both clocks run at 50 ns and every port has 20% of the period. The block is timed with inputs driven by sg13g2_buf_4, clocks by sg13g2_buf_8 and a 20 fF load on every output. Both resets may be asserted at any time and are synchronized inside the block. Each acts at once in its own clock domain, and the other domain takes it at its own second clock edge, so a reset of either kind is complete once both clocks have run for two edges.
 
 Measured clock tree
 -------------------
@@ -373,32 +373,32 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 1/0
      - changed
      - 9196063
-     - 9198278
+     - 9202444
    * - GatPoly.drawing
      - 5/0
      - changed
      - 7174386
-     - 7177130
+     - 7180431
    * - Cont.drawing
      - 6/0
      - changed
      - 15682864
-     - 15747325
+     - 15770072
    * - Metal1.drawing
      - 8/0
      - changed
      - 15173596
-     - 15185697
+     - 15193629
    * - Metal1.pin
      - 8/2
      - changed
      - 1032761
-     - 1037204
+     - 1041480
    * - Metal1.text
      - 8/25
      - changed
      - 673332
-     - 678129
+     - 681816
    * - Metal1.res
      - 8/29
      - unchanged
@@ -408,7 +408,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 10/0
      - changed
      - 6862549
-     - 6875434
+     - 6883161
    * - Metal2.pin
      - 10/2
      - unchanged
@@ -428,7 +428,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 14/0
      - changed
      - 1818984
-     - 1819441
+     - 1820747
    * - DigiBnd.drawing
      - 16/0
      - unchanged
@@ -438,7 +438,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 19/0
      - changed
      - 5828839
-     - 5833305
+     - 5835248
    * - SRAM.drawing
      - 25/0
      - unchanged
@@ -448,12 +448,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 29/0
      - changed
      - 2757534
-     - 2759917
+     - 2762801
    * - Metal3.drawing
      - 30/0
      - changed
      - 2728696
-     - 2733653
+     - 2739104
    * - Metal3.pin
      - 30/2
      - unchanged
@@ -473,17 +473,17 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 31/0
      - changed
      - 1457475
-     - 1457614
+     - 1458238
    * - Via3.drawing
      - 49/0
      - changed
      - 1442140
-     - 1441937
+     - 1442357
    * - Metal4.drawing
      - 50/0
      - changed
      - 354049
-     - 355762
+     - 356445
    * - Metal4.pin
      - 50/2
      - unchanged
@@ -498,22 +498,22 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 63/0
      - changed
      - 6571118
-     - 6571126
+     - 6571112
    * - Via4.drawing
      - 66/0
      - changed
      - 372389
-     - 373815
+     - 373641
    * - Metal5.drawing
      - 67/0
      - changed
      - 114776
-     - 117575
+     - 117134
    * - Recog.diode
      - 99/31
      - changed
      - 402
-     - 410
+     - 396
    * - TopVia1.drawing
      - 125/0
      - unchanged
@@ -538,12 +538,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 189/4
      - changed
      - 237391
-     - 237496
+     - 238138
    * - DEF components
      -
      - changed
      - 236182
-     - 236287
+     - 236929
 
 Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6/0, Metal1.drawing 8/0, Metal1.pin 8/2, Metal1.text 8/25, Metal2.drawing 10/0, pSD.drawing 14/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, NWell.drawing 31/0, Via3.drawing 49/0, Metal4.drawing 50/0, TEXT.drawing 63/0, Via4.drawing 66/0, Metal5.drawing 67/0, Recog.diode 99/31, prBoundary.boundary 189/4), and the DEF components are changed.
 
@@ -570,19 +570,19 @@ lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged.
    * - obstructions
      - Metal1
      - 0
-     - 691
+     - 751
    * - obstructions
      - Metal2
      - 0
-     - 4221
+     - 4122
    * - obstructions
      - Metal3
      - 0
-     - 2911
+     - 3078
    * - obstructions
      - Metal4
      - 0
-     - 7217
+     - 7269
    * - obstructions
      - Metal5
      - 0
