@@ -54,6 +54,14 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_cdc.u_rsp_fifo.g_word
 # the word is stable while it is read, so hold does not apply
 set_false_path -hold -from [get_cells u_cdc.u_rsp_fifo.g_word*] -to [get_clocks ring_clk]
 
+# ring end reset seen, ring_clk to clk
+# The flag holds the clear of u_fifo_core_reset's catch flop and of u_core_ready_reset, both two-flop
+# chains on clk. It rises once after the ring end's reset, a release that those chains synchronise, so the
+# bound only keeps it within one clk period, and hold does not apply.
+set ring_reset_done [get_cells u_cdc.ring_reset_done*]
+set_max_delay 7.0 -ignore_clock_latency -from $ring_reset_done -to [get_clocks clk]
+set_false_path -hold -from $ring_reset_done -to [get_clocks clk]
+
 # core side ready flag, clk to ring_clk
 set ready_flag [get_cells u_cdc.core_ready*]
 set ready_sync [get_pins u_cdc.ready_stage1*/D]

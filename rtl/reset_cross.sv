@@ -2,24 +2,27 @@
 // of the other domain (far). The near reset acts at once, as in reset_sync. The far reset is caught by
 // catch, which it clears at once, and reaches stage1 and stage2 only at clk edges, so the registers that
 // rst_out_n clears see the far reset as a timed edge of this clock and never as an asynchronous clear.
-// rst_out_n rises at the third clk edge after both resets are high.
+// rst_out_n rises at the third clk edge after both resets and hold_n are high.
 module reset_cross (
   input  logic clk,
   input  logic near_rst_n,
   input  logic far_rst_n,
+  input  logic hold_n,
   input  logic test_mode,
   output logic rst_out_n
 );
 
   logic both_n;
+  logic catch_n;
   logic catch;
   logic stage1;
   logic stage2;
 
   assign both_n = near_rst_n & far_rst_n;
+  assign catch_n = both_n & hold_n;
 
-  always_ff @(posedge clk or negedge both_n) begin
-    if (!both_n) begin
+  always_ff @(posedge clk or negedge catch_n) begin
+    if (!catch_n) begin
       catch <= 1'b0;
     end else begin
       catch <= 1'b1;

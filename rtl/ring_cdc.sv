@@ -29,25 +29,19 @@ module ring_cdc (
   logic fifo_rst_n;
   logic core_ready;
   logic core_ready_rst_n;
+  logic core_ready_in_n;
+  logic core_hold_n;
+  logic ring_reset_done;
   logic ring_test_rst_n;
   logic ready_stage1;
   logic ready_stage2;
 
   // FIFO end resets
-  // The core end and the executor are cleared at once by the core reset. The ring reset reaches them at
-  // clk edges through reset_cross, and the core reset reaches the ring end at ring_clk edges. The ring end
-  // takes the ring reset at its edges too, because the request FIFO's words, which only the core end's
-  // reset clears, are written from the ring end's pointers and req_ready, and none of these may change
-  // asynchronously to ring_clk. Both ends are released in their own domain.
+  // The core end and the executor are cleared at once by the core reset, and the ring reset reaches them
+  // at clk edges through reset_cross. Either reset reaches the ring end at ring_clk edges: the request
+  // FIFO's words, which only the core end's reset clears, are written from the ring end's pointer and
+  // req_ready, and none of these may change asynchronously to ring_clk.
   assign fifo_rst_n = rst_n & ring_rst_n;
-
-  reset_cross u_fifo_core_reset (
-    .clk       (clk),
-    .near_rst_n(rst_n),
-    .far_rst_n (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fifo_core_rst_n)
-  );
 
   // the ring end's flops have a reset of their own only in test
   sg13g2_mux2_1 u_ring_test_reset (
@@ -61,17 +55,44 @@ module ring_cdc (
     .clk       (ring_clk),
     .near_rst_n(ring_test_rst_n),
     .far_rst_n (fifo_rst_n),
+    .hold_n    (1'b1),
     .test_mode (test_mode),
     .rst_out_n (fifo_ring_rst_n)
   );
 
+  // ring end reset since the last reset
+  // The ring end keeps its pointers until its own reset at the second ring_clk edge, and a request taken
+  // at the first two edges after rst_n falls, which the ring stage already refuses, is dropped only by
+  // that reset. The core end therefore leaves reset, and the core-ready flag rises, only once this flag
+  // shows the ring end's reset. With clk stopped the ring end's reset is over before the core end runs
+  // again. In test the ring end's reset bypasses its synchronizer, so the flag is held at 1.
+  always_ff @(posedge ring_clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      ring_reset_done <= 1'b0;
+    end else begin
+      ring_reset_done <= ring_reset_done | ~fifo_ring_rst_n | test_mode;
+    end
+  end
+
+  assign core_hold_n = ring_reset_done | test_mode;
+
+  reset_cross u_fifo_core_reset (
+    .clk       (clk),
+    .near_rst_n(rst_n),
+    .far_rst_n (ring_rst_n),
+    .hold_n    (core_hold_n),
+    .test_mode (test_mode),
+    .rst_out_n (fifo_core_rst_n)
+  );
+
   // core side ready
-  // Either reset clears the flag at once, also with clk stopped, and it is set at the third clk edge after
-  // the release, the edge at which the core ends of the FIFOs leave reset. Only the ring side's
-  // synchronizer reads it.
+  // Either reset clears the flag at once, also with clk stopped, and it is set at the edge at which the
+  // core ends of the FIFOs leave reset. Only the ring side's synchronizer reads it.
+  assign core_ready_in_n = fifo_rst_n & core_hold_n;
+
   reset_sync u_core_ready_reset (
     .clk      (clk),
-    .rst_in_n (fifo_rst_n),
+    .rst_in_n (core_ready_in_n),
     .test_mode(test_mode),
     .rst_out_n(core_ready_rst_n)
   );

@@ -52,6 +52,18 @@ from = ["u_cdc.u_fifo_core_reset.stage2"]
 reason = "clear of the request FIFO's words, taken from the reset of the FIFO's clk end so that a ring reset never changes a word that the clk end may still read; no word is written while the clear changes, because the ring side takes a request only two ring_clk edges after the core-ready flag rises, at the release, and none while the flag is low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_cdc.ring_reset_done"]
+modes = ["func"]
+reason = "either reset clears the flag at once, and the ring end's reset, a ring_clk edge, sets it again; it is not a synchroniser but the hold on the clear of the two clk-side chains below, so a metastable flag at a release only delays the core end's release by a clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cdc.ring_reset_done"]
+reason = "ring_clk flag that either reset clears at once and the ring end's reset sets; it holds the clear of u_fifo_core_reset's catch flop and of u_core_ready_reset on clk, so only its rise, a reset release behind those two-flop chains, reaches clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
