@@ -12,10 +12,28 @@ proc route_on_clock_layers {nets} {
   return [llength $nets]
 }
 
+# The repairs weigh area against period. The core has more than twice the cells' area free, and the setup
+# bar for a later metal-only change (0.10 ns at slow) is worth more than the area, so a step is taken while
+# 1 % of the period costs at most 10 % of the area (the default stops near 2.8 %).
+proc repair_tree_timing {} {
+  global setup_margin hold_margin
+  set_opt_config -area_per_period 10
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+proc repair_global_route_timing {} {
+  global setup_margin hold_margin
+  set_opt_config -area_per_period 10
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
 # repair on extracted wires, routing and extracting again after each round, then mend the wires
 # that the rounds left as rings
 proc repair_routed_design {} {
   global platform_dir extraction_rules setup_margin hold_margin
+  set_opt_config -area_per_period 10
   set rules [file join $platform_dir $extraction_rules]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
