@@ -373,32 +373,32 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 1/0
      - changed
      - 9196063
-     - 9202444
+     - 9196713
    * - GatPoly.drawing
      - 5/0
      - changed
      - 7174386
-     - 7180431
+     - 7178455
    * - Cont.drawing
      - 6/0
      - changed
      - 15682864
-     - 15770072
+     - 15774909
    * - Metal1.drawing
      - 8/0
      - changed
      - 15173596
-     - 15193629
+     - 15195189
    * - Metal1.pin
      - 8/2
      - changed
      - 1032761
-     - 1041480
+     - 1038287
    * - Metal1.text
      - 8/25
      - changed
      - 673332
-     - 681816
+     - 678542
    * - Metal1.res
      - 8/29
      - unchanged
@@ -408,7 +408,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 10/0
      - changed
      - 6862549
-     - 6883161
+     - 6881592
    * - Metal2.pin
      - 10/2
      - unchanged
@@ -428,7 +428,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 14/0
      - changed
      - 1818984
-     - 1820747
+     - 1816970
    * - DigiBnd.drawing
      - 16/0
      - unchanged
@@ -438,7 +438,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 19/0
      - changed
      - 5828839
-     - 5835248
+     - 5834858
    * - SRAM.drawing
      - 25/0
      - unchanged
@@ -448,12 +448,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 29/0
      - changed
      - 2757534
-     - 2762801
+     - 2759366
    * - Metal3.drawing
      - 30/0
      - changed
      - 2728696
-     - 2739104
+     - 2723535
    * - Metal3.pin
      - 30/2
      - unchanged
@@ -473,17 +473,17 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 31/0
      - changed
      - 1457475
-     - 1458238
+     - 1456377
    * - Via3.drawing
      - 49/0
      - changed
      - 1442140
-     - 1442357
+     - 1443399
    * - Metal4.drawing
      - 50/0
      - changed
      - 354049
-     - 356445
+     - 363708
    * - Metal4.pin
      - 50/2
      - unchanged
@@ -498,22 +498,22 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 63/0
      - changed
      - 6571118
-     - 6571112
+     - 6571108
    * - Via4.drawing
      - 66/0
      - changed
      - 372389
-     - 373641
+     - 376891
    * - Metal5.drawing
      - 67/0
      - changed
      - 114776
-     - 117134
+     - 122874
    * - Recog.diode
      - 99/31
      - changed
      - 402
-     - 396
+     - 392
    * - TopVia1.drawing
      - 125/0
      - unchanged
@@ -538,12 +538,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 189/4
      - changed
      - 237391
-     - 238138
+     - 236269
    * - DEF components
      -
      - changed
      - 236182
-     - 236929
+     - 235060
 
 Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6/0, Metal1.drawing 8/0, Metal1.pin 8/2, Metal1.text 8/25, Metal2.drawing 10/0, pSD.drawing 14/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, NWell.drawing 31/0, Via3.drawing 49/0, Metal4.drawing 50/0, TEXT.drawing 63/0, Via4.drawing 66/0, Metal5.drawing 67/0, Recog.diode 99/31, prBoundary.boundary 189/4), and the DEF components are changed.
 
@@ -570,19 +570,19 @@ lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged.
    * - obstructions
      - Metal1
      - 0
-     - 751
+     - 588
    * - obstructions
      - Metal2
      - 0
-     - 4122
+     - 4614
    * - obstructions
      - Metal3
      - 0
-     - 3078
+     - 4099
    * - obstructions
      - Metal4
      - 0
-     - 7269
+     - 7223
    * - obstructions
      - Metal5
      - 0

@@ -40,6 +40,11 @@ tune_macro_leads -global_routing $macro_clock_lead_routed {*}$macro_clock_lead_b
 # each other, and the routes of the longest gated branch set the latest register (trial T6).
 estimate_parasitics -global_routing
 delay_capture_clocks -global_routing $capture_read_target $capture_launch_margin $capture_skew_margin $capture_clock_delays
+# A weak gate at the end of a long wire leaves a slow edge that costs its own delay and the register's
+# setup twice over (1.15 ns and 0.61 ns into beam_data[15] in trial L9), so slews are held under a
+# bound of their own here, well inside the library's.
+set_max_transition $repair_max_slew [current_design]
+repair_design
 repair_global_route_timing
 # the read nets open to the antenna repair
 release_read_nets

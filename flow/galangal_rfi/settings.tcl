@@ -137,6 +137,8 @@ set capture_skew_margin 0.03
 set capture_clock_delays {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 set setup_margin 0.2
 set hold_margin 0.1
+# slew bound of the repair on the global routes (ns)
+set repair_max_slew 0.8
 # The macros' Liberty gives this output load limit in the wrong unit, so the repairs see none.
 set macro_output_limit 0.064
 set macro_output_buffer sg13g2_buf_4
