@@ -305,7 +305,7 @@ Address map
      - 0
      - dumps that the engine ended in its bypass (nominal weights copied) since the last read or core reset, saturating
 
-Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets. The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
+Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets, except that a core reset during a nominal read or write can disturb them (specification, section Resets). The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
 
 Status counters
 ===============
@@ -342,7 +342,7 @@ Shared resources
    * - when
      - outcome
    * - a burst starts while its channel's new applied weights wait in the write buffer
-     - The burst uses the old weights, whole. The write pair never splits the burst's two weight reads, so a burst uses the old or the new weights and never a mix. A burst that starts 128 or more cycles after the last snapshot of the burst that caused the dump uses the new weights. Earlier, old or new is free.
+     - The burst uses the old weights or the new ones, whole and never a mix (specification, section Applied store schedule). A burst that starts 128 or more cycles after the last snapshot of the burst that caused the dump uses the new weights, provided the update was written and, in the 45 cycles before, the bursts left the gap that the specification, section When new weights apply, gives. Otherwise it uses them from the first burst that starts after such a gap. Earlier, old or new is free.
    * - a one-snapshot burst is directly followed by another burst
      - The new burst's weight read pre-empts the second read of the one-snapshot burst. Its beam sample is 0 with ``beam_valid`` at 1, and the next burst is unaffected.
    * - an update arrives while the write buffer still holds the previous one
@@ -367,7 +367,7 @@ Shared resources
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. No port accepts a transfer while the logic behind it is in reset. The edges below are counted from the rise of the named reset input, at or after it, and assume that the rise misses the recovery window of an edge. When both resets are low, the later rise counts for the ring.
+Each reset acts at once in its own clock domain and is released there through a two-flop synchronizer. The other domain takes it at its own clock edges (specification, section Resets). No port accepts a transfer while the logic behind it is in reset. The edges below are counted from the rise of the named reset input, at or after it, and assume that the rise misses the recovery window of an edge. When both resets are low, the later rise counts for the ring.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +392,10 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Passed as usual.
      - Lost during the reset. The first word passed is the one sampled at the third rising ``ring_clk`` edge.
    * - ring, requests for this block
-     - Refused during the reset. The first request taken is the one sampled at the fifth rising ``ring_clk`` edge. Queued requests and unsent responses are lost.
-     - Lost during the reset and refused at the third and fourth edges. The first request taken is the one sampled at the fifth rising ``ring_clk`` edge. Queued requests and unsent responses are lost.
+     - Refused during the reset. The first request taken is the one sampled at the fifth rising ``ring_clk`` edge, or the sixth after a pulse that no ``ring_clk`` edge sees. Queued requests and unsent responses are lost.
+     - Lost during the reset and refused at the third and fourth edges. The first request taken is the one sampled at the fifth rising ``ring_clk`` edge, or the sixth after a pulse that no ``ring_clk`` edge sees. Queued requests and unsent responses are lost.
    * - registers
      - Return to their reset values, so ``weights_loaded`` is 0 and the counters are 0.
-     - Kept. A counter read whose response was dropped has cleared its count (section Status counters).
+     - Kept. A write that the executor carries out as the reset comes lands whole or not at all. A counter read whose response was dropped has cleared its count (section Status counters).
 
-The ring count is two edges for the synchronizer that releases the ring-side FIFO ends and two more for the core-ready flag, which crosses from ``clk`` in a ``sync_2ff``. The ``clk`` side is ready within three ``clk`` cycles, long before. A request that the executor had carried out before a reset stays done, and a master that loses requests in a reset repeats those it cannot confirm. The outcomes inside the block are in the specification, section Resets.
+The ring-side FIFO ends leave reset at the third ``ring_clk`` edge, and the core-ready flag, which crosses from ``clk`` in two flops and whose second flop leaves reset with them, reaches the ring stage at the fourth. The ``clk`` side is ready within three ``clk`` cycles of the ring side's reset, long before. It waits for that reset, which comes at the second ``ring_clk`` edge after the fall, so after a pulse that no ``ring_clk`` edge sees the ``clk`` side is ready only after the third edge, and the first request is taken one edge later. A request that the executor had carried out before a reset stays done, and a master that loses requests in a reset repeats those it cannot confirm. The outcomes inside the block are in the specification, section Resets.

@@ -6,7 +6,7 @@ Galangal-RFI is the spatial-null RFI canceller of the station beamformer chip. O
 
 The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 140 MHz with nine SRAM macros. What is seen at the ports and registers is specified in the Galangal-RFI interface. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
 
-This document describes release 2.0, the 140 MHz grade. Release 1.3 stays the 120 MHz hand-off at its own commit, and where it matters the text says what release 1.3 did.
+This document describes release 2.1, the 140 MHz grade. Release 1.3 stays the 120 MHz hand-off at its own commit, and where it matters the text says what release 1.3 did.
 
 Names
 =====
@@ -31,7 +31,7 @@ Names
 Releases
 ========
 
-Release 2.0 keeps the function of release 1.3, the cycle timing at every port, the pins, the outline and the nine macros. It is a new base layout, so every mask is new, built on release 1.3's outline, macro rows, pin order, pin positions and reserved spare sites. The spare ECO is placed on top of it and is the only ECO (``eco/order``).
+Release 2.0 keeps the function of release 1.3, the cycle timing at every port, the pins, the outline and the nine macros. It is a new base layout, so every mask is new, built on release 1.3's outline, macro rows, pin order, pin positions and reserved spare sites. Release 2.1 repairs three faults that releases 1.3 and 2.0 share: the applied store's write schedule (section Applied store schedule) and the two reset crossings (section Resets). It keeps everything else of release 2.0 on a new base layout of its own. The spare ECO is placed on top of each base and is the only ECO (``eco/order``).
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +51,14 @@ Release 2.0 keeps the function of release 1.3, the cycle timing at every port, t
      - ``SHORT_BURSTS`` and ``UPDATE_DROPS`` cleared on read, ``BYPASSED_UPDATES`` added, made on 267 spare cells
    * - 2.0
      - 140 MHz
-     - commit eefa589, run F10 (not signed off: the locked bench's early_sync run is open), new base layout with the spare ECO
+     - commit fe60c26, run F12, new base layout with the spare ECO
      - status counters as ordinary RTL, divider step in one subtraction depth, capture registers fixed at the macro pins, a driver at every macro clock pin
+   * - 2.1
+     - 140 MHz
+     - commit 80d9674, run F13, new base layout with the spare ECO
+     - write pairs that split around read pairs, the other domain's reset taken at clock edges, the ring stage's word chosen whole during a core reset
 
-The hand-off of release 2.0 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
+The hand-off of release 2.1 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
 
 Data flow
 =========
@@ -110,11 +114,14 @@ Units
    * - ``u_ring``, ``u_cdc``, ``u_regs``
      - ``ring_node``, ``ring_cdc``, ``config_regs``
      - ring stage on ``ring_clk``, request and response FIFOs, request executor, configuration registers and the bypassed-update counter on ``clk``
-   * - ``u_core_reset``, ``u_ring_reset``, ``u_fifo_core_reset``, ``u_fifo_ring_reset``
+   * - ``u_core_reset``, ``u_ring_reset``, ``u_cdc.u_core_ready_reset``
      - ``reset_sync``
      - reset release in each domain
+   * - ``u_cdc.u_fifo_core_reset``, ``u_cdc.u_fifo_ring_reset``
+     - ``reset_cross``
+     - FIFO end resets, the other domain's reset taken at clock edges (section Resets)
 
-Macros, clock gates and synchronizers stand behind the wrappers ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. The macro wrappers tie the BIST pins to 0 and ``A_DLY`` to 1. ``A_BM`` is all ones except in the nominal store, which writes one 24-bit weight field at a time.
+Macros, clock gates and synchronizers stand behind the wrappers ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync`` and ``reset_cross``. The macro wrappers tie the BIST pins to 0 and ``A_DLY`` to 1. ``A_BM`` is all ones except in the nominal store, which writes one 24-bit weight field at a time.
 
 Bursts, rounds and blocks
 =========================
@@ -212,16 +219,16 @@ The engine reads word 0 and then word 1 of both macros in two consecutive cycles
 Applied store schedule
 ----------------------
 
-The beamformer reads word 0 of both macros in the cycle in which ``s2_burst_start`` is 1 and word 1 in the next cycle, for every burst, well-formed or not. The engine's update waits in a four-word write buffer. A write pair (word 0 of both macros, then word 1) starts only in a cycle in which ``s1_burst_start`` and ``s2_burst_start`` are 0 and no word-1 read is due. A write pair therefore never splits a read pair, and a read pair never splits a write pair, so a burst sees the old weights whole or the new weights whole. ``app_valid[ch]`` is set with the second write of the pair and read with word 0.
+The beamformer reads word 0 of both macros in the cycle in which ``s2_burst_start`` is 1 and word 1 in the next cycle, for every burst, well-formed or not. The engine's update waits in a four-word write buffer and is written as a pair, word 0 of both macros and then word 1. Each write takes a cycle in which no read is due, and the two writes need not be adjacent. The second write can also go in the word-1 read of a burst of the buffer's channel, which the macros then read through (``A_WEN`` and ``A_REN`` both at 1). The pair's first write cannot fall between a burst's two reads, so a burst that reads word 0 before it gets the old word 1, and one that reads word 0 after it gets the new word 1, from the macro or through the write. A burst therefore sees the old weights whole or the new weights whole. ``app_valid[ch]`` is set with the second write of the pair and read with word 0.
 
-Counted at the ports, a write pair can start once three consecutive cycles have started no burst. An update that arrives while the buffer still holds the previous one is dropped and counted in ``UPDATE_DROPS``. Because dumps come at least 16 cycles apart, this happens only when bursts of one or two snapshots follow each other back to back for the whole time between two updates.
+Counted at the ports, a cycle without a read comes for every two consecutive cycles that start no burst, and a pair needs two such cycles. An update reaches the write buffer at the 59th rising ``clk`` edge (51st with three lanes) after the one that samples the last snapshot of the burst that caused the dump. The buffer takes a new update from the cycle after its pair's second write, and one that arrives before is dropped and counted in ``UPDATE_DROPS``. Because dumps come at least 16 cycles apart, this happens only when the bursts between two updates leave fewer than two cycles without a read, which needs bursts of one or two snapshots back to back for nearly all of that time.
 
 If the second read of a burst is due in the cycle in which the next burst's first read is requested (a one-snapshot burst directly followed by another burst), the new burst's read wins. The pre-empted burst's weight register is loaded with ``w_valid`` at 0, and its beam sample is zero.
 
 When new weights apply
 ----------------------
 
-The update of a dump is written about 70 cycles after the last snapshot of the burst that caused it. Every burst of the channel whose first snapshot is presented 128 or more cycles after that last snapshot uses the new weights, provided the update was written. An earlier burst uses the old weights or the new weights, whole, and which one is free. The bound holds when, in the 45 cycles before it runs out, at least three consecutive cycles start no burst, which any burst of three or more snapshots provides. Otherwise the write waits for such a gap and applies from the first burst that starts after it.
+The update of a dump is written by the second cycle without a read after it reaches the write buffer. Every burst of the channel whose first snapshot is presented 128 or more cycles after the last snapshot of the burst that caused the dump uses the new weights, provided the update was written. An earlier burst uses the old weights or the new weights, whole, and which one is free. The bound holds when the 45 cycles before it runs out hold two pairs of consecutive cycles that start no burst, where the two pairs may share a cycle. Any burst of four or more snapshots provides them, and so do any two bursts of three. Otherwise the write waits for such pairs and applies from the first burst that starts after the second of them.
 
 Beamformer
 ==========
@@ -263,7 +270,7 @@ Register ring
 
 The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word per cycle. Requests for this block enter the request FIFO (eight words of 45 bits) towards ``clk``. The executor in ``u_regs`` pops them in order, performs register accesses and nominal-store requests, and pushes read data into the response FIFO (eight words of 44 bits) towards ``ring_clk``. It pops a read only when the response FIFO has room. The ring stage sends the oldest response in the next free slot. The word format, address map and behaviour are in the Galangal-RFI interface, section Register ring.
 
-Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. A ``clk`` register that ``fifo_core_rst_n`` clears, and that is set in the first cycle after its release, is carried into the ``ring_clk`` domain by a further ``sync_2ff``, reset by ``fifo_ring_rst_n``, as the core-ready flag. A hop-0 request is taken only while the ring-side FIFO ends are out of reset and this flag is 1. The pointer and data paths between the domains are constrained by a maximum delay of 7.0 ns without clock latency, below one ``clk`` period, with their hold checks removed, and the reset inputs likewise. Release 1.3 bound them by 8.0 ns.
+Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. The core-ready flag is a ``clk`` register that either reset clears at once and that is set at the edge at which ``fifo_core_rst_n`` is released. Two ``ring_clk`` flops carry it into the ring domain, the first cleared by ``ring_rst_n`` and the second by ``fifo_ring_rst_n``. A hop-0 request is taken only while the second flop is 1, and a response is popped into the ring stage only then, because after a ring reset with ``clk`` stopped the ``clk`` end of the response FIFO is reset only when ``clk`` runs again. The pointer and data paths between the domains, the flag and the clear of the request FIFO's words from ``fifo_core_rst_n`` are constrained by a maximum delay of 7.0 ns without clock latency, below one ``clk`` period, with their hold checks removed, and the reset inputs likewise. Release 1.3 bound them by 8.0 ns.
 
 Status counters
 ===============
@@ -349,33 +356,43 @@ Most enables are the load condition of their group. The groups below also close 
 Resets
 ======
 
-Every flip-flop has an asynchronous active-low reset. Each reset is released through a ``reset_sync`` in the domain that it serves.
+Every flip-flop has an asynchronous active-low reset. Each reset acts at once in its own clock domain and is released there through a two-flop synchronizer. The other domain takes it only at its own clock edges, through ``reset_cross`` and through the two flops that carry the core-ready flag, so that no register which another register or macro of the same clock samples is cleared by the other domain's reset asynchronously to that clock. The ring ends of the FIFOs take the ring reset at ``ring_clk`` edges too (see below), and three flops are cleared only in test: ``stage1`` and ``stage2`` of ``u_fifo_ring_reset`` and the first flop of the core-ready synchronizer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 22 34 44
 
    * - internal reset
      - source
      - resets
    * - ``core_rst_n``
      - ``reset_sync(clk, rst_n)``
-     - every ``clk`` register except the FIFO ends and the executor
+     - every ``clk`` register except those below
    * - ``ring_stage_rst_n``
      - ``reset_sync(ring_clk, ring_rst_n)``
-     - the ring stage
+     - the ring stage's output registers and ``core_up``
    * - ``fifo_core_rst_n``
-     - ``reset_sync(clk, rst_n & ring_rst_n)``
-     - ``clk`` ends of both FIFOs, the executor
+     - ``reset_cross(clk)``, near ``rst_n``, far ``ring_rst_n``, held by ``ring_reset_done``
+     - ``clk`` ends of both FIFOs, the words of both FIFOs, the executor
    * - ``fifo_ring_rst_n``
-     - ``reset_sync(ring_clk, rst_n & ring_rst_n)``
-     - ``ring_clk`` ends of both FIFOs, the held response, the core-ready flag
+     - ``reset_cross(ring_clk)``, no near reset outside test, far ``rst_n & ring_rst_n``
+     - ``ring_clk`` ends of both FIFOs, the held response, the second flop of the core-ready synchronizer
+   * - ``core_ready_rst_n``
+     - ``reset_sync(clk, rst_n & ring_rst_n & ring_reset_done)``
+     - the core-ready flag
+   * - ``rst_n & ring_rst_n``
+     - the inputs
+     - ``core_catch`` and ``ring_reset_done`` (``ring_clk``)
 
-A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), the status counters and the through-bus stages. It also resets both ends of both FIFOs, so queued requests and responses are lost. Macro contents are kept but not used until rewritten, because the valid bits are clear. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
+``reset_cross`` clears its output at once with the near reset. The far reset clears a first flop at once, also in a short pulse, and reaches the output through two more flops, so the output falls at the second clock edge after the far reset falls. The output rises at the third edge after both resets are high. The words of the request FIFO are written on ``ring_clk`` but cleared with the ``clk`` end, so that a ring reset never changes a word that the ``clk`` end may still read before its own reset arrives. The write pointer and ``req_ready``, which select and enable the word written, therefore change only at ``ring_clk`` edges, also in a ring reset, and so does the rest of the ring end. The ring end keeps its pointers until its own reset, and a request that it takes at the first two edges after ``rst_n`` falls, which the ring stage already refuses, is dropped only by that reset. The ``clk`` end and the core-ready flag therefore leave reset only once ``ring_reset_done``, a ``ring_clk`` flag that either reset clears at once and the ring end's reset sets, shows that the ring end has been reset since. With ``clk`` stopped, the ring end's reset is over before the ``clk`` end runs again. After a pulse that no ``ring_clk`` edge sees, the ``clk`` end waits for the ring end's reset at the second edge after it, so the first request is taken one edge later than after a longer reset.
 
-A ring reset alone clears the ring stage, the held response and both ends of both FIFOs. Requests still in the request FIFO are neither executed nor answered, and responses not yet sent are lost. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected. From release 1.3 a counter read that was carried out but whose response had not left is lost with its count (section Status counters).
+A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), the status counters and the through-bus stages at once. It also resets the ``clk`` ends of both FIFOs and the executor at once and the ``ring_clk`` ends at the second ``ring_clk`` edge after ``rst_n`` falls, so queued requests and responses are lost. From the first ``ring_clk`` edge after the fall, for at least two edges and for as long as the reset lasts, ``u_ring.core_up`` selects the word that the ring stage sends as in reset: words for other blocks pass, requests for this block are refused and no response leaves. ``core_up`` samples ``core_catch``, which either reset clears at once, and it drives only the output multiplexer, so the word leaves whole. Macro contents are kept but not used until rewritten, because the valid bits are clear. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
 
-No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in the Galangal-RFI interface, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses all four synchronizers, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
+A ring reset alone clears the ring stage at once, the held response and the ``ring_clk`` ends of both FIFOs at the second ``ring_clk`` edge after ``ring_rst_n`` falls, and the executor, the ``clk`` ends and the FIFO words at the second ``clk`` edge (with ``clk`` stopped, at the second edge after it runs again). A request that the ring end takes in between is lost with the rest, because the ``clk`` end is in reset before it can see it. A register or nominal weight that the executor writes at that time therefore holds its old value or the value written, and a read stays a read. Requests still in the request FIFO are not answered, and one that the executor pops before its reset arrives may still be carried out. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected. From release 1.3 a counter read that was carried out but whose response had not left is lost with its count (section Status counters).
+
+No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in the Galangal-RFI interface, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses every synchronizer above, holds ``ring_reset_done`` at 1 and forces ``core_up``'s selection open, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
+
+The nominal store's macros sample the engine's and the executor's registers, which a core reset clears at once, asynchronously to ``clk``. A core reset that falls close to a ``clk`` edge during a nominal read or write can therefore change the macros' enables, address and data together, and may write a mix of the request's data at a mix of its address. This crossing inside the ``clk`` domain is open, and ``make check-reset-domains`` lists it. A master that must keep every nominal weight through a core reset reads the weights back after it.
 
 Test
 ====
