@@ -247,7 +247,7 @@ Each incoming word is handled as follows.
 - A response or refused word is passed on with hop + 1, saturating at 3.
 - A free slot (an idle input, or a request that was taken) carries this block's oldest pending response (hop 0, opcode 10, the read's address and the read data). With none pending, the output is idle.
 
-The master sends to the first block with hop 0 and to the fourth with hop 3, and tells the blocks' responses apart by the hop with which they arrive. Requests may be sent back to back. Requests for this block are executed in the order they were taken. Writes get no response. Every read gets one response, and responses leave in the order of their reads. The time from a read to its response is not fixed. It depends on both clocks, on the executor's wait for the nominal store and on free slots, and a master must match responses by order and hop.
+The master sends to the first block with hop 0 and to the fourth with hop 3, and tells the blocks' responses apart by the hop with which they arrive. Requests may be sent back to back. Requests for this block are executed in the order they were taken. Writes get no response. Every read gets one response, and responses leave in the order of their reads. When the request FIFO is empty and the response FIFO has room, a read's response is ready to leave within eight ring cycles after the ring edge that takes it, and it leaves in the first free slot after the responses of earlier reads. The exact time depends on both clocks, on the executor's wait for the nominal store and on free slots, so a master matches responses by order and hop.
 
 Address map
 ===========
@@ -305,12 +305,12 @@ Address map
      - 0
      - dumps that the engine ended in its bypass (nominal weights copied) since the last read or core reset, saturating
 
-Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets, except that a core reset during a nominal read or write can disturb them (specification, section Resets). The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
+Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets, except that a core reset during a nominal read or write can disturb them (specification, section Resets). The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. A register write applies at the latest from the fifth rising ``clk`` edge after the ring edge that takes it, once the requests taken before it are done. A burst that starts before then uses the old or the new ``BLOCK_LENGTH``. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
 
 Status counters
 ===============
 
-``SHORT_BURSTS``, ``UPDATE_DROPS`` and ``BYPASSED_UPDATES`` count events since they were last cleared, and each stops at 0xFFFF. A read of a counter returns its value and clears it in the same ``clk`` cycle, the one in which the executor puts the value into the response. An event in that cycle is left in the counter, which then holds 1, and it is returned by the next read. A master that polls a counter therefore loses no event, and the values it reads add up to the events, as long as the counter never reaches 0xFFFF and no response is lost in a ring reset. The clear cycle lies between the ring edge at which the read is taken and the response leaving, and an event is counted some cycles after its cause at the ports, so which of two reads returns an event that comes near the first is free. Writes to the three addresses are ignored.
+``SHORT_BURSTS``, ``UPDATE_DROPS`` and ``BYPASSED_UPDATES`` count events since they were last cleared, and each stops at 0xFFFF. A read of a counter returns its value and clears it in the same ``clk`` cycle, the one in which the executor puts the value into the response. An event in that cycle is left in the counter, which then holds 1, and it is returned by the next read. A master that polls a counter therefore loses no event, and the values it reads add up to the events, as long as the counter never reaches 0xFFFF and no response is lost in a ring reset. The clear cycle lies between the ring edge at which the read is taken and the response leaving. A short burst is counted at the second rising ``clk`` edge after the one that samples the first snapshot of the burst that ends it. A bypassed dump is counted at the 36th edge (28th with three lanes), and a dropped update at the 59th (51st), after the edge that samples the last snapshot of the burst that caused the dump. Writes to the three addresses are ignored.
 
 ``BYPASSED_UPDATES`` counts every dump whose power is under ``THRESHOLD`` (P < T) or whose sums are all zero, the dumps in which the engine copies the nominal weights (Galangal-RFI specification, section Update engine). Such a dump is counted whatever ``weights_loaded`` was at its sample point, so it is counted also when its update is discarded. A dump that is not bypassed is never counted, also when ``weights_loaded`` was 0 and its update was discarded.
 
