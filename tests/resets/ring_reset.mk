@@ -41,3 +41,38 @@ check-ring-reset-fault:
 	grep '^RINGRESET FAIL ' $$log | head -n 30; grep -E '^(ring_reset |RINGRESET FAIL$$)' $$log; \
 	grep -q '^RINGRESET FAIL .* at ring edge 2 after the fall' $$log \
 		|| { echo "$@: no failure at the second ring edge after a fall"; exit 1; }
+
+# test mode with clk stopped: after an rst_n pulse the core-ready flag stays clear, so requests are refused
+TEST_MODE_READY_BENCH := tests/resets/test_mode_ready_tb.sv
+TEST_MODE_READY_COPY := $(RING_RESET_DIR)/test_mode_ready
+test_mode_ready_sim = $(SIM) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(addprefix -v ,$(SIM_MODELS)) $(1) \
+	$(TEST_MODE_READY_BENCH) --top test_mode_ready_tb +period_ns=$(CLK_PERIOD_NS)
+test_mode_ready_result = grep -E '^TESTMODEREADY (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx 'TESTMODEREADY PASS'
+
+.PHONY: check-test-mode-ready check-test-mode-ready-fault
+
+check-test-mode-ready:
+	@mkdir -p $(RING_RESET_DIR)
+	@log=$(RING_RESET_DIR)/test_mode_ready.log; \
+	$(call test_mode_ready_sim,$(RTL_FILES)) > $$log 2>&1; status=$$?; \
+	grep -E '^(TESTMODEREADY|test_mode_ready)' $$log; \
+	if [ $$status -ne 0 ] || ! $(call test_mode_ready_result,$$log); then \
+		echo "check-test-mode-ready: failed, see $$log"; tail -n 5 $$log; exit 1; \
+	fi
+
+# A copy whose core-ready flag takes the clear of the raw resets only through ring_reset_done, which test
+# mode holds at 1, must fail: the mutant of that AND survived the mutant check on e55c67c.
+check-test-mode-ready-fault:
+	@rm -rf $(TEST_MODE_READY_COPY) && mkdir -p $(TEST_MODE_READY_COPY)
+	@cp -r rtl design.json $(TEST_MODE_READY_COPY)/
+	@sed -i "s/assign core_ready_in_n = fifo_rst_n & core_hold_n;/assign core_ready_in_n = 1'b1 \& core_hold_n;/" \
+		$(TEST_MODE_READY_COPY)/rtl/ring_cdc.sv
+	@test "$$(diff rtl/ring_cdc.sv $(TEST_MODE_READY_COPY)/rtl/ring_cdc.sv | grep -c '^[<>]')" -eq 2 \
+		|| { echo "$@: the copy of ring_cdc.sv does not differ in exactly the line of core_ready_in_n"; exit 1; }
+	@files=$$(python3 -c 'import json; print(" ".join("$(TEST_MODE_READY_COPY)/" + name for name in json.load(open("$(TEST_MODE_READY_COPY)/design.json"))["files"]))'); \
+	log=$(RING_RESET_DIR)/test_mode_ready.fault.log; \
+	$(call test_mode_ready_sim,$$files) > $$log 2>&1; \
+	grep -E '^(TESTMODEREADY|test_mode_ready)' $$log | head -n 8; \
+	if $(call test_mode_ready_result,$$log); then echo "$@: the bench passed on the copy"; exit 1; fi; \
+	grep -q '^TESTMODEREADY FAIL test mode, clk stopped after an rst_n pulse' $$log \
+		|| { echo "$@: the copy failed otherwise"; exit 1; }
