@@ -130,6 +130,7 @@ foreach command [expr {$counts_out eq "" ? {get_ports get_pins get_cells get_net
 
 # exceptions by command and flags, case values by object
 set exceptions {}
+set sources {}
 set cases {}
 foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis} {
   rename $command check_$command
@@ -141,7 +142,20 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path 
       }
     } else {
       set flags [lsort [lsearch -all -inline -regexp $args {^-(setup|hold|rise|fall|ignore_clock_latency|start|end)$}]]
-      dict incr ::exceptions [join [concat @command@ $flags]]
+      set key [join [concat @command@ $flags]]
+      dict incr ::exceptions $key
+      set from {}
+      set index [lsearch -exact $args -from]
+      if {$index >= 0} {
+        set flat [lindex $args [expr {$index + 1}]]
+        while {[set next [concat {*}$flat]] ne $flat} {
+          set flat $next
+        }
+        foreach object $flat {
+          lappend from [get_full_name $object]
+        }
+      }
+      lappend ::sources [list $key [lsort -unique $from]]
     }
     check_@command@ {*}$args
   }]
@@ -176,7 +190,7 @@ if {$counts_out ne ""} {
     fault "the constraints $sdc stop in the reader: $message"
   }
   set stream [open $counts_out w]
-  puts $stream [list clocks $clocks cases $cases exceptions $exceptions]
+  puts $stream [list clocks $clocks cases $cases exceptions $exceptions sources $sources]
   close $stream
   puts "constraints $mode: $summary"
   exit [expr {$faults ? 1 : 0}]
@@ -201,6 +215,32 @@ if {[dict size $empty_queries] > 5} {
 set stream [open $::env(COUNTS)]
 set expected [read $stream]
 close $stream
+
+# The writer joins exceptions that differ only in their -from objects into one line. A written line whose
+# -from objects hold those of several exceptions of the constraints with the same command and flags
+# counts as that many.
+set exceptions {}
+foreach written $sources {
+  lassign $written key from
+  set joined 0
+  if {[llength $from] > 0 && [dict exists $expected sources]} {
+    foreach source [dict get $expected sources] {
+      lassign $source source_key source_from
+      if {$source_key ne $key || [llength $source_from] == 0} {
+        continue
+      }
+      set inside 1
+      foreach name $source_from {
+        if {$name ni $from} {
+          set inside 0
+          break
+        }
+      }
+      incr joined $inside
+    }
+  }
+  dict incr exceptions $key [expr {max($joined, 1)}]
+}
 if {[dict get $expected clocks] ne $clocks} {
   fault "clock list differs: [dict get $expected clocks] in the constraints, $clocks written"
 }
