@@ -4,12 +4,12 @@ Galangal-RFI integration notes
 
 These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in the Galangal-RFI interface and the design in the Galangal-RFI specification.
 
-The notes describe release 2.0, the 140 MHz grade of the block. It is a new base layout with the function, port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.0 is signed off: its release run F12 (``make signoff`` from a clean clone of commit fe60c26, beside the locked specification with the mended testbench) ended with SIGNOFF PASS. The figures of release 2.0 are F12's. Its layout is byte for byte that of runs F10 and F11 and trial T7 (release 2.0 run record, run F12).
+The notes describe release 2.1, the 140 MHz grade of the block: release 2.0 with three faults repaired (section Release 2.1), on a new base layout with the port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.1 is signed off: its release run F13 (``make signoff`` from a clean clone of commit e55c67c, beside the locked specification) ended with SIGNOFF PASS. The figures of release 2.1 are F13's.
 
 Hand-off views
 ==============
 
-The hand-off of release 2.0 is the layout of the spare ECO in build/eco/spare_cells/, and its views are written into build/eco/spare_cells/views/. ``eco/order`` names the spare ECO alone. ``make signoff`` rebuilds the flow and the ECO, and writes the views from the ECO's layout into that folder, beside the layout, its GDS and its netlist. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
+The hand-off of release 2.1 is the layout of the spare ECO in build/eco/spare_cells/, and its views are written into build/eco/spare_cells/views/. ``eco/order`` names the spare ECO alone. ``make signoff`` rebuilds the flow and the ECO, and writes the views from the ECO's layout into that folder, beside the layout, its GDS and its netlist. ``make views`` alone writes the views of the flow's own base layout into build/pnr/views/.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +34,9 @@ The hand-off of release 2.0 is the layout of the spare ECO in build/eco/spare_ce
    * - spare list (``galangal_rfi.spares.csv``)
      - every spare cell with its group, master, place and orientation (section Spare cells)
    * - mask list (``galangal_rfi.masks.rst``)
-     - every GDS layer and the DEF components against the layer digest of the release 1.3 hand-off, written by ``make mask-list`` (section Release 2.0)
+     - every GDS layer and the DEF components against the layer digest of the release 1.3 hand-off, written by ``make mask-list`` (section Release 2.1)
    * - LEF difference (``galangal_rfi.lef_diff.rst``)
-     - the abstract against the pins and header of the release 1.3 abstract, written by ``make lef-diff`` (section Release 2.0)
+     - the abstract against the pins and header of the release 1.3 abstract, written by ``make lef-diff`` (section Release 2.1)
 
 ``make check-views`` holds the LEF's pins, size and Metal5 obstructions to the final DEF, each Liberty's pins and clocks to the netlist, each SPEF's corner to its name, and each model's worst input and output setup slack, under the block's port budgets, to sign-off's report of the same layout and corner within 0.06 ns. It also reads every written SDC into a fresh timer session on the final netlist and the corner's SPEF, and fails on a reader warning, a query that matches nothing, a ``source`` or ``-reference_pin``, or clocks, case values and exception counts that differ from the block's constraints. ``make check-views-fault`` damages each view in turn (16 cases) and requires each check to fail for its own reason.
 
@@ -49,7 +49,7 @@ Supply and IR drop
 
 The block holds its own static drop to 3% of each rail (36 mV at 1.20 V), measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
 
-On the workload of the block's testbench, its worst case, release 2.0 must draw at most 49.5 mW at the typical corner. Run F12 draws 47.15 mW on it: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.22% (2.68 mV) on the worst rail, ``VSS``, and four blocks draw about 189 mW. Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
+On the workload of the block's testbench, its worst case, release 2.1 must draw at most 49.5 mW at the typical corner. Run F13 draws 47.37 mW on it: 8.00 mW in the clock network, 19.94 mW in the registers, 14.92 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.18% (2.19 mV) on the worst rail, and four blocks draw about 190 mW. Release 2.0 drew 47.15 mW (run F12). Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
 
 Reserved Metal5 tracks
 ======================
@@ -76,7 +76,7 @@ Pins
      - ring ports, ``clk``, ``ring_clk``, resets, test ports
      - Metal2 and Metal4, clocks on Metal4
 
-The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In run F12 none of the 536 pins differs.
+The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In run F13 none of the 536 pins differs.
 
 The channelizer sits to the west and the next block to the east. The ring runs from ``ring_out_*`` of one block to ``ring_in_*`` of the next. The master addresses a block by the hop count of its requests and recognises the block that sent a response by the hop with which it arrives.
 
@@ -119,7 +119,7 @@ The budgets count from the mean clock arrival at the block's port registers. The
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F12, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
+The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F13, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -132,23 +132,23 @@ The chip balances against the measured insertion delay, not the 2.7 ns limit. Th
      - ``clk`` skew with macros (ns)
      - ``ring_clk`` insertion, skew (ns)
    * - slow
-     - 1.942
-     - 1.785
-     - 0.344 to 0.431
-     - 0.588
-     - 0.852, 0.170
+     - 1.820
+     - 1.655
+     - 0.340 to 0.425
+     - 0.590
+     - 0.877, 0.243
    * - typical
-     - 1.262
-     - 1.144
-     - 0.211 to 0.276
-     - 0.394
-     - 0.533, 0.110
+     - 1.175
+     - 1.076
+     - 0.221 to 0.266
+     - 0.365
+     - 0.550, 0.154
    * - fast
-     - 0.873
-     - 0.781
-     - 0.136 to 0.187
-     - 0.279
-     - 0.357, 0.082
+     - 0.804
+     - 0.747
+     - 0.142 to 0.169
+     - 0.227
+     - 0.365, 0.106
    * - specification
      - at most 2.7
      -
@@ -156,9 +156,9 @@ The chip balances against the measured insertion delay, not the 2.7 ns limit. Th
      - at most 0.6
      -
 
-The macros are clocked early on purpose. The lead gives the macro reads the room they need in the 7.143 ns cycle, and it meets most of the hold of the macro inputs, so fewer delay cells are needed (Galangal-RFI specification, section Budgets). Each macro clock pin has its own driver, a sg13g2_buf_8 or a delay cell, in the first row past the macro's halo at the pin. The skew with the macros is the largest lead plus the spread of the registers above their mean, so at slow 0.431 ns of the 0.588 ns is lead. The flow's own check at the end of the layout takes the latest register arrival with the derates applied and reads an insertion delay of 2.039 ns at slow, also within the limit.
+The macros are clocked early on purpose. The lead gives the macro reads the room they need in the 7.143 ns cycle, and it meets most of the hold of the macro inputs, so fewer delay cells are needed (Galangal-RFI specification, section Budgets). Each macro clock pin has its own driver, a sg13g2_buf_8 or a delay cell, in the first row past the macro's halo at the pin. The skew with the macros is the largest lead plus the spread of the registers above their mean, so at slow 0.425 ns of the 0.590 ns is lead. The flow's own check at the end of the layout takes the latest register arrival with the derates applied and reads an insertion delay of 1.911 ns at slow, also within the limit.
 
-The lead of each macro is given below from the final stage of the flow on the base layout of run F12, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
+The lead of each macro is given below from the final stage of the flow on the base layout of run F13, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
 
 .. list-table::
    :header-rows: 1
@@ -168,39 +168,39 @@ The lead of each macro is given below from the final stage of the flow on the ba
      - lead at slow (ns)
      - lead at fast (ns)
    * - ``u_app.u_app_mem0.u_macro/A_CLK``
-     - 0.398
-     - 0.174
+     - 0.368
+     - 0.163
    * - ``u_app.u_app_mem1.u_macro/A_CLK``
-     - 0.409
-     - 0.178
+     - 0.391
+     - 0.168
    * - ``u_cov.u_cov_mem0.u_macro/A_CLK``
-     - 0.431
-     - 0.164
+     - 0.406
+     - 0.142
    * - ``u_cov.u_cov_mem1.u_macro/A_CLK``
-     - 0.344
-     - 0.136
+     - 0.382
+     - 0.153
    * - ``u_cov.u_cov_mem2.u_macro/A_CLK``
-     - 0.388
-     - 0.155
+     - 0.425
+     - 0.169
    * - ``u_cov.u_cov_mem3.u_macro/A_CLK``
-     - 0.417
-     - 0.159
+     - 0.414
+     - 0.164
    * - ``u_nom.u_nom_mem0.u_macro/A_CLK``
-     - 0.412
-     - 0.176
+     - 0.340
+     - 0.148
    * - ``u_nom.u_nom_mem1.u_macro/A_CLK``
-     - 0.405
-     - 0.177
+     - 0.394
+     - 0.164
    * - ``u_ref.u_ref_mem.u_macro/A_CLK``
-     - 0.422
-     - 0.187
+     - 0.416
+     - 0.160
 
 The spare ECO keeps the clock tree. Its 194 spare flops have their clock pins tied low, so they add no load to the tree and the clock report leaves them out.
 
 Scan
 ====
 
-Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of run F12, 7,380 flops in all.
+Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of run F13, 7,438 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -211,21 +211,21 @@ Every flip-flop of the design, the status counters included, is on one of eight 
      - input
      - output
      - flops
-   * - 0, 1, 2, 4, 5 and 6
+   * - 0, 2, 3, 4 and 6
+     - ``clk``
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - 986 each
+   * - 1 and 5
      - ``clk``
      - ``scan_in[n]``
      - ``scan_out[n]``
      - 985 each
-   * - 3
-     - ``clk``
-     - ``scan_in[3]``
-     - ``scan_out[3]``
-     - 986
    * - 7
      - ``ring_clk``
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 484
+     - 538
 
 To shift, ``test_mode`` and ``scan_en`` are set to 1 and both clocks run at 20 MHz (50 ns), with ``rst_n`` and ``ring_rst_n`` held at 1. ``scan_en`` opens every clock gate through its test enable, and ``test_mode`` routes both resets past their synchronizers, so a reset pin at 0 would clear the chains. A full load takes 986 ``clk`` cycles, and chain 7 needs 484 ``ring_clk`` cycles. The flow through all eight chains is simulated on the final netlist (``make scan-sim``).
 
@@ -265,7 +265,7 @@ Spare cells
 
 The block carries 97 groups of spare cells for logic changes made in metal alone, the groups of release 1.2 in the same sites. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group, and because a group does not spread, its spare flops are about as near (182.2 um at worst in trial S1). A group holds two scan flops, simple gates, two sg13g2_buf_4, two antenna diodes and seven tie cells, 32 cells in all. The block has 3,104 spare cells, 2,425 of them not tie cells.
 
-In run F12 no spare is used, and the spare check finds the 3,104 listed cells in their places. The list is the same as that of release 1.2, cell for cell and place for place (run F9). The spares that release 1.3 used are therefore all free again.
+In run F13 no spare is used, and the spare check finds the 3,104 listed cells in their places. The list is the same as that of release 1.2, cell for cell and place for place (run F9). The spares that release 1.3 used are therefore all free again.
 
 The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
 
@@ -288,7 +288,7 @@ The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a com
 
 Every logic input of a spare is tied low by a sg13g2_tielo of its group (``spare_gNNN_low_K``, at most eight inputs a tie), and every output and diode pin is open. The spare flops are held in reset with their clock low and are on no scan chain.
 
-A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way. Sign-off gives +0.113 ns of setup slack at the slow corner on the layout of run F12, which meets the 0.10 ns that the spare ECO's goals keep for such a change. Note that this leaves 0.013 ns over the bar on the block's worst paths (the reads of ``u_cov_mem1`` and the weight register into beamformer stage 6), so a change near them has little room. Such a change is compared with release 2.0's hand-off, not release 1.3's: releases/release-2.0.digest holds the layer digest of F12's hand-off and releases/release-2.0.lef its abstract's pins and header, for ``make mask-list RELEASE_DIGEST=releases/release-2.0.digest`` and ``make lef-diff RELEASE_LEF=releases/release-2.0.lef``.
+A metal-only change in the block starts from the spare list. Spares of the kinds needed are picked near the change, the inputs needed are cut off their tie nets, and the cells are wired in metal. The change is made as an ECO of the block, after the spare ECO, so that the block's checks and sign-off run on it and the views are written again. A change drawn in the chip's database keeps to the same rules and is brought back into the block in the same way. Sign-off gives +0.107 ns of setup slack at the slow corner on the layout of run F13, which meets the 0.10 ns that the spare ECO's goals keep for such a change. Note that this leaves 0.007 ns over the bar on the block's worst paths (``u_beam.s5_data`` into ``u_beam.s6_sum_re`` and the reads of ``u_app_mem0`` into the weight register), so a change near them has little room. Such a change is compared with release 2.1's hand-off, not release 1.3's: releases/release-2.1.digest holds the layer digest of F13's hand-off and releases/release-2.1.lef the pins and header of its abstract, for ``RELEASE_DIGEST`` and ``RELEASE_LEF`` of ``make mask-list`` and ``make lef-diff``.
 
 .. list-table::
    :header-rows: 1
@@ -317,32 +317,50 @@ Unused spares draw leakage only. Their inputs are held at a fixed level and noth
 
 The rule report and the abstract LEF are written from the ECO's layout, so both include the spares. The spare flops are scan flops and are counted in the padding rule like the design's. The abstract's obstructions are drawn from that layout, so they cover the spares and their tie routes. The site reservations (placement blockages and Metal1 and Metal2 obstructions) exist only in the base layout, and the ECO removes them, so neither the abstract nor the hand-off DEF carries them. Pins and outline are those of the base, which the ECO's sign-off keeps frozen.
 
-Release 2.0
+Release 2.1
 ===========
 
-Release 2.0 is a new base layout at 140 MHz on the outline, macro rows, pin order, pin positions and reserved spare sites of release 1.3, with the spare ECO on top. A master sees the ports and registers of release 1.3. Inside, the status counters are ordinary RTL, the divider forms its two steps in one subtraction depth, the capture registers are fixed at the macro pins and every macro clock pin has a driver (Galangal-RFI specification, section Releases). The hand-off is compared with that of release 1.3 through releases/release-1.3.digest (the layer digest of the release 1.3 hand-off) and releases/release-1.3.lef (the pins and header of its abstract), both taken from a rebuild of commit b1b58f7.
+Release 2.1 is release 2.0 with three faults repaired: the applied store's write schedule under bursts of three snapshots, and the two reset crossings between the domains (Galangal-RFI specification, sections Applied store schedule and Resets). It has a new base layout of its own, on the same outline, macro rows, pins and spare sites, with the spare ECO on top. Release 2.0 (commit fe60c26, run F12) and release 1.3 carry all three faults.
 
-What changes for the chip
--------------------------
+What changes from release 2.0
+-----------------------------
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - item
-     - release 2.0 against release 1.3
+     - release 2.1 against release 2.0
+   * - new weights
+     - Under trains of bursts of three snapshots or more, a dump's update is written and its weights apply within the bound of the interface, where release 2.0 held them back for as long as the train lasted and dropped the next update.
+   * - resets
+     - A reset of one domain no longer clears registers of the other domain asynchronously to that domain's clock. After a pulse of either reset that no ``ring_clk`` edge sees, the first request for the block is taken at the sixth ``ring_clk`` edge after it, one edge later than in release 2.0. Every other count of the interface, section Resets, is unchanged.
+   * - everything else
+     - Masks, netlist, timing models, SPEF, SDC and abstract are written anew from the new layout, as listed below against release 1.3. Pins, outline, macros, port budgets and the spare list are those of release 2.0.
+
+What changes from release 1.3
+-----------------------------
+
+Release 2.0 was a new base layout at 140 MHz on the outline, macro rows, pin order, pin positions and reserved spare sites of release 1.3, with the spare ECO on top. A master sees the ports and registers of release 1.3. Inside, the status counters are ordinary RTL, the divider forms its two steps in one subtraction depth, the capture registers are fixed at the macro pins and every macro clock pin has a driver (Galangal-RFI specification, section Releases). The hand-off is compared with that of release 1.3 through releases/release-1.3.digest (the layer digest of the release 1.3 hand-off) and releases/release-1.3.lef (the pins and header of its abstract), both taken from a rebuild of commit b1b58f7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - release 2.1 against release 1.3
    * - masks
      - The layers of the cells and of the routing from the front end to Metal5 and Via4 are new, 19 of the 34 layers in the mask list below, and the DEF components changed. The list shows 15 layers with the shape count and hash of release 1.3, so the supply pins and the top of the grid are as before: TopVia1, TopMetal1 with its pin and text layers, the pin and text layers of Metal2, Metal3 and Metal4, the res layers of Metal1 to Metal3, DigiBnd and SRAM. The block draws nothing on TopVia2 and TopMetal2.
    * - netlist (``final.v``)
-     - New, from a new synthesis and layout. The ports are unchanged. Run F12 places 54,402 cells with the spares, where release 1.3 placed 52,865.
+     - New, from a new synthesis and layout. The ports are unchanged. Run F13 places 55,690 cells with the spares, where release 1.3 placed 52,865.
    * - timing model (Liberty by corner)
      - Written at every corner at 140 MHz (``clk`` at 7.143 ns), from the new layout's SPEF. Library names, pins and clocks are unchanged, and every arc is timed anew.
    * - SPEF and written SDC by corner
-     - Written again from the new layout. The SDC holds the 140 MHz constraints, with the port budgets of release 2.0 resolved against that corner's arrivals and the FIFO crossings bound by 7.0 ns (8.0 ns in release 1.3).
+     - Written again from the new layout. The SDC holds the 140 MHz constraints, with the port budgets of release 2.1 resolved against that corner's arrivals and the FIFO crossings bound by 7.0 ns (8.0 ns in release 1.3).
    * - port budgets
      - 2.83 ns outside the block for inputs and 3.60 ns for outputs, 16 ns for the ring and 20% of the period for scan (section Clocks and budgets)
    * - power
-     - At most 49.5 mW on the workload at the typical corner, which run F12 meets, and the static drop within 3% of each rail (section Supply and IR drop)
+     - At most 49.5 mW on the workload at the typical corner, which run F13 meets, and the static drop within 3% of each rail (section Supply and IR drop)
    * - clock tree
      - New. Its insertion delay, skew and macro leads at three corners and the lead of each macro are given in section Measured clock tree.
    * - abstract LEF

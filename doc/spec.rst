@@ -55,7 +55,7 @@ Release 2.0 keeps the function of release 1.3, the cycle timing at every port, t
      - status counters as ordinary RTL, divider step in one subtraction depth, capture registers fixed at the macro pins, a driver at every macro clock pin
    * - 2.1
      - 140 MHz
-     - commit 80d9674, run F13, new base layout with the spare ECO
+     - commit e55c67c, run F13, new base layout with the spare ECO
      - write pairs that split around read pairs, the other domain's reset taken at clock edges, the ring stage's word chosen whole during a core reset
 
 The hand-off of release 2.1 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
@@ -270,7 +270,7 @@ Register ring
 
 The ring stage in ``u_ring`` runs on ``ring_clk`` and handles one 48-bit word per cycle. Requests for this block enter the request FIFO (eight words of 45 bits) towards ``clk``. The executor in ``u_regs`` pops them in order, performs register accesses and nominal-store requests, and pushes read data into the response FIFO (eight words of 44 bits) towards ``ring_clk``. It pops a read only when the response FIFO has room. The ring stage sends the oldest response in the next free slot. The word format, address map and behaviour are in the Galangal-RFI interface, section Register ring.
 
-Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. The core-ready flag is a ``clk`` register that either reset clears at once and that is set at the edge at which ``fifo_core_rst_n`` is released. Two ``ring_clk`` flops carry it into the ring domain, the first cleared by ``ring_rst_n`` and the second by ``fifo_ring_rst_n``. A hop-0 request is taken only while the second flop is 1, and a response is popped into the ring stage only then, because after a ring reset with ``clk`` stopped the ``clk`` end of the response FIFO is reset only when ``clk`` runs again. The pointer and data paths between the domains, the flag and the clear of the request FIFO's words from ``fifo_core_rst_n`` are constrained by a maximum delay of 7.0 ns without clock latency, below one ``clk`` period, with their hold checks removed, and the reset inputs likewise. Release 1.3 bound them by 8.0 ns.
+Each FIFO has Gray-coded read and write pointers, and each pointer crosses into the other domain through a ``sync_2ff``. The core-ready flag is a ``clk`` register that either reset clears at once and that is set at the edge at which ``fifo_core_rst_n`` is released. Two ``ring_clk`` flops carry it into the ring domain, the first cleared by ``ring_rst_n`` and the second by ``fifo_ring_rst_n``. A hop-0 request is taken only while the second flop is 1, and a response is popped into the ring stage only then, because after a ring reset with ``clk`` stopped the ``clk`` end of the response FIFO is reset only when ``clk`` runs again. The pointer and data paths between the domains, the flag, the clear of the request FIFO's words from ``fifo_core_rst_n`` and ``ring_reset_done`` into ``clk`` are constrained by a maximum delay of 7.0 ns without clock latency, below one ``clk`` period, with their hold checks removed, and the reset inputs likewise. Release 1.3 bound them by 8.0 ns.
 
 Status counters
 ===============
@@ -318,7 +318,7 @@ Clocks
 
 The tree drives its register clusters of up to eight sinks with sg13g2_buf_4 and is built with a skew bound of 0.1 ns. Each macro clock pin is driven by an sg13g2_buf_8, or by a delay cell (sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd2_1) where the lead needs a step between two tree levels, in the first row past the macro's halo at the pin, and that driver by a tap buffer placed beside the tree net that it taps. The tap buffer keeps the long wire to the macro off the tree net, where it would delay and spread the registers on that net. The driver keeps the edge at the pin sharp, because the macro's clock-to-output time grows with the slew at its clock pin (without the driver, a slew of 0.68 ns at the pin added about 0.25 ns to the read in a trial before T1, release 2.0 run record, section Macro reads). Release 1.2 and release 1.3 had the tap buffer alone, driving the macro pin over the long wire.
 
-After the tree, each macro whose lead lies outside 0.3 to 0.5 ns is hung on the tap buffer, driver and ungated net that bring it nearest 0.38 ns, where the nets tried are those above the clock gate or leaf of its first capture register, so that the read shares that part of the tree and its common path escapes the derates. On the global routes the tree is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.35 to 0.42 ns is hung again nearest 0.38 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. Release 1.2 aimed at 0.33 ns at both points and kept 0.31 to 0.36 ns on the global routes. The skew with the macros is the largest lead plus the spread of the registers above their mean. In run F10 (release 2.0) the clock report at the slow corner gives an insertion delay of 1.942 ns, a mean register arrival of 1.785 ns, leads of 0.344 to 0.431 ns and a skew of 0.588 ns, of which 0.431 ns is lead and 0.157 ns register spread. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
+After the tree, each macro whose lead lies outside 0.3 to 0.5 ns is hung on the tap buffer, driver and ungated net that bring it nearest 0.38 ns, where the nets tried are those above the clock gate or leaf of its first capture register, so that the read shares that part of the tree and its common path escapes the derates. On the global routes the tree is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.35 to 0.42 ns is hung again nearest 0.38 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. Release 1.2 aimed at 0.33 ns at both points and kept 0.31 to 0.36 ns on the global routes. The skew with the macros is the largest lead plus the spread of the registers above their mean. In run F13 (release 2.1) the clock report at the slow corner gives an insertion delay of 1.820 ns, a mean register arrival of 1.655 ns, leads of 0.340 to 0.425 ns and a skew of 0.590 ns, of which 0.425 ns is lead and 0.165 ns register spread. In run F10 (release 2.0) it gave 1.942 ns, 1.785 ns, 0.344 to 0.431 ns and 0.588 ns. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
 
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 126 gates, one more than release 1.3 (``u_bypassed_gate``). No gate is placed on a macro clock.
 

@@ -296,9 +296,42 @@ must remove.
      - 54,402
      - 935,855
      - `release 2.0 sign-off <f12-release-2.0.rst>`_
+   * - L4
+     - 7b8e4ea
+     - release 2.1 trial: the first reset repair with the clock-layer mend, sign-off slack and clocks alone
+     - +0.129
+     - 0.000
+     - +0.074
+     - 0
+     - 0
+     - 55,383
+     - 947,667
+     - `release 2.1 <f13-release-2.1.rst>`_
+   * - L10
+     - e55c67c
+     - release 2.1 trial: ring_reset_done, slews under 0.8 ns on the global routes, sign-off slack, clocks and electrical alone
+     - +0.107
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,690
+     - 950,686
+     - `release 2.1 <f13-release-2.1.rst>`_
+   * - F13
+     - e55c67c
+     - release 2.1 at 140 MHz, clean checkout beside the lock, DEFs identical to L10's; SIGNOFF PASS, make signoff ended 2 on check-views-sdc alone (7,877 s), corrected in bba530d
+     - +0.107
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,690
+     - 950,686
+     - `release 2.1 sign-off <f13-release-2.1.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0, and L4, L10 and F13 of release 2.1 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner. T6 of release 2.0 gives the flow's own setup
 on its routed layout.
 
