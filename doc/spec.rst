@@ -509,7 +509,7 @@ Hold into the macros. The macros need about 1.0 ns of hold on ``A_DIN`` and ``A_
 
 Ports. The budgets count from the mean clock arrival at the port registers. They keep the share of the cycle that the chip gave each interface at 120 MHz, where inputs had 3.3 ns and outputs 4.2 ns of the 8.333 ns outside the block. At 7.143 ns an input therefore has 3.3 / 8.333 × 7.143 ≈ 2.83 ns outside, which leaves 7.143 − 2.83 − 0.25 ≈ 4.06 ns inside, and an output has 4.2 / 8.333 × 7.143 ≈ 3.60 ns outside, which leaves 7.143 − 3.60 − 0.25 ≈ 3.29 ns inside, clock-to-output included (4.8 and 3.9 ns in release 1.3). Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period, and scan and test ports 20% of their clock's period.
 
-Power. The workload of the testbench is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data). On it release 2.0 must draw at most 49.5 mW at the typical corner in sign-off. Release 1.3 drew 40.35 mW (run F8), which scales by 140/120 to 47.1 mW, and 5% on top gives 49.4 mW, rounded up to the bound. Release 2.0 draws 47.15 mW in run F10: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Release 1.2 drew 40.21 mW (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. Its bound was 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. The four blocks of the chip draw about 189 mW at 140 MHz (161 mW at 120 MHz).
+Power. The workload of the testbench is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data). On it release 2.0 must draw at most 49.5 mW at the typical corner in sign-off. Release 1.3 drew 40.35 mW (run F8), which scales by 140/120 to 47.1 mW, and 5% on top gives 49.4 mW, rounded up to the bound. Release 2.1 draws 47.37 mW in run F13 (8.00 mW in the clock network, 19.94 mW in the registers, 14.92 mW in other logic and 4.52 mW in the macros). Release 2.0 drew 47.15 mW in run F10: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Release 1.2 drew 40.21 mW (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. Its bound was 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. The four blocks of the chip draw about 189 mW at 140 MHz (161 mW at 120 MHz).
 
 Latency. Snapshot to beam sample is 7 cycles (8 allowed), and the through-bus is exactly 3 cycles. Neither can grow to absorb wire, which is why the port registers and the through-bus stages are placed as above.
 
