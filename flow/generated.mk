@@ -21,7 +21,7 @@ check-generated-fault:
 	@rm -rf $(GENERATED_WORK)/tree
 	@mkdir -p $(GENERATED_WORK)
 	@doc=$(firstword $(GENERATED_DOCS)); tree=$(GENERATED_WORK)/tree; \
-	file=$$($(GENERATED_CHECK) --extract $$tree $$doc | head -n 1); \
+	file=$$($(GENERATED_CHECK) --extract $$tree $$doc | sed -n 1p); \
 	test -n "$$file" -a -f "$$tree/$$file" || { echo "check-generated-fault: $$doc has no generated section"; exit 1; }; \
 	log=$(GENERATED_WORK)/undamaged.log; \
 	$(GENERATED_CHECK) --root $$tree $$doc > $$log 2>&1 \
