@@ -4,7 +4,7 @@ Galangal-RFI integration notes
 
 These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in the Galangal-RFI interface and the design in the Galangal-RFI specification.
 
-The notes describe release 2.1, the 140 MHz grade of the block: release 2.0 with three faults repaired (section Release 2.1), on a new base layout with the port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.1 is signed off: its release run F13 (``make signoff`` from a clean clone of commit e55c67c, beside the locked specification) ended with SIGNOFF PASS. The figures of release 2.1 are F13's.
+The notes describe release 2.1, the 140 MHz grade of the block: release 2.0 with three faults repaired (section Release 2.1), on a new base layout with the port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.1 is signed off at commit 373f75a: its release run F14 (``make signoff`` from a clean clone, beside the locked specification) ended with SIGNOFF PASS and rebuilt byte for byte the layout of run F13 at commit e55c67c, which has the same RTL, constraints and flow. The figures of release 2.1 are F13's, and F14 gave the same.
 
 Hand-off views
 ==============

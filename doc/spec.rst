@@ -55,7 +55,7 @@ Release 2.0 keeps the function of release 1.3, the cycle timing at every port, t
      - status counters as ordinary RTL, divider step in one subtraction depth, capture registers fixed at the macro pins, a driver at every macro clock pin
    * - 2.1
      - 140 MHz
-     - commit e55c67c, run F13, new base layout with the spare ECO
+     - commit 373f75a, run F14 (the layout of run F13 at e55c67c), new base layout with the spare ECO
      - write pairs that split around read pairs, the other domain's reset taken at clock edges, the ring stage's word chosen whole during a core reset
 
 The hand-off of release 2.1 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.

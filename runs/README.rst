@@ -329,6 +329,17 @@ must remove.
      - 55,690
      - 950,686
      - `release 2.1 sign-off <f13-release-2.1.rst>`_
+   * - F14
+     - 373f75a
+     - release 2.1 again, clean checkout beside the lock, DEFs and figures identical to F13's; SIGNOFF PASS, make signoff ended 0 (7,378 s)
+     - +0.107
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,690
+     - 950,686
+     - `release 2.1 sign-off <f13-release-2.1.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
 nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0, and L4, L10 and F13 of release 2.1 the sign-off figures at the slow corner for setup and the fast corner for

@@ -3,8 +3,8 @@ F13: release 2.1, three faults of release 2.0 repaired
 
 Release 2.1 is release 2.0 with three faults repaired that releases 1.3 and 2.0 share in the same RTL:
 the applied store's write schedule under bursts of three snapshots, and two reset crossings. It is a
-new base layout with the spare ECO on top, at 140 MHz. Trials L1 to L6 closed that layout, and F13 is
-the release run.
+new base layout with the spare ECO on top, at 140 MHz. Trials L1 to L10 closed that layout, F13 is
+the release run, and F14 repeats it after a correction to a project check.
 
 The faults
 ----------
@@ -193,6 +193,36 @@ line once for each constraint whose -from objects it holds. On F13's build, ``ma
 check-views-fault`` then passed (six SDC files, 14 and 12 exceptions, every fault case failing for its
 own fault). Every other project check of the call passed.
 
+Run F14
+-------
+
+The same call in a clean clone of commit 373f75a at /work/rel22, which holds release 2.1's RTL,
+constraints and flow of commit e55c67c with the corrected ``check-views-sdc``. The flow rebuilt the same
+DEFs (pnr/final.def 61ce998f..., eco/spare_cells/final.def cd709a1b...), sign-off gave the same figures
+and runs/signoff.csv came out unchanged. ``make signoff`` ended 0 after 7,378 s, with a CI run beside it
+for part of that time.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 2002 s
+   PASS  slack        42 of 42 items passed, 2166 s
+   PASS  coverage     3 of 3 items passed, 2591 s
+   PASS  gatesim      24 of 24 items passed, 3856 s
+   PASS  mutants      2 of 2 items passed, 4125 s
+   PASS  drc          3 of 3 items passed, 6133 s
+   SIGNOFF PASS galangal_rfi_140: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=47.374 period_ns=7.143 setup_slack_ns=0.10664 hold_slack_ns=0.068125 ...
+   figures: power_mw=47.364 period_ns=7.143 setup_slack_ns=0.10704 hold_slack_ns=0.068119   (the base's own run)
+   check sdc func at slow: PASS (0 faults), clocks clk ring_clk, 2 case values, 14 exceptions, ...
+   check views: PASS (0 faults)
+   rule report: PASS, violations rule 1 0, rule 2 0, rule 3 0 (13 s)
+   lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged
+   REL 373f75a rel22 rc=0 in 7378 s
+
+The mutant check printed the same 28 of 30 and 19 of 20 with the same three survivors, and coverage the
+same 99.442% and 98.645%. The reset-domain check on the hand-off's netlist passed again.
+
 Release 2.1 against release 2.0
 -------------------------------
 
@@ -231,6 +261,7 @@ Release 2.1 against release 2.0
      - 29 of 30, 19 of 20
      - 28 of 30, 19 of 20
 
-Not run for release 2.1: ``make bench-seeds``, ``bench-sweep`` and the other targets of run V1, the
-survivor proofs (their mutants are those of release 2.0, whose units the repairs did not touch), and a
-measurement of the interface's timing figures of the issue on open timings.
+Not run for release 2.1: ``make bench-seeds``, ``bench-sweep`` and the other targets of run V1, and the
+survivor proofs (their mutants are those of release 2.0, whose units the repairs did not touch). The
+interface's timing figures are measured on release 2.1's RTL by ``make check-interface-timing`` (commit
+aa0735a, tests/timing), and every figure matches at both lane counts.
