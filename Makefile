@@ -186,8 +186,8 @@ test: tools-check check-configs check-bench check-model check-engine check-engin
 	prove-divider prove-divider-fault check-generated-fault synth place check-placed check-equiv check-early check-floorplan \
 	check-floorplan-fault check-spare-sites check-spare-sites-fault scan-sim scan-sim-fault reset-x reset-x-fault \
 	bench-mend-record bench-mend-record-fault bench-premend-fault prove-tag-for-d prove-tag-for-d-fault \
-	check-applied check-applied-fault check-reset-domains check-reset-domains-fault check-ring-reset check-ring-reset-fault \
-	check-test-mode-ready check-test-mode-ready-fault check-interface-timing check-interface-timing-fault
+	check-applied check-applied-fault check-reset-domains check-reset-domains-fault check-reset-domains-nominal-fault check-ring-reset \
+	check-ring-reset-fault check-test-mode-ready check-test-mode-ready-fault check-interface-timing check-interface-timing-fault
 
 # The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
 # in a make call on its folder alone.

@@ -35,8 +35,9 @@ set_false_path -hold -from $read_pointers -to $read_pointer_syncs
 
 # request FIFO words, cleared with the clk ends
 # The clear and its release come from the last flop of u_fifo_core_reset on clk. No word is written while
-# it changes, because the ring side takes a request only two ring_clk edges after the core-ready flag has
-# risen, so the bound only keeps the clear within one clk period, and hold does not apply.
+# it rises, because the ring side takes a request only two ring_clk edges after the core-ready flag has
+# risen. A word written while it falls is cleared with the others, since the clear then stays low until
+# the release. So the bound only keeps the clear within one clk period, and hold does not apply.
 set_max_delay 7.0 -ignore_clock_latency -from [get_cells u_cdc.u_fifo_core_reset.stage2*] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells u_cdc.u_fifo_core_reset.stage2*] -to [get_clocks ring_clk]
 

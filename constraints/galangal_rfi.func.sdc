@@ -46,8 +46,9 @@ set_output_delay {*}$ring -max $ring_test_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
-# rst_n and ring_rst_n are asserted asynchronously and released through reset_sync in their own domain. The
-# bound keeps the release at every synchroniser within one clk period.
+# rst_n and ring_rst_n are asserted asynchronously and released through reset_sync in their own domain, and
+# reach the registers that reset_cross clears only through its catch flop. The bound keeps the release at
+# every synchroniser within one clk period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -25,13 +25,13 @@ module engine_pair (
   logic [255:0] upd_data_g, upd_data_m;
 
   update_engine u_gold (
-    .clk, .rst_n, .scan_en(1'b0), .dump_valid, .dump_index, .dump_channel, .dump_data, .threshold,
+    .clk, .rst_n, .nom_rst_n(rst_n), .scan_en(1'b0), .dump_valid, .dump_index, .dump_channel, .dump_data, .threshold,
     .weights_loaded, .nom_rd_en(nom_rd_en_g), .nom_rd_addr(nom_rd_addr_g), .nom_rd_data0, .nom_rd_data1,
     .upd_valid(upd_valid_g), .upd_channel(upd_channel_g), .upd_data(upd_data_g), .bypass_done(bypass_done_g)
   );
 
   update_engine_mutant u_mut (
-    .clk, .rst_n, .scan_en(1'b0), .dump_valid, .dump_index, .dump_channel, .dump_data, .threshold,
+    .clk, .rst_n, .nom_rst_n(rst_n), .scan_en(1'b0), .dump_valid, .dump_index, .dump_channel, .dump_data, .threshold,
     .weights_loaded, .nom_rd_en(nom_rd_en_m), .nom_rd_addr(nom_rd_addr_m), .nom_rd_data0, .nom_rd_data1,
     .upd_valid(upd_valid_m), .upd_channel(upd_channel_m), .upd_data(upd_data_m), .bypass_done(bypass_done_m)
   );

@@ -97,6 +97,7 @@ module update_engine_chain (
   ) u_engine (
     .clk           (clk),
     .rst_n         (rst_n),
+    .nom_rst_n     (rst_n),
     .scan_en       (scan_en),
     .dump_valid    (dump_valid),
     .dump_index    (dump_index),

@@ -3,7 +3,8 @@ module async_fifo #(
   parameter int ADDR_BITS = 3
 ) (
   input  logic             scan_en,
-  // the storage has a reset of its own (ring_cdc gives it the reset of the clk ends)
+  // the storage has a reset of its own (ring_cdc gives the request FIFO the reset of its clk end, and the
+  // response FIFO, written on clk, the core reset)
   input  logic             store_rst_n,
 
   input  logic             wr_clk,

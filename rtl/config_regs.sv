@@ -39,6 +39,7 @@ module config_regs (
   logic        cmd_valid;
   logic        cmd_clk;
   logic        cmd_read;
+  logic        cmd_write;
   logic [11:0] cmd_addr;
   logic [31:0] cmd_data;
   logic        sel_threshold;
@@ -69,6 +70,8 @@ module config_regs (
   // command register
   // a request is popped whenever the executor is idle, and a read then waits
   // here for response room, so no FIFO word ever steers the pop
+  // fifo_rst_n, the executor's reset, takes both resets only at clk edges (ring_cdc), because the executor
+  // drives the nominal macros
   assign read_done = nom_wait && nom_rsp_valid;
   assign req_pop = !req_empty && !cmd_valid && (!nom_wait || nom_rsp_valid);
   assign pop_addr = req_data[43:32];
@@ -92,7 +95,7 @@ module config_regs (
 
   always_ff @(posedge cmd_clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
-      cmd_read <= 1'b0;
+      cmd_write <= 1'b0;
       cmd_addr <= '0;
       cmd_data <= '0;
       sel_threshold <= 1'b0;
@@ -102,7 +105,7 @@ module config_regs (
       sel_update_drops <= 1'b0;
       sel_bypassed_updates <= 1'b0;
     end else begin
-      cmd_read <= req_data[44];
+      cmd_write <= !req_data[44];
       cmd_addr <= pop_addr;
       cmd_data <= req_data[31:0];
       sel_threshold <= pop_addr == ADDR_THRESHOLD;
@@ -115,15 +118,17 @@ module config_regs (
   end
 
   // execution
+  // The command register holds a write as 1, so that a cleared command is a read and never a write.
+  assign cmd_read = !cmd_write;
   assign cmd_nominal = !cmd_addr[11];
-  assign cmd_room = !cmd_read || !rsp_full;
+  assign cmd_room = cmd_write || !rsp_full;
   assign reg_done = cmd_valid && !cmd_nominal && cmd_room;
-  assign reg_write = cmd_valid && !cmd_nominal && !cmd_read;
+  assign reg_write = cmd_valid && !cmd_nominal && cmd_write;
 
   // nominal store port
   // the store decodes nom_req_valid into its macro enables, so it is a flop
   assign nom_issue = cmd_valid && cmd_nominal && cmd_room && !nom_req_valid;
-  assign nom_req_write = !cmd_read;
+  assign nom_req_write = cmd_write;
   assign nom_req_addr = cmd_addr[10:0];
   assign nom_req_wdata = cmd_data[23:0];
   assign nom_taken = nom_req_valid && nom_req_ready;

@@ -48,6 +48,29 @@ module galangal_rfi #(
     .rst_out_n(ring_stage_rst_n)
   );
 
+  // The nominal store and the engine's nominal reads drive the nominal macros, which keep their contents
+  // through both resets. They take the core reset at clk edges: it clears a first flop at once and
+  // reaches them at the second clk edge after rst_n falls, so no macro access starts, stops or changes
+  // between two edges. Outside test the synchronizer's flops have no reset of their own.
+  logic nom_rst_n;
+  logic nom_test_rst_n;
+
+  sg13g2_mux2_1 u_nom_test_reset (
+    .A0(1'b1),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (nom_test_rst_n)
+  );
+
+  reset_cross u_nom_reset (
+    .clk       (clk),
+    .near_rst_n(nom_test_rst_n),
+    .far_rst_n (rst_n),
+    .hold_n    (1'b1),
+    .test_mode (test_mode),
+    .rst_out_n (nom_rst_n)
+  );
+
   // snapshot input
   logic        s1_valid;
   logic [71:0] s1_data;
@@ -143,6 +166,7 @@ module galangal_rfi #(
   ) u_engine (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .nom_rst_n     (nom_rst_n),
     .scan_en       (scan_en),
     .dump_valid    (dump_valid),
     .dump_index    (dump_index),
@@ -170,7 +194,7 @@ module galangal_rfi #(
 
   nominal_store u_nom (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (nom_rst_n),
     .scan_en      (scan_en),
     .nom_rd_en    (nom_rd_en),
     .nom_rd_addr  (nom_rd_addr),
@@ -285,6 +309,7 @@ module galangal_rfi #(
     .scan_en        (scan_en),
     .fifo_core_rst_n(fifo_core_rst_n),
     .fifo_ring_rst_n(fifo_ring_rst_n),
+    .core_rst_n     (core_rst_n),
     .core_catch     (core_catch),
     .req_push       (req_push),
     .req_data       (req_data),

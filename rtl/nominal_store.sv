@@ -37,6 +37,10 @@ module nominal_store (
   logic [1:0]  response_select2;
   logic [47:0] response_word;
 
+  // rst_n is the core reset taken at clk edges (nom_rst_n at the top), as are the engine's and the
+  // executor's registers that drive the macros, so no reset starts, stops or changes an access between
+  // two edges
+
   // engine reads first, ring requests in the other cycles
   assign ring_take = nom_req_valid & ~nom_rd_en;
   assign nom_req_ready = ring_take;

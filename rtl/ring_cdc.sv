@@ -8,6 +8,7 @@ module ring_cdc (
 
   output logic        fifo_core_rst_n,
   output logic        fifo_ring_rst_n,
+  input  logic        core_rst_n,
   output logic        core_catch,
 
   input  logic        req_push,
@@ -37,13 +38,14 @@ module ring_cdc (
   logic ready_stage2;
 
   // FIFO end resets
-  // The core end and the executor are cleared at once by the core reset, and the ring reset reaches them
-  // at clk edges through reset_cross. Either reset reaches the ring end at ring_clk edges: the request
-  // FIFO's words, which only the core end's reset clears, are written from the ring end's pointer and
-  // req_ready, and none of these may change asynchronously to ring_clk.
+  // Either reset reaches each end only at its own clock's edges, through reset_cross. At the core end the
+  // executor drives the nominal macros, which keep their contents through both resets, so no reset may
+  // start, stop or change an access between two clk edges. At the ring end the request FIFO's words, which
+  // only the core end's reset clears, are written from the ring end's pointer and req_ready, and none of
+  // these may change asynchronously to ring_clk.
   assign fifo_rst_n = rst_n & ring_rst_n;
 
-  // the ring end's flops have a reset of their own only in test
+  // the synchronizers' flops of both ends have a reset of their own only in test
   sg13g2_mux2_1 u_ring_test_reset (
     .A0(1'b1),
     .A1(fifo_rst_n),
@@ -78,8 +80,8 @@ module ring_cdc (
 
   reset_cross u_fifo_core_reset (
     .clk       (clk),
-    .near_rst_n(rst_n),
-    .far_rst_n (ring_rst_n),
+    .near_rst_n(ring_test_rst_n),
+    .far_rst_n (fifo_rst_n),
     .hold_n    (core_hold_n),
     .test_mode (test_mode),
     .rst_out_n (fifo_core_rst_n)
@@ -157,12 +159,14 @@ module ring_cdc (
   );
 
   // responses, core to ring
+  // The words are written on clk from the executor and the status registers and read only by the ring end,
+  // so they take the core reset at once, like the status registers whose values they hold.
   async_fifo #(
     .WIDTH    (44),
     .ADDR_BITS(3)
   ) u_rsp_fifo (
     .scan_en (scan_en),
-    .store_rst_n(fifo_core_rst_n),
+    .store_rst_n(core_rst_n),
     .wr_clk  (clk),
     .wr_rst_n(fifo_core_rst_n),
     .wr_push (rsp_push),

@@ -3,6 +3,7 @@ module update_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         nom_rst_n,
   input  logic         scan_en,
   input  logic         dump_valid,
   input  logic [3:0]   dump_index,
@@ -79,12 +80,19 @@ module update_engine #(
     .gated_clk  (context_clk)
   );
 
-  always_ff @(posedge context_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the nominal reads' address, which the core reset clears only at a clk edge (nom_rst_n)
+  always_ff @(posedge context_clk or negedge nom_rst_n) begin
+    if (!nom_rst_n) begin
       dump_channel_held <= '0;
-      dump_slot <= 1'b0;
     end else begin
       dump_channel_held <= dump_channel;
+    end
+  end
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_slot <= 1'b0;
+    end else begin
       dump_slot <= ~dump_slot;
     end
   end
@@ -98,17 +106,14 @@ module update_engine #(
   logic       loaded_clk;
   logic       nominal_loaded;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers that drive the nominal macros take the core reset at clk edges (nom_rst_n), so that it
+  // never starts, stops or changes a read between two edges. nominal_timer is the first register behind
+  // the dump start, and nom_rd_en and nominal_word follow it a cycle later.
+  always_ff @(posedge clk or negedge nom_rst_n) begin
+    if (!nom_rst_n) begin
       nominal_timer <= '0;
       nom_rd_en <= 1'b0;
       nominal_word <= 1'b0;
-      request_valid[0] <= 1'b0;
-      request_word[0] <= 1'b0;
-      request_slot[0] <= 1'b0;
-      request_valid[1] <= 1'b0;
-      request_word[1] <= 1'b0;
-      request_slot[1] <= 1'b0;
     end else begin
       if (dump_start) begin
         nominal_timer <= NOMINAL_WAIT;
@@ -117,6 +122,18 @@ module update_engine #(
       end
       nom_rd_en <= (nominal_timer == 4'd2) || (nominal_timer == 4'd1);
       nominal_word <= (nominal_timer == 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid[0] <= 1'b0;
+      request_word[0] <= 1'b0;
+      request_slot[0] <= 1'b0;
+      request_valid[1] <= 1'b0;
+      request_word[1] <= 1'b0;
+      request_slot[1] <= 1'b0;
+    end else begin
       request_valid[0] <= nom_rd_en;
       request_word[0] <= nominal_word;
       request_slot[0] <= dump_slot;

@@ -49,7 +49,7 @@ reason = "FIFO words are read only at slots that the synchronised write pointer 
 [[crossing]]
 scheme = "other"
 from = ["u_cdc.u_fifo_core_reset.stage2"]
-reason = "clear of the request FIFO's words, taken from the reset of the FIFO's clk end so that a ring reset never changes a word that the clk end may still read; no word is written while the clear changes, because the ring side takes a request only two ring_clk edges after the core-ready flag rises, at the release, and none while the flag is low"
+reason = "clear of the request FIFO's words, taken from the reset of the FIFO's clk end, which either reset reaches only at clk edges, so that no reset changes a word that the clk end may still read; no word is written while the clear rises, because the ring side takes a request only two ring_clk edges after the core-ready flag rises, at the release, and a word written while it falls is cleared with the others, since the clear stays low until the release"
 
 [[crossing]]
 scheme = "other"
@@ -67,7 +67,7 @@ reason = "ring_clk flag that either reset clears at once and the ring end's rese
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset acts at once in its own clock domain and is released there through a two-flop chain; into the other domain it reaches only the first flop of a chain (the catch flop of reset_cross, the core-ready flag's reset_sync, core_catch ahead of u_ring.core_up), so no register outside a chain is cleared asynchronously to its clock by the other domain's reset"
+reason = "each reset acts at once in its own clock domain and is released there through a two-flop chain, except that the core reset reaches the executor, the clk ends of the FIFOs, the nominal store and the engine's nominal reads only through the catch flops of u_fifo_core_reset and u_nom_reset; into the other domain each reset reaches only the first flop of a chain (the catch flop of reset_cross, the core-ready flag's reset_sync, core_catch ahead of u_ring.core_up), so no register outside a chain is cleared asynchronously to its clock by the other domain's reset, and none that drives the nominal macros by either reset"
 
 [[crossing]]
 scheme = "other"

@@ -44,6 +44,7 @@ module engine_tb;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .nom_rst_n     (rst_n),
     .scan_en       (scan_en),
     .dump_valid    (dump_valid),
     .dump_index    (dump_index),
