@@ -41,6 +41,7 @@ include proofs/proofs.mk
 include tests/engine/engine.mk
 include tests/resets/resets.mk
 include tests/resets/ring_reset.mk
+include tests/resets/nominal_reset.mk
 include tests/applied/applied.mk
 include tests/timing/timing.mk
 include tb/mends/bench_mend.mk
@@ -187,7 +188,8 @@ test: tools-check check-configs check-bench check-model check-engine check-engin
 	check-floorplan-fault check-spare-sites check-spare-sites-fault scan-sim scan-sim-fault reset-x reset-x-fault \
 	bench-mend-record bench-mend-record-fault bench-premend-fault prove-tag-for-d prove-tag-for-d-fault \
 	check-applied check-applied-fault check-reset-domains check-reset-domains-fault check-reset-domains-nominal-fault check-ring-reset \
-	check-ring-reset-fault check-test-mode-ready check-test-mode-ready-fault check-interface-timing check-interface-timing-fault
+	check-ring-reset-fault check-nominal-reset check-nominal-reset-fault check-test-mode-ready check-test-mode-ready-fault \
+	check-interface-timing check-interface-timing-fault
 
 # The hand-off is the last ECO's layout, or the flow's own where eco/ holds none. Its views and checks run
 # in a make call on its folder alone.
