@@ -710,3 +710,150 @@ proc delay_capture_clocks {parasitics read_target launch_margin skew_margin mast
   puts "capture clock: $delayed of [dict size $nets] capture clock nets delayed"
   return $delayed
 }
+
+# late gated branches on the detailed routes
+# The detailed routes can leave the gated branch of a macro's capture registers later than the skew limit
+# allows from the earliest macro clock pin (0.682 ns in run F15, the nominal store's branch driven from a
+# gate 76 um away from its root buffer). The root buffer of such a branch is placed at its gate. Then, for
+# as long as the latest register of these branches lies past the bound, the first buffer above it that
+# has not been made larger is made one size larger. Only the late leaves speed up, because the capture
+# registers that stay late keep the macro reads' slack. Returns the number of cells changed.
+proc clock_path_buffers {pin} {
+  set found {}
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set term [$inst findITerm CLK]
+  while {$term ne "NULL" && [$term getNet] ne "NULL"} {
+    set driver [net_driver [$term getNet]]
+    if {![string match *dbITerm* $driver]} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[is_clock_gate $cell]} {
+      return [list $cell $found]
+    }
+    if {![is_buffer $cell]} {
+      break
+    }
+    lappend found $cell
+    set term [$cell findITerm A]
+  }
+  return [list "" $found]
+}
+
+proc mend_late_gated_branches {limit margin sizes} {
+  global timing_corner macro_clock_pin
+  set earliest 1e9
+  set late {}
+  dict for {clock pins} [sink_latencies $timing_corner [clock_sinks]] {
+    dict for {name times} $pins {
+      set arrival [expr {[tcl::mathop::+ {*}$times] / 2.0}]
+      if {[string match */$macro_clock_pin $name]} {
+        set earliest [expr {min($earliest, $arrival)}]
+      } else {
+        lappend late [list $name $arrival]
+      }
+    }
+  }
+  set bound [expr {$earliest + $limit - $margin}]
+  set gates {}
+  foreach item $late {
+    lassign $item name arrival
+    if {$arrival > $bound} {
+      set gate [lindex [clock_path_buffers [get_pins $name]] 0]
+      if {$gate ne ""} {
+        dict set gates [$gate getName] $gate
+      }
+    }
+  }
+
+  # root buffers at their gates
+  set moved 0
+  set nets {}
+  dict for {name gate} $gates {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lassign [$gate getLocation] x y
+    lassign [$buffer getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) > [ord::microns_to_dbu 10.0]} {
+      $buffer setLocation $x $y
+      lappend nets [[$gate findITerm GCLK] getNet] [[$buffer findITerm X] getNet]
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    route_changed_cells $nets
+  }
+
+  # the registers behind those gates, and larger buffers above the latest while it is past the bound
+  set branch {}
+  foreach pin [clock_sinks] {
+    if {[string match */$macro_clock_pin [get_full_name $pin]]} {
+      continue
+    }
+    lassign [clock_path_buffers $pin] gate buffers
+    if {$gate ne "" && [dict exists $gates [$gate getName]]} {
+      lappend branch [list $pin $buffers]
+    }
+  }
+  set larger {}
+  set latest $bound
+  for {set step 0} {$step < 60} {incr step} {
+    set latest -1e9
+    foreach item $branch {
+      lassign $item pin buffers
+      set arrival [lindex [clock_arrival $timing_corner $pin] 1]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_item $item
+      }
+    }
+    if {$latest <= $bound} {
+      break
+    }
+    set grown 0
+    foreach buffer [lindex $latest_item 1] {
+      set master [[$buffer getMaster] getName]
+      if {![dict exists $larger [$buffer getName]] && [dict exists $sizes $master]} {
+        $buffer swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        dict set larger [$buffer getName] $master
+        set grown 1
+        break
+      }
+    }
+    if {!$grown} {
+      break
+    }
+  }
+  puts [format "late gated branches: bound %.3f ns from the earliest macro at %.3f ns, %d gates, %d root buffers placed at the gate, %d buffers made larger, latest register %.3f ns" \
+    $bound $earliest [dict size $gates] $moved [dict size $larger] $latest]
+  if {[dict size $larger] > 0} {
+    route_changed_cells {}
+  }
+  return [expr {$moved + [dict size $larger]}]
+}
+
+# legal places for moved or resized cells, their nets routed again and the wires extracted
+proc route_changed_cells {nets} {
+  global padding_sites padding_min_signal_pins
+  pad_dense_cells $padding_sites $padding_min_signal_pins
+  detailed_placement
+  assign_clock_layers
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 0
+  extract_for_timing
+}

@@ -19,6 +19,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set faults {}
 
+# late gated branches, judged on extracted wires as in sign-off
+extract_for_timing
+mend_late_gated_branches $clock_skew_limit $late_branch_margin $clock_buffer_steps
+report_clock_arrivals
+
 # A session of its own, because in the route's session the router kept such a net off the clock layers
 # on the second route too (trial L3).
 mend_clock_layers

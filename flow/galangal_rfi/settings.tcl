@@ -108,6 +108,9 @@ set clock_leaf_fanout 8
 set clock_leaf_buffer sg13g2_buf_4
 set clock_tree_skew 0.1
 set clock_skew_limit 0.6
+# the mend of late gated branches on the detailed routes aims this far inside the skew limit
+set late_branch_margin 0.03
+set clock_buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_insertion_limit 2.7
 set clock_layers Metal4-Metal5
 set macro_clock_pin A_CLK
