@@ -13,17 +13,17 @@ keep = ["placement", "clock_tree", "ports", "pins", "outline"]
 except = ["spare_*"]
 reason = "the spare flops are new registers with clock and reset tied low, not on the clock tree; their sites are left empty in the base, so no filler is replaced"
 
-# The ECO keeps the base's timing: the base layout's own sign-off run on the layout of trial L10, which the
-# release run rebuilds, gave setup +0.107 ns at slow and hold +0.068 ns at fast, and the spares may move
+# The ECO keeps the base's timing: the base layout's own sign-off run on the layout of trial L11, which the
+# release run rebuilds, gave setup +0.112 ns at slow and hold +0.0675 ns at fast, and the spares may move
 # each by 10 ps at most.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.097
-max = 0.117
+min = 0.102
+max = 0.122
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.058
+min = 0.057
 max = 0.078
 
 # the setup bar at slow kept for a later metal-only change since release 1.2
