@@ -370,7 +370,7 @@ Release 2.0 was a new base layout at 140 MHz on the outline, macro rows, pin ord
    * - scan chains
      - New chains in build/pnr/scan_chains.txt, which the spare ECO leaves as they are (section Scan)
 
-The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of trial T7 (commit cd3ea85) against the digest of the release 1.3 hand-off; the release run rebuilds that layout, and ``make check-generated`` in it compares the section with its own build.
+The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of trial L11 (commit 7097f76, release 2.2) against the digest of the release 1.3 hand-off. The release run rebuilds that layout, and ``make check-generated`` in it compares the section with its own build.
 
 Mask list
 ---------
@@ -391,32 +391,32 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 1/0
      - changed
      - 9196063
-     - 9196713
+     - 9202533
    * - GatPoly.drawing
      - 5/0
      - changed
      - 7174386
-     - 7178455
+     - 7180481
    * - Cont.drawing
      - 6/0
      - changed
      - 15682864
-     - 15774909
+     - 15761694
    * - Metal1.drawing
      - 8/0
      - changed
      - 15173596
-     - 15195189
+     - 15197251
    * - Metal1.pin
      - 8/2
      - changed
      - 1032761
-     - 1038287
+     - 1041406
    * - Metal1.text
      - 8/25
      - changed
      - 673332
-     - 678542
+     - 682000
    * - Metal1.res
      - 8/29
      - unchanged
@@ -426,7 +426,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 10/0
      - changed
      - 6862549
-     - 6881592
+     - 6887948
    * - Metal2.pin
      - 10/2
      - unchanged
@@ -446,7 +446,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 14/0
      - changed
      - 1818984
-     - 1816970
+     - 1821302
    * - DigiBnd.drawing
      - 16/0
      - unchanged
@@ -456,7 +456,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 19/0
      - changed
      - 5828839
-     - 5834858
+     - 5836928
    * - SRAM.drawing
      - 25/0
      - unchanged
@@ -466,12 +466,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 29/0
      - changed
      - 2757534
-     - 2759366
+     - 2763528
    * - Metal3.drawing
      - 30/0
      - changed
      - 2728696
-     - 2723535
+     - 2734682
    * - Metal3.pin
      - 30/2
      - unchanged
@@ -491,17 +491,17 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 31/0
      - changed
      - 1457475
-     - 1456377
+     - 1458620
    * - Via3.drawing
      - 49/0
      - changed
      - 1442140
-     - 1443399
+     - 1443841
    * - Metal4.drawing
      - 50/0
      - changed
      - 354049
-     - 363708
+     - 367703
    * - Metal4.pin
      - 50/2
      - unchanged
@@ -516,22 +516,22 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 63/0
      - changed
      - 6571118
-     - 6571108
+     - 6571112
    * - Via4.drawing
      - 66/0
      - changed
      - 372389
-     - 376891
+     - 378972
    * - Metal5.drawing
      - 67/0
      - changed
      - 114776
-     - 122874
+     - 126590
    * - Recog.diode
      - 99/31
      - changed
      - 402
-     - 392
+     - 396
    * - TopVia1.drawing
      - 125/0
      - unchanged
@@ -556,12 +556,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 189/4
      - changed
      - 237391
-     - 236269
+     - 238472
    * - DEF components
      -
      - changed
      - 236182
-     - 235060
+     - 237263
 
 Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6/0, Metal1.drawing 8/0, Metal1.pin 8/2, Metal1.text 8/25, Metal2.drawing 10/0, pSD.drawing 14/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, NWell.drawing 31/0, Via3.drawing 49/0, Metal4.drawing 50/0, TEXT.drawing 63/0, Via4.drawing 66/0, Metal5.drawing 67/0, Recog.diode 99/31, prBoundary.boundary 189/4), and the DEF components are changed.
 
@@ -570,7 +570,7 @@ Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6
 LEF difference
 --------------
 
-``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of trial T7, compared with the release run's build in the same way.
+``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of trial L11 (release 2.2), compared with the release run's build in the same way.
 
 .. generated from build/eco/spare_cells/views/galangal_rfi.lef_diff.rst by make lef-diff
 
@@ -588,19 +588,19 @@ lef diff: 6 section layers differ; 0 of 536 pins differ, header unchanged.
    * - obstructions
      - Metal1
      - 0
-     - 588
+     - 618
    * - obstructions
      - Metal2
      - 0
-     - 4614
+     - 4115
    * - obstructions
      - Metal3
      - 0
-     - 4099
+     - 3742
    * - obstructions
      - Metal4
      - 0
-     - 7223
+     - 7287
    * - obstructions
      - Metal5
      - 0

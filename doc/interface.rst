@@ -305,7 +305,7 @@ Address map
      - 0
      - dumps that the engine ended in its bypass (nominal weights copied) since the last read or core reset, saturating
 
-Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets, except that a core reset during a nominal read or write can disturb them (specification, section Resets). The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. A register write applies at the latest from the fifth rising ``clk`` edge after the ring edge that takes it, once the requests taken before it are done. A burst that starts before then uses the old or the new ``BLOCK_LENGTH``. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
+Unused bits read 0 and are ignored on write. Other addresses read 0, and writes to read-only or unused addresses are ignored. The nominal weights are macro contents with no reset value. They are random after power-up and are kept through both resets. The registers are reset only by the core reset. ``BLOCK_LENGTH`` is used at every burst start. A register write applies at the latest from the fifth rising ``clk`` edge after the ring edge that takes it, once the requests taken before it are done. A burst that starts before then uses the old or the new ``BLOCK_LENGTH``. ``THRESHOLD`` is sampled by the engine when a dump's power enters normalization, and ``weights_loaded`` at the dump's first nominal-store read a few cycles later; both come within 80 cycles after the last snapshot of the burst that causes the dump.
 
 Status counters
 ===============
@@ -367,7 +367,7 @@ Shared resources
 Resets
 ======
 
-Each reset acts at once in its own clock domain and is released there through a two-flop synchronizer. The other domain takes it at its own clock edges (specification, section Resets). No port accepts a transfer while the logic behind it is in reset. The edges below are counted from the rise of the named reset input, at or after it, and assume that the rise misses the recovery window of an edge. When both resets are low, the later rise counts for the ring.
+Each reset acts at once in its own clock domain and is released there through a two-flop synchronizer, except that the core reset reaches the command executor and the nominal store at ``clk`` edges. The other domain takes it at its own clock edges (specification, section Resets). No port accepts a transfer while the logic behind it is in reset. The edges below are counted from the rise of the named reset input, at or after it, and assume that the rise misses the recovery window of an edge. When both resets are low, the later rise counts for the ring.
 
 .. list-table::
    :header-rows: 1

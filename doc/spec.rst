@@ -6,7 +6,7 @@ Galangal-RFI is the spatial-null RFI canceller of the station beamformer chip. O
 
 The design is one level, ``galangal_rfi``, laid out flat in IHP SG13G2 at 140 MHz with nine SRAM macros. What is seen at the ports and registers is specified in the Galangal-RFI interface. The reference model is ``model/galangal_model.py``, and where this document and the model differ, the document is right and the model is corrected.
 
-This document describes release 2.1, the 140 MHz grade. Release 1.3 stays the 120 MHz hand-off at its own commit, and where it matters the text says what release 1.3 did.
+This document describes release 2.2, the 140 MHz grade. Release 1.3 stays the 120 MHz hand-off at its own commit, and where it matters the text says what release 1.3 did.
 
 Names
 =====
@@ -31,7 +31,7 @@ Names
 Releases
 ========
 
-Release 2.0 keeps the function of release 1.3, the cycle timing at every port, the pins, the outline and the nine macros. It is a new base layout, so every mask is new, built on release 1.3's outline, macro rows, pin order, pin positions and reserved spare sites. Release 2.1 repairs three faults that releases 1.3 and 2.0 share: the applied store's write schedule (section Applied store schedule) and the two reset crossings (section Resets). It keeps everything else of release 2.0 on a new base layout of its own. The spare ECO is placed on top of each base and is the only ECO (``eco/order``).
+Release 2.0 keeps the function of release 1.3, the cycle timing at every port, the pins, the outline and the nine macros. It is a new base layout, so every mask is new, built on release 1.3's outline, macro rows, pin order, pin positions and reserved spare sites. Release 2.1 repairs three faults that releases 1.3 and 2.0 share: the applied store's write schedule (section Applied store schedule) and the two reset crossings (section Resets). It keeps everything else of release 2.0 on a new base layout of its own. Release 2.2 repairs a fault that releases 1.3, 2.0 and 2.1 share, a core reset that could change a nominal-store access between two ``clk`` edges (section Resets), on a new base layout of its own. The spare ECO is placed on top of each base and is the only ECO (``eco/order``).
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,12 @@ Release 2.0 keeps the function of release 1.3, the cycle timing at every port, t
      - 140 MHz
      - commit 373f75a, run F14 (the layout of run F13 at e55c67c), new base layout with the spare ECO
      - write pairs that split around read pairs, the other domain's reset taken at clock edges, the ring stage's word chosen whole during a core reset
+   * - 2.2
+     - 140 MHz
+     - run F15, new base layout with the spare ECO
+     - the core reset taken at ``clk`` edges by the executor, the ``clk`` ends of the FIFOs, the nominal store and the engine's nominal reads
 
-The hand-off of release 2.1 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
+The hand-off of release 2.2 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
 
 Data flow
 =========
@@ -356,7 +360,7 @@ Most enables are the load condition of their group. The groups below also close 
 Resets
 ======
 
-Every flip-flop has an asynchronous active-low reset. Each reset acts at once in its own clock domain and is released there through a two-flop synchronizer. The other domain takes it only at its own clock edges, through ``reset_cross`` and through the two flops that carry the core-ready flag, so that no register which another register or macro of the same clock samples is cleared by the other domain's reset asynchronously to that clock. The ring ends of the FIFOs take the ring reset at ``ring_clk`` edges too (see below), and three flops are cleared only in test: ``stage1`` and ``stage2`` of ``u_fifo_ring_reset`` and the first flop of the core-ready synchronizer.
+Every flip-flop has an asynchronous active-low reset. Each reset acts at once in its own clock domain and is released there through a two-flop synchronizer. The other domain takes it only at its own clock edges, through ``reset_cross`` and through the two flops that carry the core-ready flag, so that no register which another register or macro of the same clock samples is cleared by the other domain's reset asynchronously to that clock. The nominal store keeps its contents through both resets, so the registers that drive its macros, and those that they sample, take the core reset at ``clk`` edges too, through ``reset_cross``: the executor and the ``clk`` ends of the FIFOs, the nominal store's own registers and the engine's nominal-read registers. The ring ends of the FIFOs take the ring reset at ``ring_clk`` edges too (see below). Seven flops are cleared only in test: ``stage1`` and ``stage2`` of ``u_fifo_ring_reset``, ``u_fifo_core_reset`` and ``u_nom_reset``, and the first flop of the core-ready synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -367,13 +371,16 @@ Every flip-flop has an asynchronous active-low reset. Each reset acts at once in
      - resets
    * - ``core_rst_n``
      - ``reset_sync(clk, rst_n)``
-     - every ``clk`` register except those below
+     - every ``clk`` register except those below, and the words of the response FIFO
    * - ``ring_stage_rst_n``
      - ``reset_sync(ring_clk, ring_rst_n)``
      - the ring stage's output registers and ``core_up``
+   * - ``nom_rst_n``
+     - ``reset_cross(clk)``, no near reset outside test, far ``rst_n``
+     - the nominal store's registers, the engine's ``nominal_timer``, ``nom_rd_en``, ``nominal_word`` and ``dump_channel_held``
    * - ``fifo_core_rst_n``
-     - ``reset_cross(clk)``, near ``rst_n``, far ``ring_rst_n``, held by ``ring_reset_done``
-     - ``clk`` ends of both FIFOs, the words of both FIFOs, the executor
+     - ``reset_cross(clk)``, no near reset outside test, far ``rst_n & ring_rst_n``, held by ``ring_reset_done``
+     - ``clk`` ends of both FIFOs, the words of the request FIFO, the executor
    * - ``fifo_ring_rst_n``
      - ``reset_cross(ring_clk)``, no near reset outside test, far ``rst_n & ring_rst_n``
      - ``ring_clk`` ends of both FIFOs, the held response, the second flop of the core-ready synchronizer
@@ -384,15 +391,13 @@ Every flip-flop has an asynchronous active-low reset. Each reset acts at once in
      - the inputs
      - ``core_catch`` and ``ring_reset_done`` (``ring_clk``)
 
-``reset_cross`` clears its output at once with the near reset. The far reset clears a first flop at once, also in a short pulse, and reaches the output through two more flops, so the output falls at the second clock edge after the far reset falls. The output rises at the third edge after both resets are high. The words of the request FIFO are written on ``ring_clk`` but cleared with the ``clk`` end, so that a ring reset never changes a word that the ``clk`` end may still read before its own reset arrives. The write pointer and ``req_ready``, which select and enable the word written, therefore change only at ``ring_clk`` edges, also in a ring reset, and so does the rest of the ring end. The ring end keeps its pointers until its own reset, and a request that it takes at the first two edges after ``rst_n`` falls, which the ring stage already refuses, is dropped only by that reset. The ``clk`` end and the core-ready flag therefore leave reset only once ``ring_reset_done``, a ``ring_clk`` flag that either reset clears at once and the ring end's reset sets, shows that the ring end has been reset since. With ``clk`` stopped, the ring end's reset is over before the ``clk`` end runs again. After a pulse that no ``ring_clk`` edge sees, the ``clk`` end waits for the ring end's reset at the second edge after it, so the first request is taken one edge later than after a longer reset.
+``reset_cross`` clears its output at once with the near reset, which only ``u_fifo_ring_reset``, ``u_fifo_core_reset`` and ``u_nom_reset`` in test have. The far reset clears a first flop at once, also in a short pulse, and reaches the output through two more flops, so the output falls at the second clock edge after the far reset falls. The output rises at the third edge after both resets are high. The words of the request FIFO are written on ``ring_clk`` but cleared with the ``clk`` end, so that a ring reset never changes a word that the ``clk`` end may still read before its own reset arrives. The write pointer and ``req_ready``, which select and enable the word written, therefore change only at ``ring_clk`` edges, also in a ring reset, and so does the rest of the ring end. The ring end keeps its pointers until its own reset, and a request that it takes at the first two edges after ``rst_n`` falls, which the ring stage already refuses, is dropped only by that reset. The ``clk`` end and the core-ready flag therefore leave reset only once ``ring_reset_done``, a ``ring_clk`` flag that either reset clears at once and the ring end's reset sets, shows that the ring end has been reset since. With ``clk`` stopped, the ring end's reset is over before the ``clk`` end runs again. After a pulse that no ``ring_clk`` edge sees, the ``clk`` end waits for the ring end's reset at the second edge after it, so the first request is taken one edge later than after a longer reset.
 
-A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), the status counters and the through-bus stages at once. It also resets the ``clk`` ends of both FIFOs and the executor at once and the ``ring_clk`` ends at the second ``ring_clk`` edge after ``rst_n`` falls, so queued requests and responses are lost. From the first ``ring_clk`` edge after the fall, for at least two edges and for as long as the reset lasts, ``u_ring.core_up`` selects the word that the ring stage sends as in reset: words for other blocks pass, requests for this block are refused and no response leaves. ``core_up`` samples ``core_catch``, which either reset clears at once, and it drives only the output multiplexer, so the word leaves whole. Macro contents are kept but not used until rewritten, because the valid bits are clear. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
+A core reset alone clears the stage registers, the burst, round and block state, ``this_block``, ``mem_valid``, ``app_valid``, the engine, the write buffer, the configuration registers (to their reset values, so ``weights_loaded`` is 0), the status counters and the through-bus stages at once. It resets the nominal store's registers, the engine's nominal reads, the ``clk`` ends of both FIFOs and the executor at the second ``clk`` edge after ``rst_n`` falls (with ``clk`` stopped, at the second edge after it runs again), and the ``ring_clk`` ends at the second ``ring_clk`` edge, so queued requests and responses are lost. A request that the executor pops before its reset arrives may still be carried out, and a nominal read or write then starts, ends or is cut off only at ``clk`` edges: a nominal write lands whole or not at all, a read stays a read, and no other weight changes. An engine read at the second edge after the fall may take its address from a channel that the covariance unit's reset left behind, and the engine, already in reset, discards the word. From the first ``ring_clk`` edge after the fall, for at least two edges and for as long as the reset lasts, ``u_ring.core_up`` selects the word that the ring stage sends as in reset: words for other blocks pass, requests for this block are refused and no response leaves. ``core_up`` samples ``core_catch``, which either reset clears at once, and it drives only the output multiplexer, so the word leaves whole. The contents of the applied store, the covariance sums and the reference powers are kept but not used until rewritten, because the valid bits are clear. The nominal weights are kept. In mid-traffic, the snapshots in the pipeline and the burst in progress are lost, and ``beam_valid`` and ``thru_out`` go to 0 when ``rst_n`` falls. The first block after the reset only integrates, so the beam is zero until each channel's first update is written in the second block. The master must write the registers again and set ``weights_loaded``. A nominal write under way when ``rst_n`` falls may be lost and must be repeated.
 
 A ring reset alone clears the ring stage at once, the held response and the ``ring_clk`` ends of both FIFOs at the second ``ring_clk`` edge after ``ring_rst_n`` falls, and the executor, the ``clk`` ends and the FIFO words at the second ``clk`` edge (with ``clk`` stopped, at the second edge after it runs again). A request that the ring end takes in between is lost with the rest, because the ``clk`` end is in reset before it can see it. A register or nominal weight that the executor writes at that time therefore holds its old value or the value written, and a read stays a read. Requests still in the request FIFO are not answered, and one that the executor pops before its reset arrives may still be carried out. A request that the executor had already carried out stays done. The configuration registers, the nominal store and the whole data path are not affected. From release 1.3 a counter read that was carried out but whose response had not left is lost with its count (section Status counters).
 
 No port accepts a transfer while the logic behind it is in reset. The first accepted transfer after each reset, counted in rising edges at or after the reset input rises, is given in the Galangal-RFI interface, section Resets. The counts assume that the reset rises outside the recovery window of an edge. A rise inside it may shift the count by one edge. ``test_mode`` bypasses every synchronizer above, holds ``ring_reset_done`` at 1 and forces ``core_up``'s selection open, so that scan controls every reset directly from ``rst_n`` and ``ring_rst_n``.
-
-The nominal store's macros sample the engine's and the executor's registers, which a core reset clears at once, asynchronously to ``clk``. A core reset that falls close to a ``clk`` edge during a nominal read or write can therefore change the macros' enables, address and data together, and may write a mix of the request's data at a mix of its address. This crossing inside the ``clk`` domain is open, and ``make check-reset-domains`` lists it. A master that must keep every nominal weight through a core reset reads the weights back after it.
 
 Test
 ====
