@@ -340,9 +340,42 @@ must remove.
      - 55,690
      - 950,686
      - `release 2.1 sign-off <f13-release-2.1.rst>`_
+   * - F15
+     - db29b97
+     - release 2.2's core-reset repair, clean checkout beside the lock; SIGNOFF FAIL on the spare ECO's goals (release 2.1's), project clock report skew 0.682 ns over 0.6 ns, make signoff ended 2 (7,927 s)
+     - +0.140
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,221
+     - 943,902
+     - `release 2.2 sign-off <f15-release-2.2.rst>`_
+   * - L11
+     - 7097f76
+     - GDS and hand-off views, the final stage's mend of late gated branches, sign-off slack, power and clocks on the base
+     - +0.112
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,221
+     - 943,931
+     - `release 2.2 sign-off <f15-release-2.2.rst>`_
+   * - F16
+     - 8e6c92c
+     - release 2.2, clean checkout beside the lock; SIGNOFF PASS, skew with the macros 0.570 ns, project rule report fails rule 1 (3 shapes of 2 clock nets on Metal3), make signoff ended 2 (7,985 s)
+     - +0.112
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,221
+     - 943,931
+     - `release 2.2 sign-off <f15-release-2.2.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0, and L4, L10 and F13 of release 2.1 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0, L4, L10 and F13 of release 2.1, and F15, L11 and F16 of release 2.2 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner. T6 of release 2.0 gives the flow's own setup
 on its routed layout.
 

@@ -19,17 +19,17 @@ galangal_rfi,wire_length_um,3.87117e+06
 galangal_rfi_140,bench_beam_latency_cycles,7
 galangal_rfi_140,bench_throughput_pct,100
 galangal_rfi_140,bench_thru_latency_cycles,3
-galangal_rfi_140,cell_area_um2,950686
+galangal_rfi_140,cell_area_um2,943931
 galangal_rfi_140,core_area_um2,4.39919e+06
 galangal_rfi_140,die_area_um2,4.58855e+06
 galangal_rfi_140,die_aspect,1.60006
-galangal_rfi_140,excepted_endpoints,1210
+galangal_rfi_140,excepted_endpoints,1212
 galangal_rfi_140,exceptions,20
-galangal_rfi_140,hold_slack_ns,0.068125
+galangal_rfi_140,hold_slack_ns,0.067541
 galangal_rfi_140,max_delays_ns,7
 galangal_rfi_140,period_ns,7.143
-galangal_rfi_140,power_mw,47.3737
-galangal_rfi_140,setup_slack_ns,0.106636
-galangal_rfi_140,synth_cells,41231
-galangal_rfi_140,timed_endpoints,46730
-galangal_rfi_140,wire_length_um,3.73994e+06
+galangal_rfi_140,power_mw,46.962
+galangal_rfi_140,setup_slack_ns,0.11197
+galangal_rfi_140,synth_cells,41346
+galangal_rfi_140,timed_endpoints,46744
+galangal_rfi_140,wire_length_um,3.86348e+06
