@@ -81,6 +81,11 @@ still those of release 2.1. The clock report failed on the skew with the macros:
    clk at slow: 6912 sinks (6903 registers, 9 macros), insertion 2.023 ns at u_nom.capture0[30]$_DFF_PN0_/CLK, earliest 1.342 ns at u_cov.u_cov_mem2.u_macro/A_CLK, skew 0.682 ns
    FAIL clk at slow: skew 0.682 ns over 0.6 ns, latest u_nom.capture0[30]$_DFF_PN0_/CLK
 
+While F15's sign-off ran, diagnostic sessions started in F15's own clone wrote that clone's
+build/pnr/extracted_*.spef from a changed database, and a further session re-extracted them from the
+unchanged final database before F15's flow-timing target read them. The trials below then ran in copies
+of their own.
+
 The skew
 --------
 
