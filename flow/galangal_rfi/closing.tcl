@@ -226,8 +226,9 @@ proc net_shapes {net} {
 }
 
 # Wire of the clock trunks below the clock layers, as {trunks access stray nets}: the trunks counted, the
-# length of such wire in the ways into pins (dbu), and the shapes farther from every pin than the reach,
-# with the nets that hold them.
+# length of such wire in the ways into pins (dbu), and the shapes that lie farther than the reach outside
+# the outline of every cell on the net (or the box of its port), with the nets that hold them. This is the
+# measure of manufacturability rule 1 in the rule report.
 proc stray_clock_wire {} {
   global clock_layers clock_access_reach
   lassign [split $clock_layers -] clock_bottom
@@ -240,8 +241,11 @@ proc stray_clock_wire {} {
   set access 0
   foreach net $trunks {
     set pins {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
+    set boxes [lmap term [$net getITerms] {[$term getInst] getBBox}]
+    foreach term [$net getBTerms] {
+      lappend boxes [$term getBBox]
+    }
+    foreach box $boxes {
       lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
@@ -272,8 +276,10 @@ proc stray_clock_wire {} {
 }
 
 # The detailed router cures an antenna violation on a clock trunk by routing the net again below the clock
-# layers (trial L2, clknet_3_0__f_clk). Such a net is routed again on its layers without that cure, and the
-# antenna repair then gives it diodes, before a last route that connects them.
+# layers (trial L2, clknet_3_0__f_clk), and its way into a pin can run on Metal3 beyond the pin access that
+# rule 1 allows (runs F15 and F16, _00627_ and clknet_2_1__f__00629_). Such a net is routed again on its
+# layers without the antenna cure, and the antenna repair then gives it diodes, before a last route that
+# connects them.
 proc mend_clock_layers {} {
   global antenna_cell
   set nets [lindex [stray_clock_wire] 3]

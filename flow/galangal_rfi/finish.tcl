@@ -39,7 +39,7 @@ if {[catch {check_placement -verbose} message]} {
 # rule: clock nets above the leaves on the clock layers, but for the short ways into their pins
 lassign [stray_clock_wire] trunk_count access stray stray_nets
 lassign [split $clock_layers -] clock_bottom
-puts [format "rule clock layers: %d clock nets above the leaves, %.1f um of wire below %s in the ways into their pins, %d shapes farther than %.2f um from a pin%s" \
+puts [format "rule clock layers: %d clock nets above the leaves, %.1f um of wire below %s in the ways into their pins, %d shapes farther than %.3f um outside the cells on their nets%s" \
   $trunk_count [ord::dbu_to_microns $access] $clock_bottom $stray $clock_access_reach \
   [expr {$stray ? " on [llength $stray_nets] nets such as [lindex $stray_nets 0]" : ""}]]
 if {$stray > 0} {

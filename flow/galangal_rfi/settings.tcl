@@ -154,8 +154,10 @@ set extraction_rules rcx_patterns.rules
 
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# wire of a clock trunk below the clock layers counts as a way into a pin within one row of it
-set clock_access_reach 3.78
+# Wire of a clock trunk below the clock layers counts as a way into a pin where it lies within one track
+# (0.48 um) and half a landing (0.145 um) of the outline of a cell on the net, as manufacturability rule 1
+# of the rule report measures it.
+set clock_access_reach 0.625
 
 # spare cells
 set spare_prefix spare_
