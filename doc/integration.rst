@@ -390,7 +390,7 @@ Release 2.0 was a new base layout at 140 MHz on the outline, macro rows, pin ord
    * - scan chains
      - New chains in build/pnr/scan_chains.txt, which the spare ECO leaves as they are (section Scan)
 
-The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of trial L11 (commit 7097f76, release 2.2) against the digest of the release 1.3 hand-off. The release run rebuilds that layout, and ``make check-generated`` in it compares the section with its own build.
+The mask list below is written by ``make mask-list`` from the hand-off GDS and DEF of trial L13 (commit 14a65b6, release 2.2) against the digest of the release 1.3 hand-off. The release run rebuilds that layout, and ``make check-generated`` in it compares the section with its own build.
 
 Mask list
 ---------
@@ -426,7 +426,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 8/0
      - changed
      - 15173596
-     - 15197251
+     - 15197254
    * - Metal1.pin
      - 8/2
      - changed
@@ -446,7 +446,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 10/0
      - changed
      - 6862549
-     - 6887948
+     - 6887957
    * - Metal2.pin
      - 10/2
      - unchanged
@@ -476,7 +476,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 19/0
      - changed
      - 5828839
-     - 5836928
+     - 5836930
    * - SRAM.drawing
      - 25/0
      - unchanged
@@ -486,12 +486,12 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 29/0
      - changed
      - 2757534
-     - 2763528
+     - 2763532
    * - Metal3.drawing
      - 30/0
      - changed
      - 2728696
-     - 2734682
+     - 2734690
    * - Metal3.pin
      - 30/2
      - unchanged
@@ -521,7 +521,7 @@ The layers of build/eco/spare_cells/final.gds and the components of build/eco/sp
      - 50/0
      - changed
      - 354049
-     - 367703
+     - 367713
    * - Metal4.pin
      - 50/2
      - unchanged
@@ -590,7 +590,7 @@ Of 34 layers, 19 changed (Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6
 LEF difference
 --------------
 
-``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of trial L11 (release 2.2), compared with the release run's build in the same way.
+``make lef-diff`` compares the hand-off abstract with releases/release-1.3.lef and fails on any pin or header line that differs. That file holds the pins and header of release 1.3's abstract and no obstructions, so each obstruction row below counts all the shapes of release 2.0 on its layer rather than a change. The chip must take the obstructions from the new abstract. The section below is that of trial L13 (release 2.2), compared with the release run's build in the same way.
 
 .. generated from build/eco/spare_cells/views/galangal_rfi.lef_diff.rst by make lef-diff
 
