@@ -4,7 +4,7 @@ Galangal-RFI integration notes
 
 These notes are for placing ``galangal_rfi`` in the station beamformer chip, which carries four of them. The ports are specified in the Galangal-RFI interface and the design in the Galangal-RFI specification.
 
-The notes describe release 2.2, the 140 MHz grade of the block: release 2.0 with four faults repaired (sections Release 2.2 and Release 2.1), on a new base layout with the port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.2 passes sign-off at commit 8e6c92c (run F16, SIGNOFF PASS), but the project's rule report fails manufacturability rule 1 on 3 shapes of 2 clock tree nets on Metal3, so it is not yet closed, and release 2.1 (commit 373f75a, run F14) remains the hand-off until a layout run clears it. The figures of release 2.2 below are F16's.
+The notes describe release 2.2, the 140 MHz grade of the block: release 2.0 with four faults repaired (sections Release 2.2 and Release 2.1), on a new base layout with the port cycle timing, pins, outline and nine SRAM macros of release 1.3, and with the spare ECO on top. Release 1.3 stays the 120 MHz hand-off at its own commit (section Release 1.3). Release 2.2 is signed off and closed at commit a809812 (run F17, SIGNOFF PASS, every project check passed) and is the 140 MHz hand-off, in place of release 2.1 (commit 373f75a, run F14). The figures of release 2.2 below are F17's.
 
 Hand-off views
 ==============
@@ -49,7 +49,7 @@ Supply and IR drop
 
 The block holds its own static drop to 3% of each rail (36 mV at 1.20 V), measured from those feed points. The chip's drop to the feed points comes on top of it, so the chip's budget must leave room for the block's 3%.
 
-On the workload of the block's testbench, its worst case, release 2.2 must draw at most 49.5 mW at the typical corner. Run F16 draws 46.96 mW on it: 7.44 mW in the clock network, 20.02 mW in the registers, 14.99 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.18% (2.18 mV) on the worst rail, and four blocks draw about 188 mW. Release 2.1 drew 47.37 mW (run F13). Release 2.0 drew 47.15 mW (run F12). Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
+On the workload of the block's testbench, its worst case, release 2.2 must draw at most 49.5 mW at the typical corner. Run F17 draws 46.96 mW on it: 7.44 mW in the clock network, 20.02 mW in the registers, 14.99 mW in other logic and 4.52 mW in the macros. Its static drop on that power is 0.18% (2.18 mV) on the worst rail, and four blocks draw about 188 mW. Release 2.1 drew 47.37 mW (run F13). Release 2.0 drew 47.15 mW (run F12). Release 1.3 drew 40.35 mW at 120 MHz (run F8). Release 1.2 drew 40.21 mW (run F6, release 1.1 44.55 mW): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros, with a static drop of 0.23% (2.72 mV). Glitch power is counted in none of these figures.
 
 Reserved Metal5 tracks
 ======================
@@ -76,7 +76,7 @@ Pins
      - ring ports, ``clk``, ``ring_clk``, resets, test ports
      - Metal2 and Metal4, clocks on Metal4
 
-The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In runs F13 and F16 none of the 536 pins differs.
+The pins are those of release 1.3, with the same names, layers, shapes and places. The floorplan places every signal pin from the abstract of release 1.3 (flow/lib/pins.tcl gives each pin the shape of the same pin in releases/release-1.3.lef), and ``make lef-diff`` fails the hand-off on any pin that differs from it. In runs F13, F16 and F17 none of the 536 pins differs.
 
 The channelizer sits to the west and the next block to the east. The ring runs from ``ring_out_*`` of one block to ``ring_in_*`` of the next. The master addresses a block by the hop count of its requests and recognises the block that sent a response by the hop with which it arrives.
 
@@ -119,7 +119,7 @@ The budgets count from the mean clock arrival at the block's port registers. The
 Measured clock tree
 -------------------
 
-The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F16, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
+The chip balances against the measured insertion delay, not the 2.7 ns limit. The figures below are from the project's clock report (``make clock-report``) on the hand-off layout of run F17, one corner a session on that corner's hand-off SPEF. Insertion is the latest register clock pin's arrival from the ``clk`` port. Skew is counted over the registers and the nine SRAM macro clock pins together, from the earliest macro clock pin to the latest register. A macro's lead is the mean register arrival less the arrival at its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ The chip balances against the measured insertion delay, not the 2.7 ns limit. Th
      - 0.950, 0.293
    * - typical
      - 1.205
-     - 1.125
+     - 1.124
      - 0.225 to 0.271
      - 0.351
      - 0.601, 0.194
@@ -156,9 +156,9 @@ The chip balances against the measured insertion delay, not the 2.7 ns limit. Th
      - at most 0.6
      -
 
-The macros are clocked early on purpose. The lead gives the macro reads the room they need in the 7.143 ns cycle, and it meets most of the hold of the macro inputs, so fewer delay cells are needed (Galangal-RFI specification, section Budgets). Each macro clock pin has its own driver, a sg13g2_buf_8 or a delay cell, in the first row past the macro's halo at the pin. The skew with the macros is the largest lead plus the spread of the registers above their mean, so at slow 0.431 ns of the 0.570 ns is lead. The flow's own check at the end of the layout takes the latest register arrival with the derates applied and reads an insertion delay of 2.007 ns at slow, also within the limit. The final stage places the root buffer of a late gated capture branch at its gate and grows the buffers above its latest registers until they lie 0.03 ns inside the skew limit (in F16 the branches of the nominal and applied stores, 2 roots moved and 4 buffers grown).
+The macros are clocked early on purpose. The lead gives the macro reads the room they need in the 7.143 ns cycle, and it meets most of the hold of the macro inputs, so fewer delay cells are needed (Galangal-RFI specification, section Budgets). Each macro clock pin has its own driver, a sg13g2_buf_8 or a delay cell, in the first row past the macro's halo at the pin. The skew with the macros is the largest lead plus the spread of the registers above their mean, so at slow 0.431 ns of the 0.570 ns is lead. The flow's own check at the end of the layout takes the latest register arrival with the derates applied and reads an insertion delay of 2.007 ns at slow, also within the limit. The final stage places the root buffer of a late gated capture branch at its gate and grows the buffers above its latest registers until they lie 0.03 ns inside the skew limit (in F16 and F17 the branches of the nominal and applied stores, 2 roots moved and 4 buffers grown).
 
-The lead of each macro is given below from the final stage of the flow on the base layout of run F16, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
+The lead of each macro is given below from the final stage of the flow on the base layout of run F17, which reports the slow and fast corners. Both columns span the same ranges as the clock report above.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ The spare ECO keeps the clock tree. Its 194 spare flops have their clock pins ti
 Scan
 ====
 
-Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of run F16, 7,441 flops in all.
+Every flip-flop of the design, the status counters included, is on one of eight scan chains, which the flow stitches. The 194 spare flops are on none, with ``SCE`` and ``SCD`` tied low. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain starts at its ``scan_in`` pin and ends at its ``scan_out`` pin. The order of the flops is in build/pnr/scan_chains.txt, whose header lines give each chain's length, and the spare ECO leaves the chains as they are. The lengths below are those of run F17, 7,441 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ Spare cells
 
 The block carries 97 groups of spare cells for logic changes made in metal alone, the groups of release 1.2 in the same sites. Each group stands in a site of 24.48 x 18.90 um (five rows) that the floorplan reserved for it, so a group's cells lie together and no wire of the design runs on Metal1 or Metal2 over them. The groups, their sites and the rules for using them are in the Galangal-RFI specification, section Spare cells. Every standard cell of the block lies within 200 um (Manhattan) of the centre of a group, and because a group does not spread, its spare flops are about as near (182.2 um at worst in trial S1). A group holds two scan flops, simple gates, two sg13g2_buf_4, two antenna diodes and seven tie cells, 32 cells in all. The block has 3,104 spare cells, 2,425 of them not tie cells.
 
-In runs F13 and F16 no spare is used, and the spare check finds the 3,104 listed cells in their places. The list is the same as that of release 1.2, cell for cell and place for place (run F9). The spares that release 1.3 used are therefore all free again.
+In runs F13, F16 and F17 no spare is used, and the spare check finds the 3,104 listed cells in their places. The list is the same as that of release 1.2, cell for cell and place for place (run F9). The spares that release 1.3 used are therefore all free again.
 
 The spare list (``galangal_rfi.spares.csv``) names every spare cell. It is a comma-separated file with a header line and one row for each spare cell.
 
@@ -372,7 +372,7 @@ Release 2.0 was a new base layout at 140 MHz on the outline, macro rows, pin ord
    * - masks
      - The layers of the cells and of the routing from the front end to Metal5 and Via4 are new, 19 of the 34 layers in the mask list below, and the DEF components changed. The list shows 15 layers with the shape count and hash of release 1.3, so the supply pins and the top of the grid are as before: TopVia1, TopMetal1 with its pin and text layers, the pin and text layers of Metal2, Metal3 and Metal4, the res layers of Metal1 to Metal3, DigiBnd and SRAM. The block draws nothing on TopVia2 and TopMetal2.
    * - netlist (``final.v``)
-     - New, from a new synthesis and layout. The ports are unchanged. Run F16 places 55,221 cells with the spares (run F13 of release 2.1 placed 55,690), where release 1.3 placed 52,865.
+     - New, from a new synthesis and layout. The ports are unchanged. Run F17 places 55,221 cells with the spares (run F13 of release 2.1 placed 55,690), where release 1.3 placed 52,865.
    * - timing model (Liberty by corner)
      - Written at every corner at 140 MHz (``clk`` at 7.143 ns), from the new layout's SPEF. Library names, pins and clocks are unchanged, and every arc is timed anew.
    * - SPEF and written SDC by corner
@@ -380,7 +380,7 @@ Release 2.0 was a new base layout at 140 MHz on the outline, macro rows, pin ord
    * - port budgets
      - 2.83 ns outside the block for inputs and 3.60 ns for outputs, 16 ns for the ring and 20% of the period for scan (section Clocks and budgets)
    * - power
-     - At most 49.5 mW on the workload at the typical corner, which run F16 meets, and the static drop within 3% of each rail (section Supply and IR drop)
+     - At most 49.5 mW on the workload at the typical corner, which run F17 meets, and the static drop within 3% of each rail (section Supply and IR drop)
    * - clock tree
      - New. Its insertion delay, skew and macro leads at three corners and the lead of each macro are given in section Measured clock tree.
    * - abstract LEF

@@ -59,7 +59,7 @@ Release 2.0 keeps the function of release 1.3, the cycle timing at every port, t
      - write pairs that split around read pairs, the other domain's reset taken at clock edges, the ring stage's word chosen whole during a core reset
    * - 2.2
      - 140 MHz
-     - commit 8e6c92c, run F16 (SIGNOFF PASS; project rule 1 open), new base layout with the spare ECO
+     - commit a809812, run F17 (SIGNOFF PASS), new base layout with the spare ECO
      - the core reset taken at ``clk`` edges by the executor, the ``clk`` ends of the FIFOs, the nominal store and the engine's nominal reads
 
 The hand-off of release 2.2 is compared with release 1.3's. ``make lef-diff`` fails when a pin or a header line of the abstract differs from release 1.3's, and ``make mask-list`` lists the layers that differ from the layer digest of release 1.3's hand-off.
@@ -322,7 +322,7 @@ Clocks
 
 The tree drives its register clusters of up to eight sinks with sg13g2_buf_4 and is built with a skew bound of 0.1 ns. Each macro clock pin is driven by an sg13g2_buf_8, or by a delay cell (sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd2_1) where the lead needs a step between two tree levels, in the first row past the macro's halo at the pin, and that driver by a tap buffer placed beside the tree net that it taps. The tap buffer keeps the long wire to the macro off the tree net, where it would delay and spread the registers on that net. The driver keeps the edge at the pin sharp, because the macro's clock-to-output time grows with the slew at its clock pin (without the driver, a slew of 0.68 ns at the pin added about 0.25 ns to the read in a trial before T1, release 2.0 run record, section Macro reads). Release 1.2 and release 1.3 had the tap buffer alone, driving the macro pin over the long wire.
 
-After the tree, each macro whose lead lies outside 0.3 to 0.5 ns is hung on the tap buffer, driver and ungated net that bring it nearest 0.38 ns, where the nets tried are those above the clock gate or leaf of its first capture register, so that the read shares that part of the tree and its common path escapes the derates. On the global routes the tree is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.35 to 0.42 ns is hung again nearest 0.38 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. Release 1.2 aimed at 0.33 ns at both points and kept 0.31 to 0.36 ns on the global routes. The skew with the macros is the largest lead plus the spread of the registers above their mean. On the detailed routes, the final stage places the root buffer of a gated branch whose registers lie later than 0.03 ns inside the skew limit from the earliest macro clock pin at its gate, and makes the buffers above its latest registers one size larger until they lie inside that bound. In run F16 (release 2.2) the clock report at the slow corner gives an insertion delay of 1.912 ns, a mean register arrival of 1.773 ns, leads of 0.366 to 0.431 ns and a skew of 0.570 ns. In run F13 (release 2.1) the clock report at the slow corner gave an insertion delay of 1.820 ns, a mean register arrival of 1.655 ns, leads of 0.340 to 0.425 ns and a skew of 0.590 ns, of which 0.425 ns is lead and 0.165 ns register spread. In run F10 (release 2.0) it gave 1.942 ns, 1.785 ns, 0.344 to 0.431 ns and 0.588 ns. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
+After the tree, each macro whose lead lies outside 0.3 to 0.5 ns is hung on the tap buffer, driver and ungated net that bring it nearest 0.38 ns, where the nets tried are those above the clock gate or leaf of its first capture register, so that the read shares that part of the tree and its common path escapes the derates. On the global routes the tree is evened out again, because the branches behind the gates come out up to 0.15 ns late there, and each macro whose lead has left 0.35 to 0.42 ns is hung again nearest 0.38 ns, since the detailed routes and the repair on them add 0.02 to 0.07 ns to a lead. Release 1.2 aimed at 0.33 ns at both points and kept 0.31 to 0.36 ns on the global routes. The skew with the macros is the largest lead plus the spread of the registers above their mean. On the detailed routes, the final stage places the root buffer of a gated branch whose registers lie later than 0.03 ns inside the skew limit from the earliest macro clock pin at its gate, and makes the buffers above its latest registers one size larger until they lie inside that bound. In run F17 (release 2.2) the clock report at the slow corner gives an insertion delay of 1.912 ns, a mean register arrival of 1.773 ns, leads of 0.366 to 0.431 ns and a skew of 0.570 ns. In run F13 (release 2.1) the clock report at the slow corner gave an insertion delay of 1.820 ns, a mean register arrival of 1.655 ns, leads of 0.340 to 0.425 ns and a skew of 0.590 ns, of which 0.425 ns is lead and 0.165 ns register spread. In run F10 (release 2.0) it gave 1.942 ns, 1.785 ns, 0.344 to 0.431 ns and 0.588 ns. In run F5 (release 1.2) the clock report at the slow corner gives an insertion delay of 1.860 ns, a mean register arrival of 1.760 ns, leads of 0.319 to 0.395 ns and a skew of 0.495 ns, of which 0.395 ns is lead and 0.100 ns register spread.
 
 Clock gates are ``clock_gate`` wrappers around sg13g2_slgcp_1. They gate every register group that loads less than every cycle: burst sums, dump buffers, engine stages, the weight register, configuration registers, FIFO storage, the beamformer's sample slots and the channel and context registers. A gate's enable is a register output or simple logic, and its test enable is ``scan_en``. Clock gates are tree cells, and the nets between them and their registers are built by the tree. The RTL holds 126 gates, one more than release 1.3 (``u_bypassed_gate``). No gate is placed on a macro clock.
 
@@ -514,7 +514,7 @@ Hold into the macros. The macros need about 1.0 ns of hold on ``A_DIN`` and ``A_
 
 Ports. The budgets count from the mean clock arrival at the port registers. They keep the share of the cycle that the chip gave each interface at 120 MHz, where inputs had 3.3 ns and outputs 4.2 ns of the 8.333 ns outside the block. At 7.143 ns an input therefore has 3.3 / 8.333 × 7.143 ≈ 2.83 ns outside, which leaves 7.143 − 2.83 − 0.25 ≈ 4.06 ns inside, and an output has 4.2 / 8.333 × 7.143 ≈ 3.60 ns outside, which leaves 7.143 − 3.60 − 0.25 ≈ 3.29 ns inside, clock-to-output included (4.8 and 3.9 ns in release 1.3). Port registers therefore sit near their edge, within the sign-off's skew window around the mean arrival. Ring ports have 16 ns outside in a 40 ns period, and scan and test ports 20% of their clock's period.
 
-Power. The workload of the testbench is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data). On it release 2.0 must draw at most 49.5 mW at the typical corner in sign-off. Release 1.3 drew 40.35 mW (run F8), which scales by 140/120 to 47.1 mW, and 5% on top gives 49.4 mW, rounded up to the bound. Release 2.2 draws 46.96 mW in run F16 (7.44 mW in the clock network, 20.02 mW in the registers, 14.99 mW in other logic and 4.52 mW in the macros). Release 2.1 drew 47.37 mW in run F13 (8.00 mW in the clock network, 19.94 mW in the registers, 14.92 mW in other logic and 4.52 mW in the macros). Release 2.0 drew 47.15 mW in run F10: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Release 1.2 drew 40.21 mW (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. Its bound was 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. The four blocks of the chip draw about 189 mW at 140 MHz (161 mW at 120 MHz).
+Power. The workload of the testbench is the worst case (block length 1, so the engine runs at its full rate, a snapshot in every cycle, random through-bus data). On it release 2.0 must draw at most 49.5 mW at the typical corner in sign-off. Release 1.3 drew 40.35 mW (run F8), which scales by 140/120 to 47.1 mW, and 5% on top gives 49.4 mW, rounded up to the bound. Release 2.2 draws 46.96 mW in run F17 (7.44 mW in the clock network, 20.02 mW in the registers, 14.99 mW in other logic and 4.52 mW in the macros). Release 2.1 drew 47.37 mW in run F13 (8.00 mW in the clock network, 19.94 mW in the registers, 14.92 mW in other logic and 4.52 mW in the macros). Release 2.0 drew 47.15 mW in run F10: 7.73 mW in the clock network, 20.06 mW in the registers, 14.84 mW in other logic and 4.52 mW in the macros. Release 1.2 drew 40.21 mW (run F6): 6.48 mW in the clock network, 17.36 mW in the registers, 12.43 mW in other logic and 3.95 mW in the macros. Its bound was 40.81 mW, release 1.1's 44.55 mW less the gain that the power breakdown of run B1 estimates for the block's levers. Glitch power is not counted. The four blocks of the chip draw about 189 mW at 140 MHz (161 mW at 120 MHz).
 
 Latency. Snapshot to beam sample is 7 cycles (8 allowed), and the through-bus is exactly 3 cycles. Neither can grow to absorb wire, which is why the port registers and the through-bus stages are placed as above.
 

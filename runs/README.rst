@@ -373,11 +373,44 @@ must remove.
      - 55,221
      - 943,931
      - `release 2.2 sign-off <f15-release-2.2.rst>`_
+   * - L12
+     - 14a65b6
+     - final stage on F16's routed database, clock-layer check at rule 1's measure: 2 nets routed again on Metal4 and Metal5, rule report passes rule 1
+     - +0.120
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 55,221
+     - 943,931
+     - `release 2.2 sign-off <f15-release-2.2.rst>`_
+   * - L13
+     - 14a65b6
+     - final stage to hand-off views, mask list and LEF difference on a copy of F16's build; base DEF equal to L12's
+     - +0.120
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 55,221
+     - 943,931
+     - `release 2.2 sign-off <f15-release-2.2.rst>`_
+   * - F17
+     - a809812
+     - release 2.2, clean checkout beside the lock; SIGNOFF PASS, every project check passed (rule report 0 violations, skew with the macros 0.570 ns), make signoff ended 0 (8,718 s)
+     - +0.112
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 55,221
+     - 943,931
+     - `release 2.2 sign-off <f15-release-2.2.rst>`_
 
 From R6 on, timing is after the clock tree with hold repaired. R6 gives the flow's own timer on
-nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0, L4, L10 and F13 of release 2.1, and F15, L11 and F16 of release 2.2 the sign-off figures at the slow corner for setup and the fast corner for
+nominal extraction, F1 to F8, S1, T1 and T11 of release 1.2, and T1, T4, F9, T7, F10, F11 and F12 of release 2.0, L4, L10 and F13 of release 2.1, and F15, L11, F16 and F17 of release 2.2 the sign-off figures at the slow corner for setup and the fast corner for
 hold, with 1.12 times the capacitance at the slow corner. T6 of release 2.0 gives the flow's own setup
-on its routed layout.
+on its routed layout, and L12 and L13 of release 2.2 the flow's own figures at its final stage.
 
 RTL freeze
 ----------

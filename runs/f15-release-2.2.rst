@@ -1,11 +1,12 @@
-F15 and F16: release 2.2, the core reset taken at clock edges by the nominal store's drivers
-=============================================================================================
+F15 to F17: release 2.2, the core reset taken at clock edges by the nominal store's drivers
+===========================================================================================
 
 Release 2.2 is release 2.1 with one fault repaired that releases 1.3, 2.0 and 2.1 share: a core reset
 could start, stop or change an access of the nominal-store macros between two ``clk`` edges. It is a
 new base layout with the spare ECO on top, at 140 MHz. F15 is the first release run, which failed on
 the clock skew with the macros; the final stage then gained a mend of late gated clock branches, trial
-L11 measured its base, and F16 is the release run.
+L11 measured its base, and F16 passed sign-off but failed the project's clock-layer rule. Trials L12
+and L13 tried the final stage's clock-layer check at that rule's measure, and F17 is the release run.
 
 The fault
 ---------
@@ -166,8 +167,8 @@ folder and ``HOME``. The base DEF is byte-identical to L11's (``0c80c041...``).
 ``u_cdc.u_req_fifo.g_word[5].u_gate``) and ``clknet_2_1__f__00629_``, with Metal3 pieces of 0.52 to
 0.92 um next to their pins. Run afterwards on F15's hand-off, the rule report gives the same 3 shapes, so
 they come from the route stage and not from the mend. The final stage's clock-layer check counts shapes
-farther than 3.78 um from a pin and passed. That check must take the rule's measure, and a release run
-must follow, before release 2.2 is closed.
+farther than 3.78 um from a pin and passed. That check had to take the rule's measure, and a release run
+had to follow, before release 2.2 could be closed (trials L12 and L13 and run F17 below).
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +210,52 @@ must follow, before release 2.2 is closed.
 
 Not checked in F16: whether the two Metal3 pieces break a rule of the kit (DRC passed; the rule is the
 project's own clock-layer rule).
+
+Trials L12 and L13
+------------------
+
+Commit 14a65b6 makes the final stage judge clock wire below Metal4 by rule 1's own measure: a shape of
+a tree net counts as pin access only where it lies within 0.625 um (one track and half a landing) of the
+outline of a cell on its net, or of its port, and the clock-layer mend then routes every other such net
+again on Metal4 and Metal5. Trial L12 ran the final stage of that commit on F16's routed database, with
+the flow's hooks and 8 threads:
+
+.. code-block:: text
+
+   clock layers: 2 clock nets below the clock layers, _00627_, clknet_2_1__f__00629_
+   clock layers: 1 diodes after the route on the clock layers
+   rule clock layers: 593 clock nets above the leaves, 2981.7 um of wire below Metal4 in the ways into their pins, 0 shapes farther than 0.625 um outside the cells on their nets
+   rule 1: 2127 clock nets, 1534 leaf nets, 593 tree nets; 0 shapes of 0 tree nets off Metal4 and Metal5, 14102 pin access shapes within 0.625 um of their cells
+
+The last line is the rule report on the trial's final.def. The final stage's timing was F16's to 1 ps
+(setup +0.120 ns at slow, hold +0.071 ns at fast, skew 0.570 ns). Trial L13 ran ``make handoff-views
+mask-list lef-diff THREADS=8`` in a clean clone of 14a65b6 on a copy of F16's build, whose stamps of the
+stages up to routing were given the new settings and closing scripts (the changes are read only by the
+final stage), so the flow ran again from the final stage. Its base final.def is byte-identical to L12's,
+the rule report passes on its hand-off, and its generated mask list and LEF difference went into the
+integration notes (commit a809812). The Metal1 to Metal4 and via shape counts there differ from L11's by
+the two nets routed again and their diode; pins and obstructions are unchanged.
+
+Run F17
+-------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` from a clean clone of commit a809812 (the
+clock-layer check at rule 1's measure, and the generated sections from L13's views) beside the lock,
+with an empty build folder and ``HOME``. Its base and hand-off DEFs are byte-identical to L13's
+(``bf299541...`` and ``8a4b3f6f...``). ``make signoff`` ended 0 in 8,718 s:
+
+.. code-block:: text
+
+   PASS  goals        16 of 16 items passed, 0 s
+   SIGNOFF PASS galangal_rfi_140: 30 passed; not applicable: rebuilt, levels, faults, record
+   clk at slow: 6912 sinks (6903 registers, 9 macros), insertion 1.912 ns at u_app.word0_capture1[31]$_DFF_PN0_/CLK, earliest 1.342 ns at u_cov.u_cov_mem2.u_macro/A_CLK, skew 0.570 ns
+   rule 1: 2127 clock nets, 1534 leaf nets, 593 tree nets; 0 shapes of 0 tree nets off Metal4 and Metal5, 14102 pin access shapes within 0.625 um of their cells
+   rule report: PASS, violations rule 1 0, rule 2 0, rule 3 0 (14 s)
+
+Every figure of the F16 table above is the same in F17 to the digits shown (setup +0.112 ns slow,
+hold +0.068 ns fast, 46.96 mW, skew 0.570 ns, 55,221 cells of 943,931 um2, coverage 99.45% and 98.66%,
+mutants 27 of 30 and 17 of 20), and the flow's timing and power against sign-off are unchanged. The
+sign-off report's own figures differ from F16's in the last digits only: 6 more vias, 13 um more wire on
+Metal4 and 14 um less on Metal3, 0.004 pF more wire capacitance at typical and 0.003 pF at fast, and mean
+clock arrivals about 0.1 ps earlier. The project clock report's mean register arrival at typical reads
+1.124 ns (1.125 ns in F16). Release 2.2 is closed with F17.

@@ -29,7 +29,7 @@ galangal_rfi_140,hold_slack_ns,0.067541
 galangal_rfi_140,max_delays_ns,7
 galangal_rfi_140,period_ns,7.143
 galangal_rfi_140,power_mw,46.962
-galangal_rfi_140,setup_slack_ns,0.11197
+galangal_rfi_140,setup_slack_ns,0.111971
 galangal_rfi_140,synth_cells,41346
 galangal_rfi_140,timed_endpoints,46744
 galangal_rfi_140,wire_length_um,3.86348e+06
